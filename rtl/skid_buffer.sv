@@ -1,0 +1,52 @@
+// Valid/ready register slice with full throughput and a registered ready.
+module skid_buffer #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+
+  assign in_ready = !skid_valid;
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      out_valid <= in_valid || skid_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_valid || out_ready) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+  end
+
+  // SKID REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      skid_valid <= 1'b0;
+    end else if (in_valid && in_ready) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_ready && out_valid && !out_ready) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
