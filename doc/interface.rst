@@ -148,7 +148,8 @@ Clocks and reset
 
 clk_d2 and clk_d4 are divided from clk_mem on the block by a 2-bit phase counter. They leave the block on
 m_axis_aclk and cfg_clk. A port on a divided clock is timed from that clock's mean arrival at the port
-registers, 420 ps after the clk_mem pin.
+registers, 420 ps after the clk_mem pin. The receivers' port registers must be clocked at that same insertion
+from the clk_mem source, as the integration notes describe.
 
 rst_n is synchronous to clk_mem and is registered at the pin. The SoC releases it on a clk_mem edge, as it does
 for every block that divides clk_mem. The divider stops at the phase where both divided clocks are low for four
@@ -258,7 +259,8 @@ Frame start and status
 
 Writing CTRL.START while no frame runs and no abort is in progress starts a frame at once. The parameter
 registers are copied into the datapath and the fetch begins. BUSY is then high until the frame's last beat has
-been accepted on the stream port, and FRAME_COUNT increments at that beat.
+been accepted on the stream port, and FRAME_COUNT increments at that beat. An aborted frame is not counted.
+Its BUSY falls when the datapath enters the abort reset.
 
 A START written while BUSY or ABORT_BUSY is high is held, and START_PENDING is set. The held start is taken
 after the running frame's last beat has been accepted, or after the datapath leaves the abort reset. While
@@ -354,6 +356,11 @@ with its full pixel count.
      - The beat's four tiles are grey and their payloads are not read. ERR_AXI set
    * - SLVERR or DECERR on a payload beat
      - Tile grey, ERR_AXI set
+
+The outcomes combine as follows. An error on a header beat sets ERR_AXI alone, even where a header in that beat
+is also bad, since its contents are not used. A payload beat with an error makes its tile grey whether or not
+decoding needs that beat, and the tile then sets ERR_AXI and never ERR_PAYLOAD. Errors of different tiles set
+their own bits.
 
 Frame walk and output
 ---------------------

@@ -1,0 +1,189 @@
+Cumbia-OFMT integration notes
+=============================
+
+Cumbia-OFMT is one hard block, ``cumbia_ofmt``, on the clk_mem clock of the memory PLL. Its AXI4 read port abuts the
+fabric port on the west edge, its AXI4-Stream port faces the display compositor across a channel on the east edge, and
+its configuration port joins the configuration network on the south edge. The block divides clk_mem by 2 and by 4
+itself and sends both divided clocks out with the ports that use them.
+
+These notes give what the chip team must connect and assume. Port and register behaviour is in the interface
+specification. Sizes, clocking and the power grid are derived in the specification.
+
+
+Clocks and reset
+----------------
+
+clk_mem comes from the memory PLL tree at 1066 MHz (938 ps). Inside the block the clk_mem tree is built to 350 ps at
+SS from the clk_mem pin to every flop and macro clock pin, the same figure to which the fabric's tree is built. The
+clk_d2 and clk_d4 trees are built to 420 ps from the same pin, divider included. The built figures of each domain are
+in the clock-tree reports of the hand-off.
+
+rst_n must be synchronous to clk_mem and released on a clk_mem edge, as for every block that divides clk_mem. It is
+registered at the pin without a synchronizer, which is what fixes the phase of the divided clocks after reset. It must
+be held low for at least 16 clk_mem cycles. rst_n also resets the fabric side of the AXI port. The fabric port must be
+reset with it under the ARESETn rules and have no burst outstanding after it.
+
+The divided clocks leave the block as follows:
+
+============= ======= ========== ================================================================================
+Port          Edge    Clock      Taken from
+============= ======= ========== ================================================================================
+m_axis_aclk   east    clk_d2     The clk_d2 tree at the level of the stream port registers, about 420 ps
+cfg_clk       south   clk_d4     The clk_d4 tree at the level of the configuration port registers, about 420 ps
+============= ======= ========== ================================================================================
+
+After reset the first rising edges of clk_d2 and clk_d4 fall on the same clk_mem edge, a fixed number of clk_mem
+cycles after rst_n rises. Both outputs are generated clocks on their ports in the block's SDC. No data are timed
+against them.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered inside the block. The budgets count from the mean clock arrival at the block's port registers
+and are what the block is signed off with. The minimum delay is 0 on every port. An input must therefore hold until
+that mean arrival, and an output does not change before it.
+
+=================== ======= ========== ============ ============ ======== ====================================
+Interface           Edge    Clock      Input delay  Output delay Load     Notes
+=================== ======= ========== ============ ============ ======== ====================================
+AXI4 read           west    clk_mem    420 ps       375 ps       4 fF     the fabric port abuts
+AXI4-Stream         east    clk_d2     1030 ps      1030 ps      10 fF    across a channel
+Configuration       south   clk_d4     1700 ps      1700 ps      6 fF
+rst_n               south   clk_mem    281 ps                             30% of 938 ps
+Scan (shift mode)   south   scan_clk   3 ns         3 ns         6 fF     30% of 10 ns
+=================== ======= ========== ============ ============ ======== ====================================
+
+The block's constraints assume a BUFx4_ASAP7_75t_L driving every input. In shift mode every port is timed on scan_clk,
+at 3 ns each way.
+
+Clock trees of the receivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets above hold only if the receiving registers are clocked where the block assumes. The compositor's and the
+configuration network's port registers must be clocked at the same 420 ps insertion from the clk_mem source as the
+block's clk_d2 and clk_d4 sinks, in the same divider phase. They must not be clocked through a tree hung from
+m_axis_aclk or cfg_clk.
+
+This is an open item (design review table, R2-1). m_axis_aclk leaves at about 420 ps. A compositor that builds a tree
+of, say, 200 ps from it clocks its registers 200 ps late. Its tready then arrives 200 ps later than the block's
+sign-off assumes, and the 1876 - 1030 - 56 = 790 ps that the block keeps for tready inside (after the 3% setup
+uncertainty) becomes 590 ps. In the other direction tdata loses 200 ps of hold margin at the compositor. Both blocks
+still sign off clean, since no data are timed against the exported clock. cfg_clk and the configuration network have
+the same fault. The change considered is to export the divider phase as a signal timed on clk_mem, so that the
+receivers build their divided clocks on their own 420 ps trees. It has not been made, and the ports stay as they are
+in the interface specification until it is.
+
+
+Edges and pins
+--------------
+
+========= ======================================================== ======= =======
+Edge      Pins                                                     Count   Layer
+========= ======================================================== ======= =======
+West      m_axi_* (AXI4 read), clk_mem                             324     M4
+East      m_axis_* (AXI4-Stream), m_axis_aclk                      262     M4
+South     cfg_* (configuration), cfg_clk, rst_n, scan_*            105     M5
+========= ======================================================== ======= =======
+
+clk_mem sits at the south end of the west edge, next to the divider and reset logic. The stream pins lie on the east
+edge below the chroma line buffer. The configuration pins take the middle of the south edge, and rst_n and the scan
+pins its west end. Each bus is placed as one group. The LEF of the hand-off gives the exact positions.
+
+
+Scan
+----
+
+The block is full scan with 16 chains on scan_in[15:0] and scan_out[15:0]. Two modes are constrained:
+
+========= =========== ========= =================================================================
+Mode      scan_mode   scan_en   Use
+========= =========== ========= =================================================================
+func      0           0         Normal operation
+shift     1           1         scan_clk (100 MHz) on every flop, divider included, through the
+                                block's own clock muxes
+========= =========== ========= =================================================================
+
+scan_mode is static. It switches the block's clock muxes and must not change while the block runs. scan_en is also the
+test enable of every clock gate and must be held low in functional operation. The chains are stitched in the layout
+and their lengths lie within 10% of each other (about 1,000 flops each, an estimate until stitching). The RTL has
+scan_out tied low, and chip-level RTL simulation sees no chain. Only the final netlist has them.
+
+
+Power
+-----
+
+The block has one supply, VDD and VSS, at 0.63 V at SS. Its supply pins are straps on M7, the top supply layer, which
+is also the top signal layer. The chip grid must connect to them on M7 or above.
+
+The block's static IR drop share is 2% of the supply per rail, 12.6 mV on VDD and 12.6 mV on VSS, counted from the
+block's M7 pins. The chip grid's drop down to those pins adds to it and must fit in what the chip budget leaves after
+the block's share. For the chip's current estimate, the ten macros are counted at 27.0 mW in all (the estimates given
+with the drop target, not figures from the typical-only macro Liberty). The standard-cell power will come from the
+sign-off power check on the workload run, which has not been run yet.
+
+
+Hand-off views
+--------------
+
+================================ =========================================================================
+View                             Contents
+================================ =========================================================================
+GDS                              Final layout of the routed database
+LEF                              Abstract with signal pins on M4 and M5, supply straps on M7, obstructions
+Liberty                          Timing model of the block. Arcs through the macros are estimates
+Netlist                          Final gate-level netlist with the scan chains
+SPEF                             Parasitics extracted from the final layout
+SDC, func mode                   constraints/cumbia_ofmt_func.sdc
+SDC, shift mode                  constraints/cumbia_ofmt_shift.sdc
+Clock-tree reports               Insertion delay and skew of clk_mem, clk_d2 and clk_d4, and the insertion
+                                 at m_axis_aclk and cfg_clk, from scripts/check_clock_tree.* (not yet
+                                 written)
+================================ =========================================================================
+
+The Makefile builds the views from the routed database. If the design is not signed off, the README says so and the
+views come from the best routed database.
+
+
+Software notes
+--------------
+
+Registers are reached by packets on the configuration network. A write is a header word with bit 31 set and the
+register word index in bits 11:2, followed by the data word. A read is a header word with bit 31 clear, and it gets
+one response word. Writes have no response.
+
+Starting a frame
+~~~~~~~~~~~~~~~~
+
+1. Write FRAME_SIZE, FORMAT, HDR_BASE_LO and _HI, PAY_BASE_LO and _HI, CROP_X and CROP_Y.
+2. Write CTRL.START.
+3. Wait for STATUS.BUSY to fall, or for FRAME_COUNT to step.
+4. Read the error bits in STATUS[11:8] and clear them by writing 1 to each.
+
+The parameters are copied into the datapath when the frame starts. Parameter writes while BUSY is high therefore
+affect only the next frame. Requests take effect in packet order.
+
+Back-to-back frames
+~~~~~~~~~~~~~~~~~~~
+
+For frames without a gap, write the next frame's registers while the current one runs and START_PENDING is low, then
+write CTRL.START. The start is held, STATUS.START_PENDING is set, and the next frame starts as soon as the running
+frame's last beat has been accepted. Only one start is held. Until START_PENDING falls the parameter registers belong
+to the held frame and must not be rewritten. A START written while one is already held is dropped and sets ERR_START.
+
+Abort
+~~~~~
+
+A write of CTRL.ABORT stops the frame and resets the datapath, and the registers keep their values. STATUS.ABORT_BUSY
+is high until the datapath is out of reset. The configuration port keeps working throughout, and STATUS can be polled.
+The stream port first finishes the stripe line that it has started, ending it with TLAST. The abort therefore
+completes only once the compositor has taken the rest of that line. A start pending at the ABORT write is cancelled. A
+START written with the ABORT or after it is held and runs after the abort. An aborted frame does not count in
+FRAME_COUNT.
+
+Errors
+~~~~~~
+
+A bad header, a payload overrun or an AXI error response turns the tile concerned mid-grey and sets ERR_HEADER,
+ERR_PAYLOAD or ERR_AXI. The frame still completes with its full pixel count, and the stream keeps its length and
+markers. The error bits are sticky until software clears them, and an error in the same cycle as the clearing write
+keeps its bit set. The cases are listed in the interface specification, section Errors.
