@@ -1,0 +1,46 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+CONFIG    := signoff/cumbia_ofmt.toml
+JOBS      ?= 8
+
+export FLOW_HOME
+
+.PHONY: all cases model-test lint bench function early check ci signoff clean
+
+all: place
+
+include flow/synth.mk
+include flow/stages.mk
+
+# MODEL AND CASES
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+cases-check: cases
+	git diff --exit-code -- tests/cases
+
+# RTL
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+lint:
+	verilator --lint-only -Wall --top-module cumbia_ofmt $(RTL_FILES) rtl/models/*.v tb/models/kit_cells.sv tb/lint.vlt
+
+# SIGN-OFF GROUPS
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_ODB) --out build/signoff/early -j $(JOBS)
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/flow build/signoff

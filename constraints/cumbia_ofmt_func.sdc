@@ -1,0 +1,79 @@
+# CLOCKS
+create_clock -name clk_mem -period 938 [get_ports clk_mem]
+
+set d2_mux [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_clk_d2_mux*] -filter "direction == output"]
+set d4_mux [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_clk_d4_mux*] -filter "direction == output"]
+
+# clk_d2 starts at its scan clock mux, one gate after the divider flop
+create_generated_clock -name clk_d2 -source [get_ports clk_mem] -divide_by 2 $d2_mux
+# clk_d4 starts at its scan clock mux, one gate after the divider flop
+create_generated_clock -name clk_d4 -source [get_ports clk_mem] -divide_by 4 $d4_mux
+
+create_generated_clock -name m_axis_aclk -combinational -source $d2_mux -divide_by 1 [get_ports m_axis_aclk]
+create_generated_clock -name cfg_clk -combinational -source $d4_mux -divide_by 1 [get_ports cfg_clk]
+
+# Declared although the muxes stop it in this mode, so that its pin counts as a clock.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# MODE
+# Functional mode: the clock muxes pass clk_mem and the divider outputs.
+set_case_analysis 0 [get_ports scan_mode]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 28.2 [get_clocks clk_mem]
+set_clock_uncertainty -setup 56.3 [get_clocks clk_d2]
+set_clock_uncertainty -setup 112.6 [get_clocks clk_d4]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks {clk_mem clk_d2 clk_d4 scan_clk}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [get_ports m_axi_* -filter "direction == output"]
+set_load 10 [get_ports m_axis_* -filter "direction == output"]
+set_load 6 [get_ports {cfg_* scan_out*} -filter "direction == output"]
+
+source /opt/signoff/sdc.tcl
+
+# AXI READ PORT
+set outside [at_mean_arrival clk_mem]
+set_input_delay {*}$outside -max 420 [get_ports m_axi_* -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports m_axi_* -filter "direction == input"]
+set_output_delay {*}$outside -max 375 [get_ports m_axi_* -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports m_axi_* -filter "direction == output"]
+
+# RESET AND TEST PORTS
+# With scan_clk stopped the test ports can only reach clk_mem, clk_d2 and clk_d4
+# flops, so they are timed on clk_mem like the reset.
+set_input_delay {*}$outside -max 281.4 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max 281.4 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# STREAM PORT
+set outside [at_mean_arrival clk_d2]
+set_input_delay {*}$outside -max 1030 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max 1030 [get_ports {m_axis_t*} -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports {m_axis_t*} -filter "direction == output"]
+
+# CONFIGURATION PORT
+set outside [at_mean_arrival clk_d4]
+set_input_delay {*}$outside -max 1700 [get_ports cfg_* -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports cfg_* -filter "direction == input"]
+set_output_delay {*}$outside -max 1700 [get_ports {cfg_req_ready cfg_rsp_data* cfg_rsp_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_req_ready cfg_rsp_data* cfg_rsp_valid}]
+
+# ROW BUFFER READ DATA
+# The row buffer's launch registers load only on clk_mem edges that are not
+# clk_d2 rising edges, so their data never change on an edge that clk_d2
+# samples. Hold is checked against the clk_d2 edge one clk_mem cycle before
+# the launch. An assertion in the row buffer checks the load phase.
+set_multicycle_path -hold 1 -start -from [get_cells -hierarchical *u_buffer*launch_*] -to [get_clocks clk_d2]
