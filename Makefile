@@ -8,7 +8,7 @@ export FLOW_HOME
 
 .PHONY: all cases model-test lint bench function early check ci signoff clean
 
-all: place
+all: detail_place
 
 include flow/synth.mk
 include flow/stages.mk
@@ -34,10 +34,10 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
-early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACE_ODB) --out build/signoff/early -j $(JOBS)
+early: detail_place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_detail_place.odb --out build/signoff/early -j $(JOBS)
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)

@@ -26,7 +26,8 @@ module clock_reset (
   logic       reset_request;
   logic       reset_request_last;
   logic       request_change;
-  logic [1:0] release_count;              // clk_d4 rising edges seen since the request dropped
+  logic       reset_load;                // the coming clk_mem edge takes the divider to phase 3
+  logic [1:0] release_count;             // clk_d4 rising edges seen since the request dropped
   logic       block_reset_next;
 
   logic       abort_armed;
@@ -39,6 +40,8 @@ module clock_reset (
 
   logic       block_run;
   logic       datapath_run;
+  logic       block_run_next;
+  logic       datapath_run_next;
 
   // CLOCK TREES
   clock_mux u_clk_mem_mux (
@@ -94,17 +97,10 @@ module clock_reset (
   end
 
   // CLOCK REGISTERS
-  // These two hold ~divider and drive the divided trees. They are assigned
-  // blocking on purpose, so in RTL simulation clk_d2 and clk_d4 rise in the same
-  // step as clk_mem, before any clk_mem register updates. A nonblocking divider
-  // makes every clk_mem to clk_d2/clk_d4 path shoot through in simulation.
-  // Synthesis builds the same two flops either way.
-  /* verilator lint_off BLKSEQ */
   always_ff @(posedge clk_mem_root) begin
-    clock_d2_q = ~divider_next[0];
-    clock_d4_q = ~divider_next[1];
+    clock_d2_q <= ~divider_next[0];
+    clock_d4_q <= ~divider_next[1];
   end
-  /* verilator lint_on BLKSEQ */
 
   // PHASE ENABLES
   always_ff @(posedge clk_mem_root) begin
@@ -112,26 +108,33 @@ module clock_reset (
     d4_edge_next <= (divider_next == 2'd3) && (hold_count_next <= 3'd1);
   end
 
+  // RESET PHASE
+  // The reset registers load only on edges into phase 3, which raise neither divided clock,
+  // because a zero-delay netlist lets a divided-clock register see a clk_mem register that
+  // changes on its own edge. The clk_d4 rising edge after a release is then the first active
+  // edge of all three domains. Held edges are edges into phase 3 as well.
+  assign reset_load = (divider_next == 2'd3);
+
   // BLOCK RESET
-  // After the request drops the domains stay in reset over two clk_d4 rising
-  // edges and are released together on the third.
+  // After the request drops the domains stay in reset over two clk_d4 rising edges and
+  // come out on the third.
   always_ff @(posedge clk_mem_root) begin
     if (reset_request) begin
       release_count <= 2'd0;
-    end else if (d4_rise && release_count != 2'd3) begin
+    end else if (d4_rise && release_count != 2'd2) begin
       release_count <= release_count + 2'd1;
     end
   end
 
-  assign block_reset_next = reset_request || !(release_count == 2'd3 || (d4_rise && release_count == 2'd2));
+  assign block_reset_next = reset_request || (release_count != 2'd2);
 
   // ABORT RESET
-  assign abort_start = d4_rise && abort_left == 2'd0 && (abort_armed || datapath_reset_request);
+  assign abort_start = reset_load && abort_left == 2'd0 && (abort_armed || datapath_reset_request);
 
   always_comb begin
     if (abort_start) begin
       abort_left_next = 2'd2;
-    end else if (d4_rise && abort_left != 2'd0) begin
+    end else if (reset_load && abort_left != 2'd0) begin
       abort_left_next = abort_left - 2'd1;
     end else begin
       abort_left_next = abort_left;
@@ -149,17 +152,39 @@ module clock_reset (
   end
 
   // RESET REGISTERS
-  // Both change only together, and release is always on a clk_d4 rising edge.
-  // They are stored inverted, so a two-state simulation starts with every
-  // reset asserted instead of running the units for two cycles first.
+  // They are stored inverted, so a two-state simulation starts with every reset asserted
+  // instead of running the units for two cycles first. The request itself also loads
+  // them, so the edge after rst_n is sampled low asserts the resets whatever the divider
+  // held at power-up.
+  assign block_run_next    = !block_reset_next;
+  assign datapath_run_next = !(block_reset_next || abort_left_next != 2'd0);
+
   always_ff @(posedge clk_mem_root) begin
-    block_run    <= !block_reset_next;
-    datapath_run <= !(block_reset_next || abort_left_next != 2'd0);
+    if (reset_load || reset_request) begin
+      block_run    <= block_run_next;
+      datapath_run <= datapath_run_next;
+    end
   end
 
   assign rst_mem    = !block_run;
   assign rst_d4     = !block_run;
   assign dp_rst_mem = !datapath_run;
   assign dp_rst_d2  = !datapath_run;
+
+`ifndef SYNTHESIS
+  // PHASE CHECKS
+  // Reset registers hold across every clk_d2 rising edge, clk_d4 edges included.
+  logic       d2_rise_before;
+  logic [1:0] run_before;
+
+  always_ff @(posedge clk_mem_root) begin
+    d2_rise_before <= !divider_hold && divider[0];
+    run_before     <= {block_run, datapath_run};
+    if (d2_rise_before && !reset_request) begin
+      assert ({block_run, datapath_run} === run_before)
+        else $error("clock_reset: a reset changed on a clk_d2 rising edge");
+    end
+  end
+`endif
 
 endmodule

@@ -1,6 +1,6 @@
 // Compressed-reference output formatter, top level.
 module cumbia_ofmt #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic         clk_mem,
   input  logic         rst_n,
@@ -84,7 +84,7 @@ module cumbia_ofmt #(
   assign scan_out = 16'd0;
 
   logic unused_scan;
-  assign unused_scan = ^{scan_en, scan_in};
+  assign unused_scan = ^scan_in;
 
   // CONFIGURATION
   frame_params_t register_params;
@@ -155,11 +155,30 @@ module cumbia_ofmt #(
   // PARAMETER PIPELINE
   // The shadow is loaded two cycles before frame_start, so one more register
   // on the way to the units costs nothing and gives the long nets a full cycle.
+  // The back end's clk_d2 side reads it too, so it loads only on edges that are
+  // no clk_d2 rising edge. It then takes the shadow on the frame_start edge.
   frame_params_t unit_params;
 
   always_ff @(posedge clk_mem_root) begin
-    unit_params <= params;
+    if (!d2_edge_next) begin
+      unit_params <= params;
+    end
   end
+
+`ifndef SYNTHESIS
+  // PHASE CHECKS
+  logic          d2_edge_before;
+  frame_params_t unit_params_before;
+
+  always_ff @(posedge clk_mem_root) begin
+    d2_edge_before     <= d2_edge_next;
+    unit_params_before <= unit_params;
+    if (!rst_mem && d2_edge_before) begin
+      assert (unit_params === unit_params_before)
+        else $error("cumbia_ofmt: parameter pipeline loaded on a clk_d2 edge");
+    end
+  end
+`endif
 
   // FRONT END
   logic [LANES-1:0] tile_valid;
@@ -218,6 +237,7 @@ module cumbia_ofmt #(
       .clk            (clk_mem_root),
       .rst            (dp_rst_mem),
       .in_10bit       (unit_params.in_10bit),
+      .test_enable    (scan_en),
       .tile_valid     (tile_valid[lane]),
       .tile_ready     (tile_ready[lane]),
       .tile_desc      (tile_desc),

@@ -3,6 +3,7 @@ module decode_lane (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 in_10bit,
+  input  logic                 test_enable,       // scan_en, for the clock gates
   input  logic                 tile_valid,
   output logic                 tile_ready,
   input  ofmt_pkg::tile_desc_t tile_desc,
@@ -51,6 +52,7 @@ module decode_lane (
     .clk          (clk),
     .rst          (rst),
     .ten_bit      (ten_bit),
+    .test_enable  (test_enable),
     .tile_valid   (tile_valid),
     .tile_ready   (tile_ready),
     .tile_desc    (tile_desc),
@@ -83,6 +85,7 @@ module decode_lane (
     .clk            (clk),
     .rst            (rst),
     .ten_bit        (ten_bit),
+    .test_enable    (test_enable),
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_marker     (res_marker),

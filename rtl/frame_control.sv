@@ -7,10 +7,10 @@ module frame_control (
   input  ofmt_pkg::frame_params_t register_params,   // clk_d4
   input  logic                    start_request,     // clk_d4
   input  logic                    abort_request,     // clk_d4
-  output logic                    busy,
+  output logic                    busy,              // STATUS fields toward clk_d4
   output logic                    start_pending,
   output logic                    abort_busy,
-  output logic [3:0]              error_events,      // {start, axi, payload, header}, read on clk_d4
+  output logic [3:0]              error_events,      // {start, axi, payload, header}
   output logic [15:0]             frame_count,
   output ofmt_pkg::frame_params_t params,
   output logic                    frame_start,
@@ -48,6 +48,15 @@ module frame_control (
   logic         launch_armed;
   logic         start_error;
 
+  logic         start_held;                // state behind the STATUS fields
+  logic         frame_busy;
+  logic         frame_busy_next;
+  logic         abort_active;
+  logic [15:0]  frame_total;
+  logic [15:0]  frame_total_next;
+  logic [3:0]   error_now;
+  logic [3:0]   error_gather;
+
   abort_state_t abort_state;
 
   // DIVIDER PHASE
@@ -64,20 +73,20 @@ module frame_control (
   // own edge, so a one-cycle pulse there is seen exactly once here.
   assign start_seen = phase_zero && start_request;
   assign abort_seen = phase_zero && abort_request;
-  assign done_seen  = d2_sample && frame_done && busy && abort_state == ABORT_IDLE;
+  assign done_seen  = d2_sample && frame_done && frame_busy && abort_state == ABORT_IDLE;
 
   // START
   // An abort in the same write drops the start pending before it and keeps the new one.
-  assign pending_kept = start_pending && !abort_seen;
+  assign pending_kept = start_held && !abort_seen;
   assign pending_now  = pending_kept || start_seen;
   assign start_error  = start_seen && pending_kept;
-  assign launch       = phase_zero && pending_now && !busy && !abort_busy && !abort_seen;
+  assign launch       = phase_zero && pending_now && !frame_busy && !abort_active && !abort_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_pending <= 1'b0;
+      start_held <= 1'b0;
     end else if (phase_zero) begin
-      start_pending <= pending_now && !launch;
+      start_held <= pending_now && !launch;
     end
   end
 
@@ -103,23 +112,25 @@ module frame_control (
   end
 
   // BUSY AND FRAME COUNT
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy <= 1'b0;
-    end else if (launch) begin
-      busy <= 1'b1;
-    end else if (done_seen) begin
-      busy <= 1'b0;
-    end else if (abort_state == ABORT_RESET && datapath_reset) begin
-      busy <= 1'b0;
+  always_comb begin
+    if (launch) begin
+      frame_busy_next = 1'b1;
+    end else if (done_seen || (abort_state == ABORT_RESET && datapath_reset)) begin
+      frame_busy_next = 1'b0;
+    end else begin
+      frame_busy_next = frame_busy;
     end
   end
 
+  assign frame_total_next = frame_total + 16'(done_seen);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_count <= 16'd0;
-    end else if (done_seen) begin
-      frame_count <= frame_count + 16'd1;
+      frame_busy  <= 1'b0;
+      frame_total <= 16'd0;
+    end else begin
+      frame_busy  <= frame_busy_next;
+      frame_total <= frame_total_next;
     end
   end
 
@@ -129,7 +140,7 @@ module frame_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       abort_state            <= ABORT_IDLE;
-      abort_busy             <= 1'b0;
+      abort_active           <= 1'b0;
       abort_drain            <= 1'b0;
       datapath_reset_request <= 1'b0;
     end else begin
@@ -137,8 +148,8 @@ module frame_control (
       case (abort_state)
         ABORT_IDLE: begin
           if (abort_seen) begin
-            abort_state <= ABORT_ENTER;
-            abort_busy  <= 1'b1;
+            abort_state  <= ABORT_ENTER;
+            abort_active <= 1'b1;
           end
         end
         ABORT_ENTER: begin
@@ -168,8 +179,8 @@ module frame_control (
             abort_drain <= 1'b0;
           end
           if (phase_zero && !datapath_reset) begin
-            abort_state <= ABORT_IDLE;
-            abort_busy  <= 1'b0;
+            abort_state  <= ABORT_IDLE;
+            abort_active <= 1'b0;
           end
         end
         default: begin
@@ -180,13 +191,36 @@ module frame_control (
   end
 
   // ERROR COLLECTION
-  // Events gather here between clk_d4 edges. The register file takes the
-  // gathered set at each clk_d4 edge, and the set restarts empty on that edge.
+  // Events gather here until the status registers load, and an event in the cycle of that
+  // load still joins the set it carries.
+  assign error_now = {start_error, err_axi, err_payload, err_header};
+
+  always_ff @(posedge clk) begin
+    if (rst || phase_two) begin
+      error_gather <= 4'd0;
+    end else begin
+      error_gather <= error_gather | error_now;
+    end
+  end
+
+  // STATUS TOWARD CLK_D4
+  // These load only on the edge into divider phase 3 and hold across the clk_d4 edge that
+  // reads them. A register that changed on a clk_d4 edge would race that capture, in a
+  // zero-delay netlist and at the fast corner, where the clk_d4 sinks sit later than the
+  // clk_mem sinks. Each loads the value its source takes on the same edge.
   always_ff @(posedge clk) begin
     if (rst) begin
-      error_events <= 4'd0;
-    end else begin
-      error_events <= (d4_edge_next ? 4'd0 : error_events) | {start_error, err_axi, err_payload, err_header};
+      busy          <= 1'b0;
+      start_pending <= 1'b0;
+      abort_busy    <= 1'b0;
+      error_events  <= 4'd0;
+      frame_count   <= 16'd0;
+    end else if (phase_two) begin
+      busy          <= frame_busy_next;
+      start_pending <= start_held;
+      abort_busy    <= abort_active;
+      error_events  <= error_gather | error_now;
+      frame_count   <= frame_total_next;
     end
   end
 
@@ -204,6 +238,19 @@ module frame_control (
         else $error("frame_start outside a d4_edge_next cycle");
       assert (abort_drain == abort_drain_last || d4_edge_next)
         else $error("abort_drain changed outside a d4_edge_next cycle");
+    end
+  end
+
+  // The status registers hold across every clk_d4 rising edge.
+  logic        capture_before;
+  logic [22:0] status_before;
+
+  always_ff @(posedge clk) begin
+    capture_before <= d4_edge_next;
+    status_before  <= {busy, start_pending, abort_busy, error_events, frame_count};
+    if (!rst && capture_before) begin
+      assert ({busy, start_pending, abort_busy, error_events, frame_count} === status_before)
+        else $error("frame_control: status register loaded on a clk_d4 edge");
     end
   end
 `endif

@@ -1,6 +1,7 @@
 // Payload store of one lane: four beat slots that shift toward the head slot.
 module payload_buffer (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         shift,
   input  logic [255:0] write_data,
   input  logic [3:0]   read_index,    // word of the head slot, 8 = first word of the next slot
@@ -16,7 +17,7 @@ module payload_buffer (
   clock_gate u_gate (
     .clk         (clk),
     .enable      (shift),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
 

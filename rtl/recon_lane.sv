@@ -3,6 +3,7 @@ module recon_lane (
   input  logic               clk,
   input  logic               rst,
   input  logic               ten_bit,
+  input  logic               test_enable,
   input  logic               res_valid,
   output logic               res_ready,
   input  logic               res_marker,
@@ -113,21 +114,21 @@ module recon_lane (
   clock_gate u_luma_gate (
     .clk         (clk),
     .enable      (take_sample && res_luma),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (luma_clk)
   );
 
   clock_gate u_cb_gate (
     .clk         (clk),
     .enable      (take_sample && (res_luma ? res_cb_step : !res_cr)),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (cb_clk)
   );
 
   clock_gate u_cr_gate (
     .clk         (clk),
     .enable      (take_sample && (res_luma ? res_cr_step : res_cr)),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (cr_clk)
   );
 
@@ -225,22 +226,21 @@ module recon_lane (
   end
 
   logic         data_clk;
+  logic [119:0] word_data;
 
   clock_gate u_data_gate (
     .clk         (clk),
     .enable      (word_pending || grey_load),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (data_clk)
   );
-
-  logic [119:0] word_data;
 
   always_ff @(posedge data_clk) begin
     word_data <= grey_load ? grey_word : row_word;
   end
 
   assign rw_data = {8'd0, word_data};
-  assign rw_addr          = {rw_trow[0], out_tx, out_half};
+  assign rw_addr = {rw_trow[0], out_tx, out_half};
 
   // TILE DONE
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module residual_decoder (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 ten_bit,
+  input  logic                 test_enable,
   input  logic                 tile_valid,
   output logic                 tile_ready,
   input  ofmt_pkg::tile_desc_t tile_desc,
@@ -112,11 +113,12 @@ module residual_decoder (
   assign buffer_shift  = beat_valid || align_shift || consume_shift;
 
   payload_buffer u_payload_buffer (
-    .clk        (clk),
-    .shift      (buffer_shift),
-    .write_data (beat_data),
-    .read_index (fetch_index),
-    .read_data  (fetch_word)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .shift       (buffer_shift),
+    .write_data  (beat_data),
+    .read_index  (fetch_index),
+    .read_data   (fetch_word)
   );
 
   always_ff @(posedge clk) begin
@@ -286,7 +288,13 @@ module residual_decoder (
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:    if (accept) state <= tile_desc.hdr_err ? FINISH : WAIT;
+        IDLE: begin
+          if (accept && tile_desc.hdr_err) begin
+            state <= FINISH;
+          end else if (accept) begin
+            state <= WAIT;
+          end
+        end
         WAIT:    if (start) state <= RUN;
         RUN:     if ((issue && sample == 7'd95) || overrun_now || axi_bad) state <= FINISH;
         FINISH:  if (mark) state <= IDLE;

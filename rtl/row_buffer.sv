@@ -229,11 +229,10 @@ module row_buffer #(
     end
   end
 
+  // quiet is read on clk_d2, so like the launch registers it loads only off the clk_d2 edges.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      quiet <= 1'b1;
-    end else begin
-      quiet <= (credit == CREDIT_BITS'(CREDIT)) && !line_open && !issue;
+    if (!d2_edge_next) begin
+      quiet <= rst || ((credit == CREDIT_BITS'(CREDIT)) && !line_open && !issue);
     end
   end
 
@@ -333,13 +332,17 @@ module row_buffer #(
   // The launch registers hold across every clk_mem edge that is a clk_d2 edge.
   logic              edge_before;
   logic [BEAT_W:0]   launch_before;
+  logic              quiet_before;
 
   always_ff @(posedge clk) begin
     edge_before   <= d2_edge_next;
     launch_before <= {launch_valid, launch_data};
+    quiet_before  <= quiet;
     if (!rst && edge_before) begin
       assert ({launch_valid, launch_data} === launch_before)
         else $error("row_buffer: launch register loaded next to a clk_d2 edge");
+      assert (quiet === quiet_before)
+        else $error("row_buffer: quiet loaded on a clk_d2 edge");
     end
   end
 
