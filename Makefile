@@ -6,10 +6,13 @@ JOBS      ?= 8
 
 export FLOW_HOME
 
+FLOW_BUILD := $(CURDIR)/build/flow
+
 .PHONY: all cases model-test lint bench function early check ci signoff clean
 
 all: detail_place
 
+include flow/signature.mk
 include flow/synth.mk
 include flow/stages.mk
 

@@ -14,9 +14,15 @@ SYNTH_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
+SIGNATURE_FILES_synth = $(SYNTH_ROOT)/flow/config.mk $(SYNTH_ROOT)/flow/synth.mk \
+                        $(sort $(wildcard $(SYNTH_ROOT)/rtl/*.sv)) $(SYNTH_ROOT)/constraints/cumbia_ofmt_func.sdc
+
 .PHONY: synth clean-synth
-synth:
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(call signature,synth)
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	$(SYNTH_ORFS) clean_synth
 	$(SYNTH_ORFS) synth
 
 clean-synth:
