@@ -71,9 +71,52 @@ set_input_delay {*}$outside -min 0 [get_ports cfg_* -filter "direction == input"
 set_output_delay {*}$outside -max 1700 [get_ports {cfg_req_ready cfg_rsp_data* cfg_rsp_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_req_ready cfg_rsp_data* cfg_rsp_valid}]
 
-# ROW BUFFER READ DATA
-# The row buffer's launch registers load only on clk_mem edges that are not
-# clk_d2 rising edges, so their data never change on an edge that clk_d2
-# samples. Hold is checked against the clk_d2 edge one clk_mem cycle before
-# the launch. An assertion in the row buffer checks the load phase.
+# CLK_MEM TO CLK_D4
+# clk_d4 rises on the clk_mem edge into divider phase 0, and the registers below change only
+# on edges into phase 3. Setup keeps the one clk_mem period up to the clk_d4 edge. Hold is
+# checked with the launch one clk_mem cycle after the clk_d4 edge instead of on it, which is
+# two cycles earlier than the real launch.
+
+# Status toward cfg_decoder
+# frame_control loads busy, start_pending, abort_busy, error_events and frame_count only while
+# phase_two is high, on the edge into phase 3. Their reset first acts on a held edge into
+# phase 3, where a reset request parks the divider. The frame_control check "status register
+# loaded on a clk_d4 edge" asserts that they hold across every clk_d4 rising edge.
+set_multicycle_path -hold 1 -start -from [get_cells -hierarchical {u_frame_control.busy* u_frame_control.start_pending* u_frame_control.abort_busy* u_frame_control.error_events* u_frame_control.frame_count*}] -to [get_clocks clk_d4]
+
+# Block reset
+# block_run drives rst_d4, a synchronous reset on the D pins of cfg_decoder. clock_reset loads
+# it on reset_load (divider_next of 3) and while the reset request is high. The first edge of a
+# request goes into phase 3 as well, because request_change parks the divider there, and later
+# request edges load the same value. The clock_reset check "a reset changed on a clk_d2 rising
+# edge" covers every clk_d4 rising edge too.
+set_multicycle_path -hold 1 -start -from [get_cells -hierarchical u_clock_reset.block_run*] -to [get_clocks clk_d4]
+
+# CLK_MEM TO CLK_D2
+# clk_d2 rises on the clk_mem edges into divider phases 0 and 2, and the registers below change
+# only on edges into phases 1 and 3. d2_edge_next is high in the clk_mem cycle before every
+# clk_d2 rising edge, so a register that loads only while it is low never loads on one. Setup
+# keeps the one clk_mem period up to the clk_d2 edge. Hold is checked with the launch one
+# clk_mem cycle after the clk_d2 edge instead of on it.
+
+# Row buffer read data
+# The launch registers load on launch_load, which is low whenever d2_edge_next is high. The
+# row buffer check "launch register loaded next to a clk_d2 edge" asserts this.
 set_multicycle_path -hold 1 -start -from [get_cells -hierarchical *u_buffer*launch_*] -to [get_clocks clk_d2]
+
+# Row buffer quiet
+# quiet feeds line_idle and loads only while d2_edge_next is low. The row buffer check "quiet
+# loaded on a clk_d2 edge" asserts this.
+set_multicycle_path -hold 1 -start -from [get_cells -hierarchical *u_buffer*quiet*] -to [get_clocks clk_d2]
+
+# Parameter stage
+# unit_params feeds the output formatter and loads only while d2_edge_next is low. The top
+# level check "parameter pipeline loaded on a clk_d2 edge" asserts this.
+set_multicycle_path -hold 1 -start -from [get_cells -hierarchical unit_params*] -to [get_clocks clk_d2]
+
+# Datapath reset
+# datapath_run drives dp_rst_d2, a synchronous reset on the D pins of the back end's clk_d2
+# flops. It shares the load enable of block_run, and the abort countdown behind it moves on
+# reset_load alone, so it changes only on edges into phase 3. The clock_reset check "a reset
+# changed on a clk_d2 rising edge" asserts this.
+set_multicycle_path -hold 1 -start -from [get_cells -hierarchical u_clock_reset.datapath_run*] -to [get_clocks clk_d2]
