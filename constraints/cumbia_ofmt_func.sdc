@@ -18,6 +18,8 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # MODE
 # Functional mode: the clock muxes pass clk_mem and the divider outputs.
 set_case_analysis 0 [get_ports scan_mode]
+# Functional mode holds the shift enable low. Its own timing belongs to the shift mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # UNCERTAINTY
 set_clock_uncertainty -setup 28.2 [get_clocks clk_mem]
