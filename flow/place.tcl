@@ -25,6 +25,10 @@ load_stage 6_scan_stitch
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Setup repair with placement wires and ideal clocks. The tree and its own
+# repair follow, so no margin is asked for here.
+repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,39 @@
+Runs
+====
+
+One line a run, newest last. Slack figures are at SS (0.63 V, 100 C) with 5% derates and the clock uncertainty of the
+limits. Before the clock tree the clocks are ideal and the wires are estimated from the placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth_lanes
+     - 551fa66
+     - Synthesis at LANES = 7, 8, 10
+     -
+     -
+     -
+     -
+     -
+     - 74,186 / 80,194 / 93,801 cells
+     - synth_lanes.rst
+   * - place_1
+     - 551fa66
+     - Detailed placement
+     - -1359.8, then -129.4 with scan_en held low
+     - -85,197.7 with scan_en held low
+     - not judged
+     - not run (global placement's routability estimate only)
+     - not run
+     - 76,417 cells, 12,202.7 um2, 54% of the core
+     - place_1.rst
