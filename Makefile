@@ -15,6 +15,7 @@ all: detail_place
 include flow/signature.mk
 include flow/synth.mk
 include flow/stages.mk
+include flow/checks.mk
 
 # MODEL AND CASES
 model-test:

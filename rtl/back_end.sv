@@ -156,12 +156,17 @@ module back_end #(
   // STREAM PORT REGISTERS
   logic port_frame_last;
 
+  // The markers are forced low without a beat, so they are never unknown at the port after reset.
+  logic [3:0] out_markers;
+
+  assign out_markers = {out_frame_last, out_tuser, out_tlast} & {4{out_valid}};
+
   skid_buffer #(.WIDTH(260)) u_port (
     .clk       (clk_d2),
     .rst       (rst_d2),
     .in_valid  (out_valid),
     .in_ready  (out_ready),
-    .in_data   ({out_frame_last, out_tuser, out_tlast, out_tdata}),
+    .in_data   ({out_markers, out_tdata}),
     .out_valid (m_axis_tvalid),
     .out_ready (m_axis_tready),
     .out_data  ({port_frame_last, m_axis_tuser, m_axis_tlast, m_axis_tdata})

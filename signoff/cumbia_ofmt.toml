@@ -2,7 +2,7 @@ include = "signoff/cumbia_ofmt.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/cumbia_ofmt/base/1_synth.v"
+synth = "build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
