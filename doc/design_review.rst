@@ -5,8 +5,64 @@ The plan was reviewed against the requirements before design work, by working co
 recomputing its budgets. Rows DR-1 to DR-12 are the faults that this review showed. The changes that followed were
 reviewed the same way, and rows R2-1 to R2-4 are the faults found then.
 
-Bench runs are named by the testbench's test argument (``test=NAME``). Scripts are under ``scripts/`` and run records
-under ``runs/``. Coverage that is not in place yet is marked planned.
+Each row names what covers it as built: a testbench run, one of our own checks (a make target and its script under
+``scripts/``) or a run record under ``runs/``. Where a cover is still missing, the row says so.
+
+Bench runs
+----------
+
+Sign-off runs the testbench once for each line of the bench arguments in ``design.json``, and names each run by those
+arguments. Every run compares each stream beat, with its TLAST and TUSER, against the cases written by the reference
+model. In every run the testbench's memory fails a burst that is misaligned, longer than 16 beats or crosses 4 KB, an
+address withdrawn or changed before arready, and rready low with a burst outstanding. The stream checker fails tvalid
+dropped without a handshake and data changed in a stall. The ports must be quiet in reset, and m_axis_aclk and
+cfg_clk must rise every second and every fourth clk_mem cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Run (bench arguments)
+     - What it checks
+   * - ``+test=workload``
+     - The 1536x32 workload frame with tready held high and a read latency of 100 clk_mem cycles. It prints
+       ``FIGURE d2_pixels_per_kcycle``
+   * - ``+test=cases +cases=depth_8to8,depth_10to8,depth_8to10,high_address +registers +junk_header``
+     - Register reset values, field masks, unmapped and read-only addresses, then four frames at every depth pair and
+       at a high address window, with junk in the ignored header bits of every request
+   * - ``+test=cases +cases=errors,errors_8bit,errors_axi +decerr=depth_10to8``
+     - Every header fault and both overrun kinds at 10 and 8 bits, SLVERR on a header beat and on two payload beats,
+       then a frame whose every read returns DECERR (grey frame, ERR_AXI alone, header beats read only)
+   * - ``+test=cases +cases=split4k,chroma_edge +latency=120 +ar_gap=20 +r_gap=20``
+     - Payloads and header runs across 4 KB, and chroma and luma steps across the stripe edge, under a slow memory
+   * - ``+test=backpressure``
+     - chroma_edge and errors_axi at a read latency of 200, with tready high half the time at random and a slow
+       configuration response path
+   * - ``+test=crop``
+     - The crop cases (tops at 4t, 4t+1, 4t+2 and 4t+3, a crop inside the second stripe), then five crops of the
+       workload frame, among them crops that skip a stripe and end inside one
+   * - ``+test=b2b``
+     - Frame 2's registers and START written while frame 1 runs, a second START dropped, frame 2 with its own
+       ARCACHE and ARPROT
+   * - ``+test=fullscale``
+     - A 64x4 frame of 10-bit samples near full scale, sent as 8 bits and checked against pixel words typed from the
+       rule, then the fullscale case
+   * - ``+test=reset``
+     - rst_n in mid-frame with bursts in flight, requests posted during the reset, register values after it and the
+       next frame
+   * - ``+test=abort_stall``
+     - An ABORT while idle, then an ABORT in a tready stall in mid-line, with register accesses and a START during the
+       abort
+   * - ``+test=abort_address``
+     - An ABORT with an address waiting on arready and a START pending
+   * - ``+test=backpressure +cases=workload,crop_top_4t1,b2b_b +seed=5``
+     - The workload and two cropped frames at a read latency of 200 with random tready
+
+The runs also check the RTL assertions of every unit, among them the phase rules of the clock crossings (see the
+specification, section Clocks and crossings).
+
+Review table
+------------
 
 .. list-table::
    :header-rows: 1
@@ -24,15 +80,21 @@ under ``runs/``. Coverage that is not in place yet is marked planned.
        slack of -762 ps.
      - High
      - clk_d2 leaves on m_axis_aclk and clk_d4 on cfg_clk, each a generated clock on its port. rst_n is synchronous to
-       clk_mem and registered without a synchronizer, and the reset sequencer fixes the divider phase.
-     - Four-state reset run (planned). Sign-off timing of both modes with the forwarded clocks defined (planned).
-       Bench run reset.
+       clk_mem and registered without a synchronizer, and the reset sequencer fixes the divider phase. The resets
+       release on an edge into divider phase 3, so every domain first runs on the clk_d4 rising edge after it.
+     - ``make reset-four-state``, which releases four resets at every divider phase and requires the first rise of
+       clk_d2, clk_d4, m_axis_aclk and cfg_clk on the clk_mem edge after the release. Every bench run checks the
+       forwarded clocks' rate and phase, and ``+test=reset`` resets in mid-frame. No run record holds the four-state
+       result yet. Sign-off timing of both modes with the forwarded clocks defined has not been run on a clock-tree
+       database.
    * - DR-2
      - AXI bursts crossed 4 KB. A 4-beat payload at beat 127 of a page covers bytes 4064 to 4191. On an 8K frame the
        headers of stripe 0, tile row 1 span bytes 3840 to 4351.
      - High
      - The fetcher splits every read at 4 KB. FIFO credit and the distributor count beats per tile, not bursts.
-     - Bench run split4k. The testbench's memory fails any burst that crosses 4 KB.
+     - ``+test=cases +cases=split4k,chroma_edge``, where split4k places 256 payloads and two header runs across 4 KB.
+       ``+test=abort_address`` reads the same case. The testbench's memory fails any burst that crosses 4 KB in every
+       run.
    * - DR-3
      - ABORT broke both master handshakes. tvalid dropped without a handshake and left a line without TLAST. An
        offered address was withdrawn, or its data returned after the datapath reset. A start written during the drain
@@ -40,47 +102,55 @@ under ``runs/``. Coverage that is not in place yet is marked planned.
      - High
      - An address already offered completes and its data count in the drain. The output finishes the line it has
        started, ending with TLAST, and then the datapath resets. A start written during the abort is held (R2-2).
-     - Bench run abort, with the ABORT in a tready-low stall in mid-line, with arvalid high and arready low, and a
-       configuration access and a start in the first cycle after the abort.
+     - ``+test=abort_stall``: the ABORT comes in a tready-low stall in mid-line, no beat moves in the stall, and
+       exactly the rest of the line follows, ending in TLAST. ``+test=abort_address``: the ABORT comes with arvalid
+       high and arready held low, the address stays offered for 200 cycles, only that burst is taken, and no burst is
+       owed when the abort ends.
    * - DR-4
      - rst_n in mid-frame left about 50 read beats in flight. Their data returned after release and were taken as the
        header reads of the next frame.
      - Medium
      - rst_n also resets the fabric side of the AXI port under the ARESETn rules, as the interface specification
        states.
-     - Bench run reset. rst_n in mid-frame resets the testbench's memory too, a new frame starts in the first cycle
-       after reset, and every pixel is checked.
+     - ``+test=reset``. rst_n falls in frame 2 with bursts owed, which the testbench's memory drops with the reset. A
+       START and three reads posted during the reset are taken only after it, the registers read 0, and every pixel
+       of the next frame is checked.
    * - DR-5
      - Requantizing 10 to 8 bits gave (v + 2) >> 2 = 256 for v = 1022 and 1023, which wraps or carries into the next
        channel. A model written from the same rule would agree with the RTL.
      - Medium
      - Clamp to 255 after rounding, in the interface specification, the model and the RTL.
-     - Bench run fullscale, against pixel words typed from the rule. Bench run depths.
+     - ``+test=fullscale``, against pixel words typed from the rule. ``+test=cases`` with the depth cases.
    * - DR-6
      - Frame raster order at 8K needs 7,680 row words in ping-pong (two tile rows of 960 words a line) against the
        1,024 of the four banks.
      - High if unstated
      - None to the memories. Output is in raster order within each 1024-pixel stripe, with TLAST per stripe line,
        TUSER[0] per frame and TUSER[1] per stripe, as the interface specification and the model state.
-     - Bench runs workload and crop, which check each beat's position, TLAST and TUSER over several stripes.
+     - ``+test=workload`` and ``+test=crop``, which check each beat's position, TLAST and TUSER over two stripes.
    * - DR-7
      - With chroma averaged across, pixel 1023 needs C[512], which is decoded only in the next stripe.
      - Medium
      - Across, both pixels of a pair take their co-sited chroma sample. Down, the causal average stays.
-     - Bench run chroma_edge, with chroma and luma steps at x = 1016 to 1031.
+     - ``+test=cases +cases=split4k,chroma_edge``, with chroma and luma steps at x = 1016 to 1031. ``+test=backpressure``
+       and ``+test=reset`` run chroma_edge too.
    * - DR-8
      - At 6 lanes a 1024-pixel tile row takes 11 rounds of about 100 cycles, 1,100 cycles against 1,024 of output.
        An 8K frame comes to 7.40 pixels per clk_d2 cycle against 7.47.
      - Medium
-     - LANES is set nearest 50,000 cells within 7 to 10. It is 8 as planned.
-     - Bench run workload, whose d2_pixels_per_kcycle must reach 7470 (sign-off goal bench_d2_pixels_per_kcycle).
+     - LANES is 7, the lowest count within 7 to 10 and the nearest to 50,000 cells (runs/synth_lanes.rst). At 7 lanes
+       the 64 tiles of a tile row take at most 10 rounds, about 1,000 cycles against 1,024 (estimate).
+     - ``FIGURE d2_pixels_per_kcycle`` of ``+test=workload`` at LANES = 7, 8000 against 7470 (runs/synth_lanes.rst),
+       checked by sign-off as the goal bench_d2_pixels_per_kcycle. The workload frame is 1536 pixels wide at a read
+       latency of 100 cycles. No run measures an 8K frame or the plan's 200 cycles of latency at full tready.
    * - DR-9
      - A crop top at 4t+2 averages chroma 2t and 2t+1, but chroma 2t is written to the line buffer on line 4t+1,
        which is not sent. A crop top at 4t needs chroma 2t-1 from the tile row above.
      - Medium
      - The crop applies after upsampling. The fetch starts at the tile row that holds the line above the crop top,
-       and the chroma schedule runs through the lines that are not sent.
-     - Bench run crop, with tops at 4t, 4t+1, 4t+2 and 4t+3 and a crop that ends inside a stripe.
+       and the chroma schedule runs through the line above an even crop top without sending it.
+     - ``+test=crop``, with tops at 4t, 4t+1, 4t+2 and 4t+3, crops that end inside a stripe, skip a stripe or end
+       inside a tile row.
    * - DR-10
      - A bit pointer straight into the 1024-bit payload buffer takes about 1,065 ps at SS (word select 410 ps, prefix
        count 170 ps, 10-bit add 270 ps) against about 844 ps of cell delay. At two cycles a residual, even 10 lanes
@@ -88,23 +158,28 @@ under ``runs/``. Coverage that is not in place yet is marked planned.
      - Medium
      - The loop is a 64-bit window with a 5-bit offset. The next word is fetched outside it, the escape length is
        formed in parallel, and SLVT is allowed on it.
-     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, with the loop paths listed in the run
-       record of the first placement (planned).
+     - runs/place_1.rst. Placed timing at SS with scan flops and ideal clocks. After setup repair in a scratch
+       session had mended the paths of the lane handshake, the worst path was the bit reader's offset register at
+       -0.4 ps. Timing with clock trees and routing is not recorded yet.
    * - DR-11
      - A crossbar in the bank channels would send all 8 lane words to both channels, about 1,290 nets across banks 1
        and 2 against about 1,150 free M6 tracks (112%).
      - Medium
      - Lane words are steered to their bank beside the lanes, and each channel receives only its two banks' buses.
        The count over an inner bank is derived in the specification, section Floorplan.
-     - Crossing counts printed by the floorplan stage. Congestion and overflow in the run record of the first global
-       route (planned). scripts/check_floorplan.* (planned).
+     - runs/place_1.rst. The floorplan counts 1,312 M6 tracks over a bank, and the placement counts 439 nets across
+       bank 3, 33% of them. Congestion from global route is still missing, since no global route has
+       been run. ``make check_floorplan`` holds the keep-outs and pin sides, with no result recorded yet.
    * - DR-12
      - The locked size of 100,000 cells lets the size check pass up to 150,000 synthesized cells, three times the
        planned 50,000.
      - Medium
      - Not changed. The locked figure is a ceiling against runaway synthesis, since synthesis settings alone move the
-       count by half. The planned size is held by LANES and by our own count of placed cells against 50,000.
-     - Cell count in each run record and in the README's table of targets (planned).
+       count by half. LANES is at the lowest count that carries 8K120, and even so the block is about 1.5 times the
+       planned 50,000 cells.
+     - runs/synth_lanes.rst: 74,186, 80,194 and 93,801 cells at 7, 8 and 10 lanes. ``make design-figures``
+       (scripts/design_figures.tcl) reports the placed count against 50,000. The first placement held 76,417 cells
+       (runs/place_1.rst).
    * - R2-1
      - The exported clocks are tapped at the port-register level and leave the receivers no tree delay. m_axis_aclk
        leaves at about 420 ps. A compositor that adds its own tree of 200 ps gets tready to the block 200 ps later
@@ -115,8 +190,9 @@ under ``runs/``. Coverage that is not in place yet is marked planned.
      - Open. The fix considered is to export the divider phase, timed on clk_mem, in place of the clocks. Until then
        the integration notes require the receivers' port registers to be clocked at the same 420 ps insertion from
        the clk_mem source, not through a tree hung from m_axis_aclk or cfg_clk. The interface is not changed yet.
-     - None in the block's own sign-off, which cannot see it. scripts/check_clock_tree.* will report the insertion at
-       m_axis_aclk and cfg_clk (planned). The receivers' side is checked only at chip level.
+     - None. The block's own sign-off cannot see it, and ``make clock-tree`` (scripts/clock_tree.tcl) reports the
+       domain windows but not yet the insertion at m_axis_aclk and cfg_clk. The receivers' side is checked only at
+       chip level.
    * - R2-2
      - ABORT closed the configuration port until the datapath left reset. The output waits for the compositor to take
        the rest of its line, so while the compositor stalls, software can neither read STATUS nor act, and the two
@@ -124,14 +200,17 @@ under ``runs/``. Coverage that is not in place yet is marked planned.
      - High
      - The configuration port stays usable during an abort. STATUS.ABORT_BUSY shows it, and only a frame start is
        held until the datapath has left reset.
-     - Bench run abort.
+     - ``+test=abort_stall``. With tready held low, STATUS is read six times and FRAME_SIZE once during the abort, and
+       a START written then is held (ABORT_BUSY and START_PENDING) and runs after the abort.
    * - R2-3
      - A START written while a frame ran had no defined outcome. It could be lost, restart the frame, or run the next
        frame with parameters rewritten under it.
      - Medium
      - One start is held and taken after the running frame's last beat has been accepted. STATUS.START_PENDING tells
        software when the registers may be rewritten. A second start is dropped and sets ERR_START.
-     - Bench run restart (planned). Bench run cfg_during_frame for parameter writes while BUSY (planned).
+     - ``+test=b2b``. The second frame's registers and START written during frame 1 set START_PENDING, a second
+       START sets ERR_START, frame 1 keeps its own ARCACHE and ARPROT, and frame 2 reads with its own only after
+       frame 1 has ended. ``+test=abort_address`` cancels a START pending at the ABORT.
    * - R2-4
      - A tile error found late (an overrun or an AXI error on a later beat) came after some of the tile's row words
        were in the row buffer, and a count of word writes could release the half before the rest was grey. The
@@ -139,4 +218,5 @@ under ``runs/``. Coverage that is not in place yet is marked planned.
      - Medium
      - The lane rewrites all eight row words of the tile as mid-grey before it reports the tile done. The row buffer
        counts finished tiles, not word writes.
-     - Bench run errors.
+     - ``+test=cases +cases=errors,errors_8bit,errors_axi +decerr=depth_10to8``. errors holds both overrun kinds, and
+       errors_axi puts SLVERR on the last beat of a raw tile. ``+test=backpressure`` runs errors_axi under stalls.

@@ -33,8 +33,10 @@ cfg_clk       south   clk_d4     The clk_d4 tree at the level of the configurati
 ============= ======= ========== ================================================================================
 
 After reset the first rising edges of clk_d2 and clk_d4 fall on the same clk_mem edge, a fixed number of clk_mem
-cycles after rst_n rises. Both outputs are generated clocks on their ports in the block's SDC. No data are timed
-against them.
+cycles after rst_n rises. It is also the first edge on which the block's logic runs after reset. Each change of the
+registered rst_n, falling or rising, parks the divider with both divided clocks low for four clk_mem cycles, so
+m_axis_aclk and cfg_clk pause at both ends of a reset. Both outputs are generated clocks on their ports in the block's
+SDC. No data are timed against them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -71,7 +73,8 @@ uncertainty) becomes 590 ps. In the other direction tdata loses 200 ps of hold m
 still sign off clean, since no data are timed against the exported clock. cfg_clk and the configuration network have
 the same fault. The change considered is to export the divider phase as a signal timed on clk_mem, so that the
 receivers build their divided clocks on their own 420 ps trees. It has not been made, and the ports stay as they are
-in the interface specification until it is.
+in the interface specification until it is. The block's clock-tree check does not yet report the insertion at
+m_axis_aclk and cfg_clk.
 
 
 Edges and pins
@@ -105,8 +108,9 @@ shift     1           1         scan_clk (100 MHz) on every flop, divider includ
 
 scan_mode is static. It switches the block's clock muxes and must not change while the block runs. scan_en is also the
 test enable of every clock gate and must be held low in functional operation. The chains are stitched in the layout
-and their lengths lie within 10% of each other (about 1,000 flops each, an estimate until stitching). The RTL has
-scan_out tied low, and chip-level RTL simulation sees no chain. Only the final netlist has them.
+and their lengths lie within 10% of each other, about 1,160 flops each for the 18,582 flops of the synthesized netlist
+(runs/synth_lanes.rst). The RTL has scan_out tied low, and chip-level RTL simulation sees no chain. Only the final
+netlist has them.
 
 
 Power
@@ -135,9 +139,9 @@ Netlist                          Final gate-level netlist with the scan chains
 SPEF                             Parasitics extracted from the final layout
 SDC, func mode                   constraints/cumbia_ofmt_func.sdc
 SDC, shift mode                  constraints/cumbia_ofmt_shift.sdc
-Clock-tree reports               Insertion delay and skew of clk_mem, clk_d2 and clk_d4, and the insertion
-                                 at m_axis_aclk and cfg_clk, from scripts/check_clock_tree.* (not yet
-                                 written)
+Clock-tree reports               Insertion delay and skew of clk_mem, clk_d2 and clk_d4 at SS and FF, from
+                                 ``make clock-tree`` (scripts/clock_tree.tcl). The insertion at
+                                 m_axis_aclk and cfg_clk is not reported yet
 ================================ =========================================================================
 
 The Makefile builds the views from the routed database. If the design is not signed off, the README says so and the

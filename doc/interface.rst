@@ -152,10 +152,11 @@ registers, 420 ps after the clk_mem pin. The receivers' port registers must be c
 from the clk_mem source, as the integration notes describe.
 
 rst_n is synchronous to clk_mem and is registered at the pin. The SoC releases it on a clk_mem edge, as it does
-for every block that divides clk_mem. The divider stops at the phase where both divided clocks are low for four
-clk_mem cycles after rst_n falls and then runs, so the divided domains see clock edges while their resets are
-held. When rst_n rises, the resets of the clk_mem, clk_d2 and clk_d4 logic release together on a clk_d4 rising
-edge. The first clk_d2 and clk_d4 rising edges after reset fall on the same clk_mem edge.
+for every block that divides clk_mem. Each time the registered rst_n changes, when it falls and when it rises, the
+divider stops for four clk_mem cycles at the phase where both divided clocks are low and then runs, so the divided
+domains see clock edges while their resets are held. When rst_n rises, the resets of the clk_mem, clk_d2 and
+clk_d4 logic release together on the clk_mem edge before a clk_d4 rising edge. That clk_d4 rising edge, which is
+also a clk_d2 rising edge, is the first on which the logic of any of the three clocks runs.
 
 rst_n also resets the fabric side of the AXI port, under the ARESETn rules, so no burst is outstanding after it.
 While the logic behind a port is in reset the port accepts nothing: m_axi_arvalid, m_axis_tvalid,
@@ -465,7 +466,7 @@ values. ABORT_BUSY is high from the ABORT write until the datapath has left rese
 2. Outstanding bursts drain with m_axi_rready high.
 3. If the stream port has sent part of a stripe line, it sends the rest of that line's beats with whatever the
    row buffer holds, ending with TLAST. It waits for m_axis_tready to do so.
-4. The datapath resets and then leaves reset on a clk_d4 rising edge.
+4. The datapath is held in reset for two clk_d4 periods and runs again from a clk_d4 rising edge.
 
 The configuration port keeps working during an abort, so STATUS can be read while the compositor stalls the
 stream. Only a frame start is held back. A start that is pending at the ABORT write is cancelled. A start written

@@ -13,8 +13,9 @@ power grid, flow and sign-off.
 We keep the block flat. Flat timing is then the sign-off timing itself, with no budgets between partitions to keep
 true.
 
-This document quotes no run result. Every figure below that rests on the plan or on the typical-only SRAM models is
-marked as an estimate, and where a figure will come from a run, the check or script that gives it is named.
+A figure measured in a run names its run record (``runs/NAME.rst``). Figures that rest on the plan or on the
+typical-only SRAM models are marked as estimates, and where a figure is still to come from a run, the check or script
+that gives it is named.
 
 
 Units and pipeline
@@ -33,18 +34,24 @@ fetch_fifo         clk_mem   64 beats in four 64x64 two-port macros, one 64-bit 
 distributor        clk_mem   Hands tile n of the frame to lane n mod LANES and moves its beats into that lane
 residual_decoder   clk_mem   Per lane: payload buffer of 4 beats, bit reader, Rice decoder, tile state machine
 recon_lane         clk_mem   Per lane: prediction, add and clamp, chroma store, row word assembly
+tile_order         clk_mem   Replays the hand-out of tiles to lanes, gives each lane's tile its row-buffer half and
+                             its tile-row barrier, reports finished tiles by walk row
 bank_crossbar      clk_mem   Steers each lane word onto its bank's write bus beside the lanes, reads first
-row_buffer         clk_mem   Four 256x128 banks in two ping-pong halves, tile-row barrier, read sequencer
-output_formatter   clk_d2    Crop, 4:2:0 to 4:4:4 upsampling, requantizing, pixel packing, stream port
+row_buffer         clk_mem   Four 256x128 banks in two ping-pong halves, the output walk with the crop, the read
+                             sequencer and the launch registers toward clk_d2
+row_walker         clk_mem   Walks the fetched tile rows stripe by stripe, for tile_order and row_buffer
+output_formatter   clk_d2    4:2:0 to 4:4:4 upsampling, requantizing, pixel packing, stream port
 chroma_line        clk_d2    64x256 macro holding the previous chroma line of the stripe
 cfg_decoder        clk_d4    Packet decode, register file, read responses
 frame_control      clk_mem   Start, parameter shadow, busy, error collection, abort sequence, frame count
 clock_reset        all       Divider, clock muxes, reset register and sequencer, datapath reset for an abort
 ================== ========= ==========================================================================================
 
-The top parameter ``LANES`` sets the number of decode lanes. It is 8 as planned, and 6 to 10 is legal. At the first
-synthesis it is set to come nearest 50,000 placed cells within 7 to 10, because six lanes cannot carry 8K120 through
-the tile-row barrier (see Rates and latency).
+The top parameter ``LANES`` sets the number of decode lanes, and 6 to 10 is legal. It is 7. The plan set it to come
+nearest 50,000 placed cells within 7 to 10, because six lanes cannot carry 8K120 through the tile-row barrier (see
+Rates and latency). Synthesis of the same RTL gave 74,186 cells at 7 lanes, 80,194 at 8 and 93,801 at 10
+(runs/synth_lanes.rst). Every count is above 50,000, so we took the lowest, 7. Seven lanes still carry 8K120, as the
+next section shows.
 
 A lane decodes a whole tile. It decodes the 32 chroma samples first and holds them, then the 64 luma samples, and
 emits a row word as soon as its 8 luma samples are known. The decoder takes one residual per clk_mem cycle, and the
@@ -53,9 +60,11 @@ add and clamp of each sample take one clk_mem cycle.
 The bit reader's loop is a 64-bit window with a 5-bit offset (prefix count, length, shift). The next 32-bit word of
 the payload buffer is fetched outside the loop and the escape length is formed in parallel. The longest code, the
 escape, is 16 + 11 = 27 bits, which the window with a 5-bit offset always covers. At SS about 844 ps of cell delay
-remain in 938 ps after the 3% uncertainty, register overhead and 5% OCV. We estimate the loop at about 800 ps and
-allow SLVT on it. A bit pointer straight into the 1024-bit payload buffer would take about 1,065 ps and is not used.
-Both loop figures are estimates until the placed timing at SS lists the loop paths.
+remain in 938 ps after the 3% uncertainty, register overhead and 5% OCV. We estimated the loop at about 800 ps and
+allow SLVT on it. A bit pointer straight into the 1024-bit payload buffer would take about 1,065 ps (estimate) and is
+not used. In the first placement, after setup repair in a scratch session had mended the paths of the handshake
+between the lanes and the crossbar, the worst path was the bit reader's offset register at -0.4 ps, at SS with ideal
+clocks (runs/place_1.rst).
 
 
 Rates and latency
@@ -64,30 +73,33 @@ Rates and latency
 8K120 4:2:0 is 7680 x 4320 pixels at 120 frames per second. It needs 3.98 Gpixels/s out and 5.97 Gsamples/s in (1.5
 samples per pixel).
 
-* Decode. Eight lanes at one sample a cycle give 8 x 1066 MHz = 8.53 Gsamples/s. A 96-sample tile takes a lane
-  about 100 cycles, which brings the delivered rate to 8 x 96 / 100 x 1066 MHz = 8.19 Gsamples/s.
+* Decode. Seven lanes at one sample a cycle give 7 x 1066 MHz = 7.46 Gsamples/s. A 96-sample tile takes a lane
+  about 100 cycles (estimate), which brings the delivered rate to 7 x 96 / 100 x 1066 MHz = 7.16 Gsamples/s.
 * Output. One beat of 8 pixels per clk_d2 cycle gives 8 x 533 MHz = 4.26 Gpixels/s. 8K120 needs
   3.98 G / 533 MHz = 7.47 pixels per clk_d2 cycle. The testbench's workload run prints
   ``FIGURE d2_pixels_per_kcycle N`` (pixels per 1000 clk_d2 cycles, first beat to last, tready held high), which must
-  reach 7470. Its frame holds one full 1024-pixel stripe and a 512-pixel last stripe.
+  reach 7470. Its frame holds one full 1024-pixel stripe and a 512-pixel last stripe, read with a latency of 100
+  clk_mem cycles. At LANES = 7 it gave 8000 (runs/synth_lanes.rst), the full rate of the port.
 * Tile-row barrier. Row words of tile row t+2 wait until tile row t has left its half of the row buffer. A tile row
-  of a 1024-pixel stripe is 64 tiles. At 8 lanes that is 8 rounds of about 100 cycles, 800 clk_mem cycles, against
-  4 lines x 128 beats = 512 clk_d2 cycles = 1024 clk_mem cycles of output. At 6 lanes it is 11 rounds, 1,100 cycles,
-  so decode falls behind the output. Over an 8K frame (seven 1024-pixel stripes and one of 512) six lanes give
-  (7 x 4096 + 2048) pixels in (7 x 550 + 300) clk_d2 cycles per tile row, 7.40 pixels per clk_d2 cycle against 7.47.
+  of a 1024-pixel stripe is 64 tiles. At 7 lanes they take about 64 / 7 x 100 = 914 clk_mem cycles, and at most
+  10 rounds of about 100 cycles, 1,000 cycles, against 4 lines x 128 beats = 512 clk_d2 cycles = 1,024 clk_mem
+  cycles of output. At 6 lanes it is 11 rounds, 1,100 cycles, so decode falls behind the output. Over an 8K frame
+  (seven 1024-pixel stripes and one of 512) six lanes give (7 x 4096 + 2048) pixels in (7 x 550 + 300) clk_d2 cycles
+  per tile row, 7.40 pixels per clk_d2 cycle against 7.47.
 * Row buffer. Per tile row of a 1024-pixel stripe there are 64 x 8 = 512 word writes and 4 x 128 x 2 = 1,024 word
   reads, in the 1,024 clk_mem cycles that the output takes. Four banks give 4,096 slots in that time, of which
   1,536 are used (37.5%).
 * Fetch. A tile row of raw 10-bit tiles is 64 x 4 = 256 payload beats, plus 16 beats of headers (64 x 8 bytes).
   At the output's pace of 1,024 cycles per tile row the payload needs 0.25 beats a cycle. With the plan's 200 cycles
-  of read latency that is 50 beats in flight, within the fetch FIFO's 64. The lanes at full speed would take
-  0.32 beats a cycle (4 beats per 100 cycles per lane), which at 200 cycles would need all 64 beats of the FIFO.
-  A row of raw tiles therefore decodes at the FIFO's limit, which is still ahead of the output.
-* Latency. A row-buffer read reaches its output beat within 12 clk_mem cycles when no write contends. The RTL carries
-  an assertion of it.
+  of read latency that is 50 beats in flight, within the fetch FIFO's 64. Seven lanes at full speed would take
+  0.28 beats a cycle (4 beats per 100 cycles per lane), 56 beats in flight at 200 cycles. A row of raw tiles
+  therefore decodes within the FIFO's limit. The backpressure runs of the testbench read at 200 cycles of latency.
+* Latency. A row-buffer read reaches the launch register toward clk_d2 within 12 clk_mem cycles. The RTL carries an
+  assertion of it.
 
 The decode and fetch figures rest on the estimated 100 cycles per tile and on the plan's memory latency. The output
-figure is measured by the workload run and checked by sign-off as the goal ``bench_d2_pixels_per_kcycle``.
+figure is measured by the workload run and checked by sign-off as the goal ``bench_d2_pixels_per_kcycle``. No run
+has yet measured a full 8K frame.
 
 
 Row word and row buffer
@@ -106,18 +118,48 @@ Bits             Contents
 ================ ==========================================================================================
 
 A tile gives 8 row words, for tile lines 0 to 3 and h = 0 and 1. The bank is the tile line (0 to 3). The 8-bit address
-is {trow[0], x/8}, where trow is the tile row and x/8 = 2 tx + h is the beat position within the stripe. The upper
-address bit picks the ping-pong half. One half holds one tile row of a 1024-pixel stripe, 128 words of each line in
-its own bank. The two halves together fill the four 256-word banks.
+is {half, x/8}, where x/8 = 2 tx + h is the beat position within the stripe. One half holds one tile row of a
+1024-pixel stripe, 128 words of each line in its own bank. The two halves together fill the four 256-word banks.
 
-The crossbar takes a lane word only when its half is open for that tile row, and reads have priority over writes. A
-half is full when the count of finished tiles for its tile row equals the stripe's tile count. It is then read line by
-line and released after its last line. Output line y of the tile row reads bank y and bank y^1 (y here taken mod 4) at
-the same address, one 256-bit read per clk_d2 cycle that gives 8 Y, 4 Cb and 4 Cr for 8 pixels.
+Halves and barrier
+~~~~~~~~~~~~~~~~~~
+
+The row buffer takes its half and barrier from the walk, not from the lanes. Row w of the walk (counted over the whole
+frame, across stripes) fills half w mod 2. Tiles go to lane n mod LANES in walk order and each lane finishes its tiles
+in order, so tile_order replays the hand-out with its own row walker and keeps a queue of up to four tiles per lane,
+each tagged with its walk row mod 8. A lane's word is taken only while the half of its oldest tile is filling that
+tag's row.
+
+The lanes also carry a 2-bit tag, the tile row mod 4, and the upper address bit, the tile row mod 2. Both restart at
+the top of each stripe. A stripe with an odd number of fetched tile rows would then give the first row of the next
+stripe the same half as the last row before it, and two rows in flight across a stripe boundary can carry the same
+tag. The lanes' tag
+and upper address bit are therefore only compared by assertions.
+
+The crossbar takes a lane word only when its half is open, and reads have priority over writes. A half is full when
+the count of finished tiles for its row equals the stripe's tile count. It is then read line by line and released
+after its last line.
 
 The half counts finished tiles rather than word writes because a tile found bad late in decoding is rewritten. The
 lane then sends all eight of its row words again as mid-grey before it reports the tile done. A count of word writes
 would reach its total early and release the half while grey words are still on their way.
+
+Reads and output
+~~~~~~~~~~~~~~~~
+
+The output walk reads, in each tile row, the lines from the one above an even crop top (an odd top needs none) to the
+crop bottom, and only the beats inside [LEFT, RIGHT). Output line y of the tile row reads bank y and bank y^1 (y here
+taken mod 4) at the same address, once per clk_d2 cycle. Of the 256 bits read, the beat takes 8 Y from bank y and
+4 Cb and 4 Cr from the pair. The line above the crop top is read for its chroma and not sent.
+
+A read is issued only with credit from the output formatter, whose input FIFO holds 4 beats. The read register loads
+on a clk_mem edge midway between clk_d2 edges, the banks read on the next edge, and the data reach the launch
+registers on the midway edge after that. The crossing to clk_d2 is 175 bits: 80 of luma, 40 of Cb, 40 of Cr and 15 of
+beat tags (send, first and last beat of the line, odd line, frame top, beat number, first beat of the stripe and of the
+frame, last beat of the frame).
+
+The stream port registers are a skid buffer on clk_d2. TLAST, TUSER and the internal frame-end flag are forced low
+in every cycle without a beat, so they are never unknown at the port after reset.
 
 
 Chroma schedule
@@ -145,10 +187,12 @@ that half has been released. It is therefore saved on line 3 of the tile row bef
 
 The chroma line buffer is a 64x256 macro on clk_d2. One entry holds the chroma of two beats (2 x 80 bits), and 64
 entries cover the 128 beats of a 1024-pixel stripe line. It is read every second beat on even lines and written every
-second beat on odd lines, and one port is enough for that.
+second beat on odd lines, and one port is enough for that. The macro has no write mask, so an even beat waits in a
+register and the entry is written with the odd beat or at the end of the line.
 
-Lines of fetched tile rows outside [TOP, BOTTOM) run through this schedule but are not sent. This is why the fetch of
-a stripe starts at the tile row that holds the line above the crop top.
+Only the crop columns pass through the line buffer, and they are the same on every line. The line above the crop top
+runs through the schedule without being sent. This is why the fetch of a stripe starts at the tile row that holds the
+line above the crop top.
 
 
 Clocks and crossings
@@ -167,8 +211,9 @@ scan_clk      pin scan_clk, shift mode only      10 ns     port scan_clk
 
 Insertion delay is counted at SS from the clk_mem pin to every flop and macro clock pin, divider included for the
 divided clocks. With a skew limit of 80 ps within a domain, every sink must lie within 40 ps of its domain's target,
-which gives the windows in the table. clk_d2 and clk_d4 sinks are 420 - 350 = 70 ps later than clk_mem sinks. The
-windows are measured by scripts/check_clock_tree.* on the clock-tree database. The script is not written yet.
+which gives the windows in the table. clk_d2 and clk_d4 sinks are 420 - 350 = 70 ps later than clk_mem sinks.
+``make clock-tree`` measures the windows with ``scripts/clock_tree.tcl`` on the clock-tree database, with the OCV
+derates taken off. The windows are bars at SS, and FF is reported only. No run record holds its result yet.
 
 Divider
 ~~~~~~~
@@ -186,9 +231,9 @@ s     clk_d2  clk_d4  d2_edge_next  d4_edge_next
 3     0       0       1             1
 ===== ======= ======= ============= =============
 
-clk_d2 rises on the edges that take s to 0 and to 2, and clk_d4 on the edge that takes s to 0. The phase enables
-``d2_edge_next`` and ``d4_edge_next`` are registered in clock_reset and are high in the clk_mem cycle whose ending
-edge is a clk_d2 or clk_d4 rising edge.
+clk_d2 rises on the edges that take s to 0 and to 2, and clk_d4 on the edge that takes s to 0. The edges into
+phases 1 and 3 raise neither divided clock. The phase enables ``d2_edge_next`` and ``d4_edge_next`` are registered in
+clock_reset and are high in the clk_mem cycle whose ending edge is a clk_d2 or clk_d4 rising edge.
 
 Three clock muxes (wrapper ``clock_mux``, an AO22x2 with an inverter on the select) sit at the roots of the clk_mem,
 clk_d2 and clk_d4 trees. In shift mode they put scan_clk on all three trees, and all flops shift on scan_clk, the
@@ -207,37 +252,66 @@ Crossings
 
 The three functional clocks are one synchronous family. There is no false path and no clock group among them, and all
 paths between them are timed. Default timing gives a clk_mem to clk_d2 or clk_d4 path one clk_mem period, which is
-enough for ordinary logic. Because the divided sinks are 70 ps late, the clk_mem to clk_d2 paths set hold at FF and
-the clk_d2 or clk_d4 to clk_mem paths lose 70 ps of setup.
+enough for ordinary logic. Because the divided sinks are 70 ps late, the clk_mem to clk_d2 and clk_d4 paths set hold at
+FF and the paths the other way lose 70 ps of setup.
 
-Slower-domain signals (START, ABORT, frame done) are sampled on clk_mem only in the first clk_mem cycle after their
-own clock edge. A one-cycle pulse there is then seen once. Signals toward the slower domains (``frame_start``,
-``abort_drain``) change only in a cycle with ``d4_edge_next`` high. A clk_d2 or clk_d4 register then sees such a pulse
-in one of its own cycles.
+Every clk_mem register that clk_d2 or clk_d4 logic reads changes only on the clk_mem edges into divider phases 1 and 3,
+which raise neither divided clock. There are two reasons. The divided clocks come out of flops clocked by clk_mem, so in
+a zero-delay simulation of the netlist a divided-clock flop is clocked after the clk_mem flops of the same edge and
+would take a value changed on its own edge. At FF the divided sinks lie later than the clk_mem sinks, so a launch on a
+divided edge would need hold buffers on every bit that crosses.
 
-The 256-bit row-buffer read data are the only multicycle path. The launch register loads only when ``d2_edge_next`` is
-low, that is on the clk_mem edge midway between two clk_d2 rising edges, and it holds its value across the next clk_d2
-rising edge, which captures it. Setup keeps its one clk_mem period (938 ps, plus the 70 ps of later capture). The
-default hold check would pair the capture with a launch on the same clk_d2 edge, which never happens, and would put
-hold buffers on 256 bits for no reason. The SDC therefore carries a hold multicycle of one clk_mem period from the
-launch register to clk_d2, with its reason written beside it. The RTL asserts that the register never loads on the
-clk_mem edge that ends a cycle with ``d2_edge_next`` high.
+Each such register carries an RTL assertion that it holds across the divided edges, and the SDC gives its group a
+hold multicycle of one clk_mem period (``set_multicycle_path -hold 1 -start``) toward the capturing clock. Hold is then
+checked against a launch one clk_mem cycle after the capturing edge, the earliest real launch. Setup keeps its one
+clk_mem period up to the capturing edge. The table gives the divider phases on whose entering edges each register may
+change.
+
+============================== =============== ======================== ======== ==========================================
+Register                       Module          Read by                  Phase    Assertion
+============================== =============== ======================== ======== ==========================================
+block_run (rst_mem, rst_d4)    clock_reset     cfg_decoder (clk_d4)     3        a reset changed on a clk_d2 rising edge
+datapath_run (dp_rst_d2)       clock_reset     back end (clk_d2)        3        a reset changed on a clk_d2 rising edge
+busy, start_pending,           frame_control   cfg_decoder (clk_d4)     3        status register loaded on a clk_d4 edge
+abort_busy, error_events,
+frame_count
+unit_params                    cumbia_ofmt     output formatter         1 and 3  parameter pipeline loaded on a clk_d2 edge
+                                               (clk_d2)
+launch_valid, launch_data      row_buffer      output formatter         1 and 3  launch register loaded next to a clk_d2
+(175 bits)                                     (clk_d2)                          edge
+quiet                          row_buffer      line_idle (clk_d2)       1 and 3  quiet loaded on a clk_d2 edge
+============================== =============== ======================== ======== ==========================================
+
+A register that loads only while ``d2_edge_next`` is low changes only on the edges into phases 1 and 3. The status
+registers load only on the edge into phase 3. The reset registers load on the
+edges into phase 3 and while the reset request is high. The first edge of a request goes into phase 3 as well,
+because a change of the request parks the divider there. The comments of ``constraints/cumbia_ofmt_func.sdc`` give the
+same reasons beside each exception.
+
+Slower-domain signals toward clk_mem (START, ABORT and the parameter registers from clk_d4, frame done from clk_d2)
+are sampled only in the first clk_mem cycle after their own clock edge, so a one-cycle pulse there is seen once. The
+credit return from the output formatter holds for two clk_mem cycles and is counted only in the cycle before a clk_d2
+edge. These paths keep the default one clk_mem period. ``frame_start`` and ``abort_drain`` are read by clk_mem logic
+only. frame_control still asserts that frame_start is high only in a cycle with ``d4_edge_next`` high and that
+abort_drain changes only on the edge into such a cycle.
 
 Parameter shadow
 ~~~~~~~~~~~~~~~~
 
-The configuration registers live on clk_d4. When a frame starts, frame_control copies them into a clk_mem shadow at a
-fixed divider phase, in the first clk_mem cycle after a clk_d4 rising edge. The registers change only on clk_d4 edges,
-which makes the copy an ordinary one-period path with no exception. ``frame_start`` follows in the next cycle with
-``d4_edge_next`` high. The shadow is pipelined to each lane (each lane registers its copy before use). No path from
-the register file reaches all lanes in one cycle.
+The configuration registers live on clk_d4. When a frame starts, frame_control copies them into a clk_mem shadow in
+the first clk_mem cycle after a clk_d4 rising edge, on the edge into phase 1. The registers change only on clk_d4
+edges, which makes the copy an ordinary one-period path with no exception. One more register stage, ``unit_params``
+in the top level, takes the shadow on the edge into phase 3, and ``frame_start`` is high in the cycle that follows,
+the one with ``d4_edge_next`` high. The stage gives the long nets to the units a full cycle, and each lane registers its
+copy of IN_10BIT again before use. No path from the register file reaches all lanes in one cycle.
 
 Clock gates
 ~~~~~~~~~~~
 
-Clock gates are ICGx1 cells behind the wrapper ``clock_gate``, with their test enable on scan_en. They gate each
-lane's payload buffer and chroma store, the wide register banks that are rarely written. No input is asynchronous, so
-the block has no synchronizer.
+Clock gates are ICGx1 cells behind the wrapper ``clock_gate``, with their test enable on scan_en. They gate the wide
+register banks that are rarely written: in each lane the payload buffer, the luma, Cb and Cr stores and the output
+word, five a lane and 35 at LANES = 7 (runs/synth_lanes.rst). No input is asynchronous, so the block has no
+synchronizer.
 
 
 Reset and abort
@@ -248,12 +322,18 @@ holds it low for at least 16 clk_mem cycles. It is registered at the pin and tim
 synchronizer, which fixes the divider phase after reset. rst_n also resets the fabric side of the AXI port, and no
 burst is outstanding after it.
 
-The sequencer in clock_reset parks the divider at s = 3 for four clk_mem cycles when the registered reset request
-changes, and then lets it run. The divided domains therefore see clock edges while their resets are held. The park on
-release as well as on assertion matters at power-up, when rst_n is already low at the first edge and no assertion is
-seen. On release the clk_mem, clk_d2 and clk_d4 resets leave together on a clk_d4 rising edge, which is also a clk_d2
-rising edge. The 16 cycles cover the pin register, the four-cycle park and two clk_d4 periods of running divider.
-Every divided flop therefore sees a rising edge of its clock with its reset asserted.
+The sequencer in clock_reset parks the divider at s = 3 for four clk_mem cycles whenever the registered reset request
+changes, at assertion and at release, and then lets it run. The divided domains therefore see clock edges while their
+resets are held. The park on release matters at power-up, when rst_n is already low at the first edge and no
+assertion is seen.
+
+The resets come from two clk_mem registers in clock_reset, ``block_run`` and ``datapath_run``. They are stored
+inverted, so a two-state simulation starts with every reset asserted. They load only on the clk_mem edges into
+phase 3, and also while the request is high, so the edge after rst_n is first sampled low asserts every reset. After
+the request drops, the domains stay in reset over two clk_d4 rising edges. The resets then release on the next edge
+into phase 3, and all three domains first act on the clk_d4 rising edge that follows, which is also a clk_d2 and a
+clk_mem rising edge. The 16 cycles cover the pin register, the four-cycle park and two clk_d4 periods of running
+divider, so every divided flop sees a rising edge of its clock with its reset asserted.
 
 Every flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset.
 
@@ -262,13 +342,13 @@ Reset         Asserted by                      Logic reset
 ============= ================================ ==============================================================
 rst_mem       rst_n                            frame_control (clk_mem)
 rst_d4        rst_n                            cfg_decoder (clk_d4)
-dp_rst_mem    rst_n or the abort sequence      fetch, lanes and the clk_mem side of the row buffer
+dp_rst_mem    rst_n or the abort sequence      fetch, lanes and the clk_mem side of the back end
 dp_rst_d2     rst_n or the abort sequence      output formatter and chroma line buffer (clk_d2)
 ============= ================================ ==============================================================
 
-All four are clk_mem registers in clock_reset and change together. There is no reset of one clock domain alone. The
-ping-pong state of the row buffer spans clk_mem and clk_d2, and the datapath of both is always reset together. clk_d4
-is reset by rst_n only.
+rst_mem and rst_d4 come from ``block_run``, dp_rst_mem and dp_rst_d2 from ``datapath_run``. There is no reset of one
+clock domain alone. The ping-pong state of the row buffer spans clk_mem and clk_d2, and the datapath of both is always
+reset together. clk_d4 is reset by rst_n only.
 
 Abort
 ~~~~~
@@ -279,9 +359,10 @@ values. STATUS.ABORT_BUSY is high from the write until the datapath has left res
 1. The fetcher stops issuing. An address already offered completes its handshake and its data are counted.
 2. Outstanding bursts drain with rready high.
 3. If the stream port has sent part of a stripe line, it sends the rest of that line's beats, whatever the row buffer
-   holds, and ends the line with TLAST.
-4. The clk_mem and clk_d2 datapath resets assert together for at least four clk_mem cycles and release together on a
-   clk_d4 rising edge.
+   holds, and ends the line with TLAST. The read sequencer starts no new line once the drain has begun.
+4. clock_reset asserts dp_rst_mem and dp_rst_d2 together on the next edge into phase 3 and holds them for two clk_d4
+   periods (8 clk_mem cycles). They release on an edge into phase 3, and the datapath runs again from the clk_d4
+   rising edge that follows.
 
 An ABORT while idle runs the same sequence in a few cycles, and ABORT_BUSY pulses.
 
@@ -309,16 +390,22 @@ shift            1           1         scan_clk on all trees through the three c
 ================ =========== ========= =====================================================
 
 The design is full scan, with all flops scan flops. scan_mode is static. There are 16 chains (scan_in[15:0],
-scan_out[15:0]) whose lengths lie within 10% of each other. With about 16,000 flops (estimate, see Floorplan) that is
-about 1,000 flops a chain, 10 us of shift at 100 MHz. In shift mode the three trees keep different insertion delays,
-so a chain that passes from one tree to another gets a lockup latch there. The divider's two clock flops on their
-early branch count as a tree of their own for this rule.
+scan_out[15:0]) whose lengths lie within 10% of each other. With the 18,582 flops of the LANES = 7 netlist
+(runs/synth_lanes.rst) that is about 1,160 flops a chain, 11.6 us of shift at 100 MHz. In shift mode the three trees
+keep different insertion delays, so a chain that passes from one tree to another gets a lockup latch (DLLx1) there.
+The stitch finds each flop's tree from the clock mux at its root, so the divider's two clock flops count with clk_mem.
 
-The scan ports stand in the RTL with scan_out tied low. Synthesis maps plain DFFHQN flops only. An odb script swaps
-each of them for its SDFH twin after the floorplan, which has already sized the core for the twins, and the chains are
-stitched by location after global placement. Sign-off lists the scan ports as inserted in the layout and holds scan_en
-and scan_mode at 0 for the RTL comparison. A scan shift simulation through all 16 chains is our own script, not
-written yet.
+The scan ports stand in the RTL with scan_out tied low. Synthesis maps plain DFFHQN flops only. After the floorplan,
+which has already sized the core for the twins, ``flow/scan_swap.tcl`` swaps each of them for its SDFH twin. SDFH
+keeps the QN output, so the shift path inverts at every flop. After global placement ``flow/scan_stitch.tcl``
+stitches the chains by location, each tree walked as a serpentine over strips one eighth of the core high. Sign-off
+lists the scan ports as inserted in the layout and holds scan_en and scan_mode at 0 for the RTL comparison.
+
+``make scan-shift`` runs ``scripts/scan_shift.sh`` on the placed database. ``scripts/scan_shift.tcl`` traces every
+chain from scan_in through the SI pins, lockup latches and buffers to scan_out and writes the netlist. Icarus then
+shifts a 192-bit pattern through all 16 chains (``tb/scan_shift_tb.sv``) with scan_mode and scan_en high and checks
+every scan_out bit from the chain's length on. The pattern differs by chain, so a short between chains or a wrong
+length shows. No run record holds its result yet.
 
 
 Memories
@@ -347,10 +434,11 @@ Floorplan
 Size
 ~~~~
 
-We estimate the standard-cell area from the flops, because scan flops are about two thirds of it.
+The plan estimated the standard-cell area from the flops, because scan flops are the largest share of it. Its
+estimate at eight lanes was as follows.
 
 ===================================================================== =========
-Group                                                                 Flops
+Group (plan estimate, eight lanes)                                    Flops
 ===================================================================== =========
 One lane: payload buffer 4 x 256, chroma store 32 x 10                1,344
 One lane: bit reader, decoder state, reconstruction, row word         about 250
@@ -361,9 +449,9 @@ Fetcher, header cache, distributor, configuration, shadow             about 900
 Total                                                                 about 16,000
 ===================================================================== =========
 
-At 1.35 x 0.27 = 0.365 um2 per SDFHx1 the flops take about 5,800 um2. The other 34,000 cells at an average of about
-0.10 um2 (an INVx1 is 0.044 um2, a NAND2x1 0.087 um2, an AO22x1 0.131 um2) take about 3,400 um2. The estimate is
-therefore about 9,200 um2 of cells with scan flops, beside 8,813 um2 of macros.
+Synthesis at seven lanes gave 18,582 flops (runs/synth_lanes.rst). A lane holds about 1,900, because besides its
+payload buffer and chroma store it keeps a 160-bit luma line and its output word. ASAP7's DFFHQN has only an inverted
+output and DFFHQx4 has no scan twin, so synthesis adds 13,855 INVx1 cells beside the flops, 19% of the 74,186 cells.
 
 The core is sized for a utilization u = 0.52 and a ratio of 1.5:1, long side east-west::
 
@@ -371,10 +459,24 @@ The core is sized for a utilization u = 0.52 and a ratio of 1.5:1, long side eas
    H = sqrt(A / 1.5)
    W = 1.5 H
 
-With the estimate, A = (9,200 + 8,813) / 0.52 = 34,640 um2, H = 152.0 um and W = 228.0 um. Macros take 25% of the core
-and cells 27%. The floorplan stage (``flow/floorplan.tcl``) applies the same formula to the synthesized netlist, with
-each DFFHQN counted at the area of its SDFH twin, rounds the height up to whole pairs of 0.54 um rows and the width to
-whole 0.054 um sites, and prints each step as ``FLOORPLAN`` lines. The outline is fixed from the first synthesis.
+The floorplan stage (``flow/floorplan.tcl``) applies the formula to the synthesized netlist, with each DFFHQN counted
+at the area of its SDFH twin. It rounds the height up to whole pairs of 0.54 um rows and the width to whole 0.054 um
+sites, and prints each step as ``FLOORPLAN`` lines. The outline is fixed from the first synthesis. At LANES = 7 it gave
+(runs/place_1.rst):
+
+======================================== ==================================
+Step                                     Value
+======================================== ==================================
+Standard cells                           10,234.1 um2 in 74,176 cells
+SDFH twins of 18,582 DFFHQN              1,354.6 um2 more
+Macros                                   8,812.6 um2 in 10 macros
+Core target A                            20,401.3 / 0.52 = 39,233.2 um2
+Core                                     243.0 x 162.0 um, 51.82%
+Die                                      247.32 x 166.32 um
+======================================== ==================================
+
+The plan's estimate of 9,200 um2 of cells with scan flops gave a core of 228.0 x 152.0 um. Macros now take 22% of the
+core.
 
 Bands
 ~~~~~
@@ -398,8 +500,7 @@ The floorplan follows the data flow west to east.
 Macros lie flush with a core edge or at least 15 um from it. Rows stop 4 um short of the east and west edges of each
 macro, its pin edge among them, and 2 um short of its north and south edges. Each macro input then has room for its
 hold buffers. Soft blockages at the mouths of the two bank channels keep placement out of the routes that enter them.
-scripts/check_floorplan.* (not written yet) will hold the placed design to these rules (utilization, outline ratio,
-keep-outs, pin sides, macro orientation, chains, routing layers).
+``make check_floorplan`` holds the placed design to these rules with ``scripts/check_floorplan.tcl`` (see Sign-off).
 
 Bank row
 ~~~~~~~~
@@ -411,8 +512,9 @@ Each bank's write bus is 128 data bits, 8 address bits, write enable and chip en
 nets. Because the crossbar steers lane words to their bank beside the lanes, an inner bank (1 or 2) is crossed by the
 east pair's two write buses and the west pair's two read buses, 2 x 138 + 2 x 128 = 532 nets, 41% of the M6 tracks
 before the straps. Had the crossbar sat in the channels, all eight lane words would cross (design review table,
-DR-11). The floorplan stage prints both crossing counts against the track count. The congestion over the bank row
-comes from global route.
+DR-11). The floorplan stage prints both crossing counts against the track count, and the placement stage counts the
+placed nets that span each bank. The first placement counts 439 nets across bank 3, 33% of the 1,312 tracks
+(runs/place_1.rst). The congestion over the bank row will come from global route, which has not been run.
 
 Pins
 ~~~~
@@ -465,21 +567,24 @@ cells of fractional drive are kept out of synthesis. Each flop is then a DFFHQN 
 to 35% of cells.
 
 Our own Tcl stages then follow, each reading the database of the stage before and saving its own under
-``build/flow/``:
+``build/flow/``. Each stage reruns when the content of its script or of the shared files changes, and runs on four
+threads.
 
 1. Floorplan: core size, macros, keep-outs, channel blockages, tap cells, pins, bank-row crossing counts
    (``flow/floorplan.tcl``).
 2. Power grid (``flow/pdn.tcl``).
-3. Scan swap: each DFFHQN to its SDFH twin.
-4. Global placement. The CI flow stops here.
-5. Scan stitch: 16 chains by location, lockup latches between trees.
-6. Detailed placement.
+3. Scan swap: each DFFHQN to its SDFH twin (``flow/scan_swap.tcl``).
+4. Global placement (``flow/place.tcl``).
+5. Scan stitch: 16 chains by location, lockup latches between trees (``flow/scan_stitch.tcl``).
+6. Detailed placement with setup repair (``flow/place.tcl``). The CI flow stops here.
 7. Clock trees: clk_mem with the divider's early branch, then the clk_d2 and clk_d4 trees to their 420 ps targets.
    The SDC is read again after the trees are built, and the port budgets then count from the real mean arrivals.
 8. Timing repair for setup and hold.
 9. Global and detailed route.
 10. ECO, where one is needed, as a script on the routed database.
 11. Final views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode.
+
+Runs recorded so far reach detailed placement (runs/place_1.rst).
 
 
 Sign-off
@@ -490,23 +595,46 @@ times modes func and shift (``constraints/cumbia_ofmt_func.sdc``, ``constraints/
 clk_mem, clk_d2, clk_d4 and scan_clk, at the kit's SS, TT and FF corners, SS with maximum RC and FF with minimum RC,
 with extracted parasitics and 5% OCV. It also runs the testbench on the RTL and the netlists, coverage, mutants,
 equivalence, crossings, electrical limits, placement, routing, the power grid, power and static IR drop, DRC and LVS.
+The testbench's runs are listed in the design review.
 
-Our own scripts cover what the command does not measure:
+Our own checks cover what the command does not measure. Each is a make target, and each fails when its script fails
+or cannot run.
 
-======================================= =================================================================
-Script or run                           Target
-======================================= =================================================================
-scripts/check_clock_tree.*              Insertion delay and skew per domain, the divider's early branch
-scripts/check_floorplan.*               Utilization, outline ratio, keep-outs, pin sides, macro
-                                        orientation, chains, routing layers
-Cell count in each run record           SLVT share at most 35%, placed cells against 50,000
-Four-state reset simulation (Icarus)    Divider phase after reset, no unknown control output after reset
-Scan shift simulation                   Every chain shifts from scan_in to scan_out
-RTL assertions in each testbench run    Multicycle and phase-enable rules
-======================================= =================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
 
-Apart from the RTL assertions, none of these is written yet.
+   * - Make target
+     - Scripts
+     - Checks
+   * - check_floorplan
+     - scripts/check_floorplan.tcl on the detailed placement
+     - Outline 1.5:1 within 2%, utilization 50 to 60%, ten macros inside the core and flush with its edge or 15 um
+       from it, macro pins on M4 tracks, pin edges facing open core, keep-outs, port sides and layers, supply pins on
+       M7, every flop a scan flop, 16 chains within 10% that hold every flop, signal layers up to M7
+   * - design-figures
+     - scripts/design_figures.tcl on the detailed placement
+     - Placed cells against 50,000 (reported), SLVT share at most 35%, outline ratio, utilization
+   * - clock-tree
+     - scripts/clock_tree.tcl on the clock-tree database
+     - Insertion and skew per domain, windows judged at SS and reported at FF, the two divider flops listed apart
+   * - reset-four-state
+     - scripts/reset_four_state.sh and tb/reset_four_state_tb.sv on the synthesized netlist
+     - From an all-unknown start, four resets of 16 to 19 cycles released at every divider phase. Block and datapath
+       resets leave together on an edge without a divided rising edge, clk_d2, clk_d4, m_axis_aclk and cfg_clk first
+       rise on the next clk_mem edge, and no control output is unknown after the first release
+   * - scan-shift
+     - scripts/scan_shift.sh, scripts/scan_shift.tcl and tb/scan_shift_tb.sv on the detailed placement
+     - Every chain shifts from scan_in to scan_out (see Test)
+   * - (every bench run)
+     - RTL assertions
+     - Phase rules of the crossings, read latency of the row buffer, credit, tile order
 
-CI runs ``signoff run --only lock,design,bench``, the flow through global placement, the floorplan check, and
-``signoff run --early`` on the placed database. ``make signoff`` rebuilds from a clean checkout to GDS and runs the
-command and the scripts above. Until one such run passes, each miss stands in ``signoff/pending`` with its figure.
+``make checks`` runs the four targets of ``flow/checks.mk`` (scan-shift, reset-four-state, clock-tree,
+design-figures). The four-state test runs on the synthesized netlist, because the full RTL does not compile in the
+installed Icarus. No run record holds the results of these targets yet.
+
+CI (``scripts/ci.sh``) runs the model self-test, the check that the committed cases match the model, lint,
+``signoff run --only lock,design,bench,coverage,mutants``, the flow through detailed placement, ``signoff run
+--early`` on the placed database and ``make check_floorplan``. ``make signoff`` rebuilds from a clean checkout to GDS
+and runs the command. Until one such run passes, each miss stands in ``signoff/pending`` with its figure.

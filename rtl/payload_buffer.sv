@@ -13,7 +13,6 @@ module payload_buffer (
 
   // SLOTS
   // Beats enter at the tail, so every flop has a single source and the gate replaces the hold mux.
-  // Test enable is tied low because the lane has no scan enable port.
   clock_gate u_gate (
     .clk         (clk),
     .enable      (shift),
