@@ -18,13 +18,15 @@ module bank_crossbar #(
 );
 
   // PER-BANK ARBITRATION AND WRITE REGISTER
-  // A held word leaves in any cycle without a read of its bank, so a new word is taken then.
+  // A held word leaves in the first cycle without a read of its bank, and a new word is
+  // taken only into an empty register, so the bank reads stay out of the lane ready. The
+  // register loads whenever it is empty, and write_valid tells whether a word was taken.
   logic [3:0][LANES-1:0] grant;
   logic [3:0]            load;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [LANES-1:0] request;
-    logic             take;
+    logic [LANES-1:0] choice;
     logic [7:0]       addr_mux;
     logic [119:0]     data_mux;
 
@@ -32,14 +34,14 @@ module bank_crossbar #(
       assign request[l] = rw_valid[l] && lane_open[l] && (rw_line[l] == 2'(b));
     end
 
-    assign load[b] = !write_valid[b] || !bank_busy[b];
-    assign take    = load[b] && (request != '0);
+    assign load[b] = !write_valid[b];
 
     round_robin #(.N(LANES)) u_arbiter (
       .clk     (clk),
       .rst     (rst),
       .request (request),
-      .taken   (take),
+      .ready   (load[b]),
+      .choice  (choice),
       .grant   (grant[b])
     );
 
@@ -47,8 +49,8 @@ module bank_crossbar #(
       addr_mux = 8'd0;
       data_mux = 120'd0;
       for (int l = 0; l < LANES; l++) begin
-        addr_mux = addr_mux | ({8{grant[b][l]}} & {lane_half[l], rw_column[l]});
-        data_mux = data_mux | ({120{grant[b][l]}} & rw_data[l]);
+        addr_mux = addr_mux | ({8{choice[l]}} & {lane_half[l], rw_column[l]});
+        data_mux = data_mux | ({120{choice[l]}} & rw_data[l]);
       end
     end
 
@@ -56,12 +58,14 @@ module bank_crossbar #(
       if (rst) begin
         write_valid[b] <= 1'b0;
       end else if (load[b]) begin
-        write_valid[b] <= take;
+        write_valid[b] <= grant[b] != '0;
+      end else begin
+        write_valid[b] <= bank_busy[b];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (take) begin
+      if (load[b]) begin
         write_addr[b] <= addr_mux;
         write_data[b] <= data_mux;
       end
@@ -73,7 +77,7 @@ module bank_crossbar #(
   always_comb begin
     rw_ready = '0;
     for (int b = 0; b < 4; b++) begin
-      rw_ready = rw_ready | (grant[b] & {LANES{load[b]}});
+      rw_ready = rw_ready | grant[b];
     end
   end
 

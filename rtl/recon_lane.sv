@@ -110,7 +110,6 @@ module recon_lane (
   logic cb_clk;
   logic cr_clk;
 
-  // Test enables are tied low because the lane has no scan enable port.
   clock_gate u_luma_gate (
     .clk         (clk),
     .enable      (take_sample && res_luma),
@@ -174,8 +173,10 @@ module recon_lane (
   end
 
   // GREY REWRITE
-  assign grey_load   = grey_active && !grey_count[3] && (!rw_valid || rw_ready);
-  assign grey_finish = grey_active && grey_count[3] && (!rw_valid || rw_ready);
+  // A grey word is loaded only into an empty output register, at one word every two
+  // cycles, so rw_ready drives rw_valid alone and never the 120-bit word enable.
+  assign grey_load   = grey_active && !grey_count[3] && !rw_valid;
+  assign grey_finish = grey_active && grey_count[3] && !rw_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -258,5 +259,15 @@ module recon_lane (
       tile_done_trow <= rw_trow;
     end
   end
+
+`ifndef SYNTHESIS
+  // The barrier state of a lane covers its current tile only, so no word may come with tile_done.
+  always_ff @(posedge clk) begin
+    if (!rst && tile_done) begin
+      assert (!rw_valid)
+        else $error("recon_lane: row word offered in the cycle of tile_done");
+    end
+  end
+`endif
 
 endmodule

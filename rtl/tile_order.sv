@@ -102,13 +102,6 @@ module tile_order #(
     logic [1:0] head_next;
     logic [2:0] count_next;
     logic [4:0] first_next;
-    logic [4:0] second_next;
-    logic       first_open;
-    logic       second_open;
-    logic       first_half;
-    logic       second_half;
-    logic [1:0] first_trow;
-    logic [1:0] second_trow;
 
     assign lane_push    = push && (lane == LANE_BITS'(l));
     assign lane_pop     = tile_done[l] && (count != 3'd0);
@@ -137,40 +130,27 @@ module tile_order #(
     end
 
     // BARRIER
-    // The decision for the oldest tile and the one after it is registered a cycle ahead, so
-    // tile_done only selects between them. A half state one cycle old is safe: a row closes
-    // only when its half is released, after every tile of that row has finished.
+    // The decision for the oldest tile is registered a cycle ahead, so the crossbar sees
+    // registers only. A half state one cycle old is safe: a row closes only when its half is
+    // released, after every tile of that row has finished. The lane offers no word in the
+    // cycle of its tile_done, so the state of the finishing tile is harmless then.
     assign head_next  = head + 2'(lane_pop);
     assign count_next = count + 3'(lane_push) - 3'(lane_pop);
-
-    always_comb begin
-      first_next  = (lane_push && tail == head_next) ? new_entry : entry[head_next];
-      second_next = (lane_push && tail == head_next + 2'd1) ? new_entry : entry[head_next + 2'd1];
-    end
+    assign first_next = (lane_push && tail == head_next) ? new_entry : entry[head_next];
 
     always_ff @(posedge clk) begin
       if (rst || frame_start) begin
-        first_open  <= 1'b0;
-        second_open <= 1'b0;
+        lane_open[l] <= 1'b0;
       end else begin
-        first_open  <= (count_next >= 3'd1) && half_valid[first_next[0]]
-                       && (half_tag[first_next[0]] == first_next[2:0]);
-        second_open <= (count_next >= 3'd2) && half_valid[second_next[0]]
-                       && (half_tag[second_next[0]] == second_next[2:0]);
+        lane_open[l] <= (count_next != 3'd0) && half_valid[first_next[0]]
+                        && (half_tag[first_next[0]] == first_next[2:0]);
       end
     end
 
     always_ff @(posedge clk) begin
-      first_half  <= first_next[0];
-      second_half <= second_next[0];
-      first_trow  <= first_next[4:3];
-      second_trow <= second_next[4:3];
+      lane_half[l] <= first_next[0];
+      lane_trow[l] <= first_next[4:3];
     end
-
-    // A word offered in the cycle of tile_done already belongs to the next tile.
-    assign lane_open[l] = tile_done[l] ? second_open : first_open;
-    assign lane_half[l] = tile_done[l] ? second_half : first_half;
-    assign lane_trow[l] = tile_done[l] ? second_trow : first_trow;
 
     always_ff @(posedge clk) begin
       if (rst) begin
