@@ -76,7 +76,7 @@
       "+test=reset",
       "+test=abort_stall",
       "+test=abort_address",
-      "+test=backpressure +cases=workload,crop_top_4t1,b2b_b +seed=5"
+      "+test=backpressure +cases=workload,crop_top_4t1,b2b_b +seed=5 +ready_on=200 +ready_off=1500"
     ]
   },
   "spec": "doc/interface.rst",
