@@ -9,8 +9,9 @@ signature = $(SIGNATURE_DIR)/$(1).sha
 
 $(SIGNATURE_DIR)/%.sha: FORCE
 	@mkdir -p $(SIGNATURE_DIR)
-	@{ echo '$(subst $(CURDIR)/,,$(SIGNATURE_FILES_$*))'; cat $(SIGNATURE_FILES_$*); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@new=$@.$$$$$$$$; \
+	{ echo '$(subst $(CURDIR)/,,$(SIGNATURE_FILES_$*))'; cat $(SIGNATURE_FILES_$*); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "inputs of $* changed"; fi
 
 .PHONY: FORCE
 FORCE:

@@ -29,6 +29,9 @@ step function make function
 step place make detail_place
 step early make early
 step floorplan make check_floorplan
+step scan make scan-shift
+step reset make reset-four-state
+step figures make design-figures
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
