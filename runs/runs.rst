@@ -37,3 +37,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run
      - 76,417 cells, 12,202.7 um2, 54% of the core
      - place_1.rst
+   * - place_2
+     - 15aacf4
+     - Detailed placement
+     - +5.9 (clk_mem), +319.8 (clk_d2), +415.0 (clk_d4)
+     - 0
+     - not judged
+     - not run (global placement's routability estimate only)
+     - not run
+     - 74,471 cells, 11,831.7 um2, 52.88% of the core
+     - place_2.rst
