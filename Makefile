@@ -15,6 +15,7 @@ all: detail_place
 include flow/signature.mk
 include flow/synth.mk
 include flow/stages.mk
+include flow/backend.mk
 include flow/checks.mk
 
 # MODEL AND CASES
@@ -43,8 +44,12 @@ function:
 early: detail_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_detail_place.odb --out build/signoff/early -j $(JOBS)
 
+# The whole sign-off: the command, then the project's own checks on the final database.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \
+	$(MAKE) checks check_floorplan SCAN_DB=$(FLOW_BUILD)/final.odb CLOCK_DB=$(FLOW_BUILD)/final.odb \
+	  FIGURES_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -47,3 +47,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run
      - 74,471 cells, 11,831.7 um2, 52.88% of the core
      - place_2.rst
+   * - cts_1
+     - 551fa66
+     - Clock tree, repair; global route stopped
+     - -2.1 (clk_mem, SS)
+     - -2.1
+     - +7.5 (clk_mem, FF)
+     - 104,846 (capped trial)
+     - not run
+     - 92,471 cells, 57% of the core
+     - cts_1.rst

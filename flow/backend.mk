@@ -1,0 +1,59 @@
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+BACKEND_DEPS = $(STAGES_ROOT)/flow/backend_common.tcl $(STAGE_DEPS)
+
+SIGNATURE_FILES_cts   = $(STAGES_ROOT)/flow/cts.tcl $(BACKEND_DEPS)
+SIGNATURE_FILES_route = $(STAGES_ROOT)/flow/route.tcl $(BACKEND_DEPS)
+SIGNATURE_FILES_final = $(STAGES_ROOT)/flow/final.tcl $(BACKEND_DEPS) \
+                        $(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc
+
+# Each stage log ends with its run time and peak memory.
+# $(call run_backend,script,log name,extra environment)
+define run_backend
+	@mkdir -p $(FLOW_BUILD)/logs
+	cd $(FLOW_BUILD) && env $(STAGE_ENV) $(3) /usr/bin/time -f 'STAGE $(2): %e s, peak memory %M kB' \
+	  $(OPENROAD) -no_splash -exit $(STAGES_ROOT)/flow/$(1) \
+	  > $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+# Clock trees, then setup at SS and hold at FF in sessions of their own
+$(FLOW_BUILD)/8_1_cts_tree.odb: $(call signature,cts) $(FLOW_BUILD)/7_detail_place.odb
+	$(call run_backend,cts.tcl,8_1_cts_tree,CTS_STEP=tree)
+
+$(FLOW_BUILD)/8_2_cts_setup.odb: $(call signature,cts) $(FLOW_BUILD)/8_1_cts_tree.odb
+	$(call run_backend,cts.tcl,8_2_cts_setup,CTS_STEP=setup FLOW_CORNER=SS)
+
+$(FLOW_BUILD)/8_cts.odb: $(call signature,cts) $(FLOW_BUILD)/8_2_cts_setup.odb
+	$(call run_backend,cts.tcl,8_3_cts_hold,CTS_STEP=hold FLOW_CORNER=FF)
+
+$(FLOW_BUILD)/reports/clock_tree_%.txt: $(FLOW_BUILD)/8_cts.odb
+	$(call run_backend,cts.tcl,8_4_cts_report_$*,CTS_STEP=report FLOW_CORNER=$*)
+
+# Routing
+$(FLOW_BUILD)/9_groute.odb: $(call signature,route) $(FLOW_BUILD)/8_cts.odb
+	$(call run_backend,route.tcl,9_groute,ROUTE_STEP=global)
+
+$(FLOW_BUILD)/10_route.odb: $(call signature,route) $(FLOW_BUILD)/9_groute.odb
+	$(call run_backend,route.tcl,10_route,ROUTE_STEP=detail)
+
+# Final views
+$(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/10_route.odb
+	$(call run_backend,final.tcl,11_final,FINAL_STEP=views FLOW_CORNER=SS)
+
+$(FLOW_BUILD)/final_%.lib: $(call signature,final) $(FLOW_BUILD)/final.odb
+	$(call run_backend,final.tcl,11_final_model_$*,FINAL_STEP=model FLOW_CORNER=$*)
+
+$(FLOW_BUILD)/final_shift.sdc: $(call signature,final) $(FLOW_BUILD)/final.odb
+	$(call run_backend,final.tcl,11_final_shift,FINAL_STEP=shift FLOW_CORNER=SS)
+
+$(FLOW_BUILD)/final.gds: $(call signature,final) $(FLOW_BUILD)/final.odb
+	$(call run_backend,final.tcl,11_final_gds,FINAL_STEP=gds)
+
+.PHONY: cts clock_tree_reports route final clean_backend
+cts: $(FLOW_BUILD)/8_cts.odb
+clock_tree_reports: $(FLOW_BUILD)/reports/clock_tree_SS.txt $(FLOW_BUILD)/reports/clock_tree_FF.txt
+route: $(FLOW_BUILD)/10_route.odb
+final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_SS.lib $(FLOW_BUILD)/final_FF.lib \
+       $(FLOW_BUILD)/final_shift.sdc clock_tree_reports
+
+clean_backend:
+	rm -f $(FLOW_BUILD)/[89]_*.odb $(FLOW_BUILD)/10_*.odb $(FLOW_BUILD)/final*

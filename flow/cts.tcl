@@ -1,0 +1,353 @@
+source [file join [file dirname [info script]] backend_common.tcl]
+
+set step tree
+if {[info exists ::env(CTS_STEP)]} {
+  set step $::env(CTS_STEP)
+}
+set db [ord::get_db]
+
+# CLOCK TREES
+if {$step eq "tree"} {
+  load_stage 7_detail_place
+  set_wire_rc -clock -layer M5
+  set block [ord::get_db_block]
+
+  # Scan enable tree
+  # repair_design strings the 18,000 scan enable pins on one chain of
+  # about 40 buffers, 1.4 ns long. They are taken off and the net is
+  # rebuilt as a tree of clusters found by splitting along the wider side.
+  proc split_groups {items limit} {
+    if {[llength $items] <= $limit} {
+      return [list $items]
+    }
+    set by_x [lsort -integer -index 1 $items]
+    set by_y [lsort -integer -index 2 $items]
+    set spread_x [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+    set spread_y [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    set sorted [expr {$spread_x >= $spread_y ? $by_x : $by_y}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_groups [lrange $sorted $half end] $limit]]
+  }
+
+  proc build_fanout_tree {net prefix leaf_size branch_size leaf_master branch_master} {
+    set block [ord::get_db_block]
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm $x $y]
+      }
+    }
+    set level 0
+    set limit $leaf_size
+    set master $leaf_master
+    while {[llength $items] > $branch_size} {
+      set next {}
+      set index 0
+      foreach group [split_groups $items $limit] {
+        set sum_x 0
+        set sum_y 0
+        set branch [odb::dbNet_create $block ${prefix}_${level}_$index]
+        foreach item $group {
+          lassign $item iterm x y
+          if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+          }
+          $iterm connect $branch
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block $master ${prefix}_${level}_$index]
+        [$buffer findITerm Y] connect $branch
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr index
+      }
+      puts "CTS $prefix level $level: $index buffers"
+      set items $next
+      set limit $branch_size
+      set master $branch_master
+      incr level
+    }
+    foreach item $items {
+      [lindex $item 0] connect $net
+    }
+  }
+
+  set scan_enable_port [[$block findBTerm scan_en] getNet]
+  set port_buffer [[lindex [$scan_enable_port getITerms] 0] getInst]
+  set scan_enable [[$port_buffer findITerm Y] getNet]
+  set chain {}
+  foreach inst [tree_buffers $scan_enable] {
+    lappend chain [$inst getName]
+  }
+  remove_buffers {*}$chain
+  puts "CTS scan enable: [llength $chain] buffers removed, [llength [$scan_enable getITerms]] pins"
+  build_fanout_tree $scan_enable scan_enable_tree 24 12 \
+    [$db findMaster BUFx4_ASAP7_75t_L] [$db findMaster BUFx8_ASAP7_75t_L]
+  $port_buffer swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+
+  # Clock cells at the clk_mem pin
+  # Placement spread the clock muxes, the divider flops and the inverters
+  # behind them up to 120 um apart, and the clk_d2 mux output came 460 ps
+  # after the pin. They are gathered beside the clk_mem pin, and the wire
+  # buffers between the pin and its mux go, so that every tree starts from
+  # one point at the pin. They stay locked through the tree builder, which
+  # otherwise moves each mux to the middle of its sinks and leaves the
+  # divider to drive an unbuffered wire across the core.
+  set clock_port_net [[$block findBTerm clk_mem] getNet]
+  set wire_buffers {}
+  foreach inst [tree_buffers $clock_port_net] {
+    lappend wire_buffers [$inst getName]
+  }
+  if {[llength $wire_buffers] > 0} {
+    remove_buffers {*}$wire_buffers
+  }
+  set clock_cells [list [clock_mux clk_mem]]
+  foreach domain {clk_d2 clk_d4} {
+    set mux [clock_mux $domain]
+    lappend clock_cells $mux
+    set net [[$mux findITerm A1] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    while {![[$driver getMaster] isSequential]} {
+      lappend clock_cells $driver
+      regexp {^(INV|BUF)} [[$driver getMaster] getName] -> kind
+      $driver swapMaster [$db findMaster ${kind}x4_ASAP7_75t_L]
+      set net [[$driver findITerm A] getNet]
+      set driver [[$net getFirstOutput] getInst]
+    }
+    lappend clock_cells $driver
+  }
+  set core [$block getCoreArea]
+  set pin_box [[lindex [[$block findBTerm clk_mem] getBPins] 0] getBBox]
+  set x [expr {[$core xMin] + [um 2.0]}]
+  set y [expr {max([$core yMin], ([$pin_box yMin] + [$pin_box yMax]) / 2 - [um 2.0])}]
+  foreach inst $clock_cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [um 2.0]}]
+  }
+
+  # The divider output also feeds the phase logic across the core, which
+  # put 30 fF on the clock path. That load gets a buffer of its own.
+  foreach domain {clk_d2 clk_d4} {
+    set flop [divider_flop $domain]
+    set output [$flop findITerm QN]
+    set others {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [lsearch $clock_cells [$iterm getInst]] < 0} {
+        lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $others] > 0} {
+      lassign [$flop getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $others -location [list [dbu $x] [dbu $y]] \
+        -buffer_name [$flop getName]_logic -net_name [$flop getName]_logic
+    }
+  }
+  detailed_placement
+  foreach inst $clock_cells {
+    $inst setPlacementStatus LOCKED
+  }
+  puts "CTS clock cells at the clk_mem pin: [llength $clock_cells], [llength $wire_buffers] wire buffers removed"
+
+  # Sinks kept off the tree builder
+  # The SRAM clock pins, the forwarded clock port buffers and the divider
+  # flops are disconnected now and joined again once the trees are built.
+  # The tree builder would otherwise put the SRAMs on a macro tree of their
+  # own and balance the divider flops with the registers.
+  set macro_pins {}
+  set port_buffers {}
+  foreach domain {clk_mem clk_d2 clk_d4} {
+    foreach iterm [[root_net $domain] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins [list $iterm $domain]
+        $iterm disconnect
+      } elseif {[string match BUF* [[$inst getMaster] getName]] &&
+                [llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} {
+        lappend port_buffers [list $inst $domain]
+        $iterm disconnect
+      }
+    }
+  }
+  foreach domain {clk_d2 clk_d4} {
+    [[divider_flop $domain] findITerm CLK] disconnect
+  }
+  puts "CTS held back: [llength $macro_pins] SRAM clock pins, [llength $port_buffers] port buffers, 2 divider flops"
+
+  # Register trees
+  # The clk_mem tree has three buffers before the clock gates, the gate and
+  # three or four after it, and the ungated registers are delayed to match.
+  # In LVT that came to 420 ps, so the tree buffers are SLVT.
+  clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list BUFx12_ASAP7_75t_SL \
+    -sink_clustering_enable \
+    -repair_clock_nets
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+  }
+
+  # SRAM clock pins
+  # Each SRAM gets a buffer of its own beside its clock pins, driven from
+  # the parent of the nearest leaf buffer, so that it is clocked at the
+  # level of the registers around it.
+  set index 0
+  foreach item $macro_pins {
+    lassign $item iterm domain
+    set inst [$iterm getInst]
+    if {![info exists macro_net([$inst getName])]} {
+      lassign [$iterm getAvgXY] found x y
+      set leaf [nearest [leaf_buffers [root_net $domain]] $x $y]
+      set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$index]
+      set net [odb::dbNet_create $block clknet_macro_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set macro_net([$inst getName]) $net
+      incr index
+    }
+    $iterm connect $macro_net([$inst getName])
+  }
+
+  # Forwarded clocks
+  # m_axis_aclk and cfg_clk keep their port buffer, now driven from the
+  # parent of the leaf buffer nearest to it, at the level of the port
+  # registers.
+  foreach item $port_buffers {
+    lassign $item inst domain
+    lassign [$inst getLocation] x y
+    set leaf [nearest [leaf_buffers [root_net $domain]] $x $y]
+    [$inst findITerm A] connect [[$leaf findITerm A] getNet]
+  }
+  estimate_parasitics -placement
+
+  # Insertion delay
+  # A chain of buffers after each clock mux brings the mean insertion delay
+  # of the domain to its target. One buffer is measured first, and the
+  # rest of the chain follows from its step.
+  set pad_master BUFx4_ASAP7_75t_L
+  proc domain_mean {domain} {
+    estimate_parasitics -placement
+    return [lindex [clock_figures [clock_sinks] $domain] 2]
+  }
+
+  proc pad_root {domain target} {
+    global pad_master
+    set root [root_net $domain]
+    set mean [domain_mean $domain]
+    puts "CTS $domain mean [format %.1f $mean] ps before padding, target $target ps"
+    if {$mean > $target} {
+      puts "CTS $domain is [format %.1f [expr {$mean - $target}]] ps over its target"
+      return
+    }
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set front $loads
+    for {set index 0} {$index == 0 || $index < $count} {incr index} {
+      set pins {}
+      foreach iterm $front {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      insert_buffer -buffer_cell $pad_master -load_pins $pins -buffer_name ${domain}_delay_$index -net_name ${domain}_delay_$index
+      set front [list [[[[lindex $front 0] getNet] getFirstOutput] getInst] findITerm A]]
+      if {$index == 0} {
+        set padded [domain_mean $domain]
+        set stage [expr {$padded - $mean}]
+        set count [expr {int(round(($target - $mean) / $stage))}]
+      }
+    }
+    puts "CTS $domain: $count delay buffers of [format %.1f $stage] ps, mean [format %.1f [domain_mean $domain]] ps"
+  }
+
+  pad_root clk_mem [dict get $clock_targets clk_mem]
+
+  # Divider branch
+  # The divider flops hang on a short branch of their own straight after
+  # the clk_mem mux, ahead of its delay chain. The divided trees then have
+  # the flop, their mux and their own tree inside the 420 ps.
+  set early [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clkbuf_divider]
+  set early_net [odb::dbNet_create $block clknet_divider]
+  $early_net setSigType CLOCK
+  [$early findITerm A] connect [root_net clk_mem]
+  [$early findITerm Y] connect $early_net
+  foreach domain {clk_d2 clk_d4} {
+    [[divider_flop $domain] findITerm CLK] connect $early_net
+  }
+  $early setLocation {*}[[clock_mux clk_mem] getLocation]
+  $early setPlacementStatus PLACED
+
+  pad_root clk_d2 [dict get $clock_targets clk_d2]
+  pad_root clk_d4 [dict get $clock_targets clk_d4]
+
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  save_stage 8_1_cts_tree
+  write_clock_report $flow_dir/reports/clock_tree_built_SS.txt
+  report_slacks tree
+  exit
+}
+
+# TIMING REPAIR
+# The SDC is read with the tree built, so the port budgets count from the
+# mean arrival at the registers. Setup is repaired at SS, then hold at FF
+# in a session of its own (see CORNERS).
+if {$step eq "setup"} {
+  load_backend 8_1_cts_tree placement
+  report_slacks before
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  estimate_parasitics -placement
+  report_slacks after
+  save_stage 8_2_cts_setup
+  exit
+}
+
+if {$step eq "hold"} {
+  load_backend 8_2_cts_setup placement
+  report_slacks before
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_slacks after
+  save_stage 8_cts
+  exit
+}
+
+# REPORTS
+if {$step eq "report"} {
+  load_backend 8_cts placement
+  write_clock_report $flow_dir/reports/clock_tree_$corner.txt
+  set out [open $flow_dir/reports/8_cts_timing_$corner.txt w]
+  foreach line [report_slacks cts] {
+    puts $out $line
+  }
+  close $out
+  report_checks -path_delay max -group_path_count 3 -digits 1 > $flow_dir/reports/8_cts_checks_$corner.rpt
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $flow_dir/reports/8_cts_checks_$corner.rpt
+  exit
+}
+
+puts "Error: unknown CTS_STEP $step"
+exit 1
