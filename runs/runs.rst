@@ -57,3 +57,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run
      - 92,471 cells, 57% of the core
      - cts_1.rst
+   * - place_3
+     - 15aacf4
+     - Detailed placement
+     - +43.3 (clk_mem), +309.5 (clk_d2), +368.1 (clk_d4)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 75,032 cells, 11,864.7 um2, 52.96% of the core
+     - place_3.rst
