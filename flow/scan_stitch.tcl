@@ -39,10 +39,11 @@ proc clock_root {net} {
 }
 
 # ORDER
-# Each tree is walked as a serpentine over strips one eighth of the core
-# high, so that consecutive flops, and so each chain, stay close together.
+# Each tree is walked as a serpentine over strips ten rows (2.7 um) high, so
+# that consecutive flops, and so each chain, stay close together. The strip
+# sorts last, since lsort is stable and the last sort sets the order.
 set core [$block getCoreArea]
-set strip [expr {[$core dy] / 8}]
+set strip [um 2.7]
 set trees {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -64,7 +65,7 @@ if {[llength $trees] > 3} {
 }
 set order {}
 foreach tree [lsort $trees] {
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $members($tree)]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $members($tree)]] {
     lappend order [list [lindex $item 2] $tree]
   }
   puts "SCAN tree $tree: [llength $members($tree)] flops"

@@ -67,3 +67,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run
      - 75,032 cells, 11,864.7 um2, 52.96% of the core
      - place_3.rst
+   * - groute_2
+     - 15aacf4
+     - Global-route trials on place_2
+     - +88.1 (clk_mem, placed, fixed stitch)
+     - 0
+     - not judged
+     - 50,142 as built, 0 with the stitch fixed
+     - not run
+     - 72,146 cells with the stitch fixed (8 strips)
+     - groute_2.rst
