@@ -32,7 +32,7 @@ with 5% derates and the limits' uncertainty.
 | Insertion delay at SS | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 346-418 (3,910 sinks late), clk_d2 431-463 (1 late), clk_d4 405-409 | cts_1 | 551fa66 |
 | Skew | 80 ps | 71.5 / 31.8 / 3.3 ps | cts_1 | 551fa66 |
 | Setup at SS / hold at FF after the tree | 0 or better | -2.1 ps (one endpoint) / +7.5 ps | cts_1 | 551fa66 |
-| Global routing | no overflow | 104,846 (capped trial) | cts_1 | 551fa66 |
+| Global routing | no overflow | 104,846 after the first tree (capped trial); 0 on the placed database once the scan stitch was fixed | cts_1, groute_2 | 551fa66, 15aacf4 |
 | Detailed routing, IR drop, DRC, LVS, sign-off | `signoff run` passes | not run | | |
 
 ## Status
@@ -48,8 +48,10 @@ Closed:
 - The floorplan, scan, reset and design-figure checks pass.
 
 Open:
-- Global routing overflows in a band at the bank row's height (cts_1). Its cause is being read from the per-layer
-  congestion map. Detailed routing, GDS, hand-off views and the whole sign-off wait on it.
+- Global routing overflowed in a band at the bank row's height (cts_1). The cause was the scan stitch's sort order,
+  which sent every scan link across the middle of the core; with it fixed a capped global route of the placed
+  database has no overflow (groute_2). The clock tree, routing after it, GDS, hand-off views and the whole sign-off
+  have not been run with the fix yet.
 - The clk_mem tree is 32 ps late on average, so 3,910 sinks pass 390 ps (cts_1).
 - The block is 50% over its planned 50,000 cells. 13,855 of the cells are the inverters beside QN-only flops
   (runs/synth_lanes.rst).
