@@ -77,3 +77,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run
      - 72,146 cells with the stitch fixed (8 strips)
      - groute_2.rst
+   * - place_4
+     - 15aacf4
+     - Detailed placement
+     - +82.6 (clk_mem), +297.0 (clk_d2), +466.0 (clk_d4)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 72,662 cells, 11,521.2 um2, 52.09% of the core
+     - place_4.rst

@@ -5,9 +5,9 @@ reference frames over a 256-bit AXI4 read port, decodes them in seven parallel l
 pixels, 10 or 8 bits, to the display compositor on a 256-bit AXI4-Stream port. It is one flat block, `cumbia_ofmt`,
 in ASAP7, with clk_mem at 1066 MHz and clk_d2 and clk_d4 divided from it on the block.
 
-![Placed layout](runs/place_3.png)
+![Placed layout](runs/place_4.png)
 
-The placed block (place_3): fetch FIFO column west, header cache south-west, the row-buffer banks as two facing pairs
+The placed block (place_4): fetch FIFO column west, header cache south-west, the row-buffer banks as two facing pairs
 in the middle with their registers in the channels, the chroma line buffer north-east, M7 straps in purple.
 
 ## Targets and results
@@ -19,12 +19,12 @@ with 5% derates and the limits' uncertainty.
 |---|---|---|---|---|
 | Output rate | at least 7470 pixels per 1000 clk_d2 cycles | 7989 | bench run test=workload (`make bench`) | 15aacf4 |
 | Lanes | 7 to 10, nearest 50,000 cells | 7 (74,186 cells; 80,194 at 8; 93,801 at 10) | synth_lanes | 551fa66 |
-| Placed cells | about 50,000 | 75,032 (150.1%) | place_3 | 15aacf4 |
-| Outline | 1.5:1 at 52% starting utilization | 243.0 x 162.0 um core, 1.5000, 51.72% | place_3 | 15aacf4 |
-| clk_mem setup, placed, ideal clocks | within 5% of 938 ps (-47 ps) | +43.3 ps | place_3 | 15aacf4 |
-| clk_d2 / clk_d4 setup, placed, ideal clocks | 0 or better | +309.5 / +368.1 ps | place_3 | 15aacf4 |
-| Floorplan and scan targets (`make check_floorplan`) | utilization, outline, keep-outs, pin sides, orientation, chains, layers | 58 items pass | place_3 | 15aacf4 |
-| SLVT share | at most 35% | 4.14% | place_3 | 15aacf4 |
+| Placed cells | about 50,000 | 72,662 (145.3%) | place_4 | 15aacf4 |
+| Outline | 1.5:1 at 52% starting utilization | 243.0 x 162.0 um core, 1.5000, 51.72% | place_4 | 15aacf4 |
+| clk_mem setup, placed, ideal clocks | within 5% of 938 ps (-47 ps) | +82.6 ps | place_4 | 15aacf4 |
+| clk_d2 / clk_d4 setup, placed, ideal clocks | 0 or better | +297.0 / +466.0 ps | place_4 | 15aacf4 |
+| Floorplan and scan targets (`make check_floorplan`) | utilization, outline, keep-outs, pin sides, orientation, chains, layers | all items pass | place_4 | 15aacf4 |
+| SLVT share | at most 35% | 4.26% | place_4 | 15aacf4 |
 | Scan chains | 16, lengths within 10% | 16 chains of 1162 to 1163 flops, flushed in simulation | place_2 (`make scan-shift`) | 15aacf4 |
 | Reset phase | first clk_d2 and clk_d4 rises on one clk_mem edge, no unknown control output | pass in Icarus on the netlist | place_2 (`make reset-four-state`) | 15aacf4 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `make function` | 15aacf4 |
@@ -63,7 +63,7 @@ Open:
   formatter's idle flag for the abort drain, and a stripe-start constant that only matters for widths the format does
   not allow.
 
-Figures above come from commits 551fa66 and 15aacf4, as the table says. This README is at the commit that adds it.
+Figures above come from the RTL of commits 551fa66 and 15aacf4, as the table says; place_4 ran the flow scripts of commit 6b1268d. This README is at the commit that adds it.
 
 ## Using the repository
 
