@@ -25,7 +25,7 @@ with 5% derates and the limits' uncertainty.
 | clk_d2 / clk_d4 setup, placed, ideal clocks | 0 or better | +297.0 / +466.0 ps | place_4 | 15aacf4 |
 | Floorplan and scan targets (`make check_floorplan`) | utilization, outline, keep-outs, pin sides, orientation, chains, layers | all items pass | place_4 | 15aacf4 |
 | SLVT share | at most 35% | 4.26% | place_4 | 15aacf4 |
-| Scan chains | 16, lengths within 10% | 16 chains of 1162 to 1163 flops, flushed in simulation | place_2 (`make scan-shift`) | 15aacf4 |
+| Scan chains | 16, lengths within 10% | 16 chains of 1162 to 1163 flops, flushed in simulation | `make scan-shift` in a CI run of the place_4 scripts | 15aacf4 |
 | Reset phase | first clk_d2 and clk_d4 rises on one clk_mem edge, no unknown control output | pass in Icarus on the netlist | place_2 (`make reset-four-state`) | 15aacf4 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `make function` | 15aacf4 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make function` | 15aacf4 |
