@@ -48,6 +48,7 @@ early: detail_place
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \
 	$(MAKE) checks check_floorplan SCAN_DB=$(FLOW_BUILD)/final.odb CLOCK_DB=$(FLOW_BUILD)/final.odb \
+	  CLOCK_SPEF_SS=$(FLOW_BUILD)/final_SS.spef CLOCK_SPEF_FF=$(FLOW_BUILD)/final_FF.spef \
 	  FIGURES_DB=$(FLOW_BUILD)/final.odb || status=1; \
 	exit $$status
 

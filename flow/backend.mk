@@ -32,8 +32,10 @@ $(FLOW_BUILD)/reports/clock_tree_%.txt: $(FLOW_BUILD)/8_cts.odb
 $(FLOW_BUILD)/9_groute.odb: $(call signature,route) $(FLOW_BUILD)/8_cts.odb
 	$(call run_backend,route.tcl,9_groute,ROUTE_STEP=global)
 
+# Detailed routing is most of the run time and runs on 8 threads; the
+# router's result depends on the thread count, so it is pinned here.
 $(FLOW_BUILD)/10_route.odb: $(call signature,route) $(FLOW_BUILD)/9_groute.odb
-	$(call run_backend,route.tcl,10_route,ROUTE_STEP=detail)
+	$(call run_backend,route.tcl,10_route,ROUTE_STEP=detail NUM_CORES=8)
 
 # Final views
 $(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/10_route.odb

@@ -110,13 +110,17 @@ proc tree_buffers {net} {
   return $found
 }
 
-# A leaf buffer drives at least one register clock pin.
+# A leaf buffer drives at least one register clock pin. A buffer that
+# drives only clock gates sits a gate and its subtree ahead of the
+# registers, so it is no leaf: an SRAM hung from one was clocked 110 ps
+# before the registers around it.
 proc leaf_buffers {net} {
   set leaves {}
   foreach inst [tree_buffers $net] {
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$iterm isOutputSignal] && ([$master isSequential] || [$master isBlock])} {
+      if {![$iterm isOutputSignal] && ![string match ICG* [$master getName]] &&
+          ([$master isSequential] || [$master isBlock])} {
         lappend leaves $inst
         break
       }

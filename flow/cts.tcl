@@ -78,14 +78,43 @@ if {$step eq "tree"} {
     }
   }
 
-  set scan_enable_port [[$block findBTerm scan_en] getNet]
-  set port_buffer [[lindex [$scan_enable_port getITerms] 0] getInst]
+  # The case analysis on scan_en and scan_mode keeps buffer_ports off them
+  # in placement, so their port buffers are added here.
+  proc port_buffer {port master} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port] getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return [[lindex $loads 0] getInst]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_port_buffer]
+    set net [odb::dbNet_create $block ${port}_buffered]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [um 2.0])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [um 1.0])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "CTS port buffer $master on $port, [llength $loads] loads"
+    return $buffer
+  }
+  port_buffer scan_mode BUFx4_ASAP7_75t_L
+  set port_buffer [port_buffer scan_en BUFx12_ASAP7_75t_L]
   set scan_enable [[$port_buffer findITerm Y] getNet]
   set chain {}
   foreach inst [tree_buffers $scan_enable] {
     lappend chain [$inst getName]
   }
-  remove_buffers {*}$chain
+  # remove_buffers with no names strips every buffer in the design.
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+  }
   puts "CTS scan enable: [llength $chain] buffers removed, [llength [$scan_enable getITerms]] pins"
   build_fanout_tree $scan_enable scan_enable_tree 24 12 \
     [$db findMaster BUFx4_ASAP7_75t_L] [$db findMaster BUFx8_ASAP7_75t_L]
@@ -192,6 +221,8 @@ if {$step eq "tree"} {
     -buf_list BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable \
     -repair_clock_nets
+
+
   estimate_parasitics -placement
   set_propagated_clock [all_clocks]
   foreach inst $clock_cells {
@@ -259,21 +290,32 @@ if {$step eq "tree"} {
         lappend loads $iterm
       }
     }
+    # The chain stands beside the mux, so that the mux drives a short wire
+    # and the last buffer drives the trunk. Placed by the loads, the first
+    # buffer left the clk_d4 mux 24 fF of wire and a 154 ps edge.
+    lassign [[clock_mux $domain] getLocation] x y
     set front $loads
-    for {set index 0} {$index == 0 || $index < $count} {incr index} {
+    set before $mean
+    for {set index 0} {$index < 20} {incr index} {
       set pins {}
       foreach iterm $front {
         lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
-      insert_buffer -buffer_cell $pad_master -load_pins $pins -buffer_name ${domain}_delay_$index -net_name ${domain}_delay_$index
-      set front [list [[[[lindex $front 0] getNet] getFirstOutput] getInst] findITerm A]]
-      if {$index == 0} {
-        set padded [domain_mean $domain]
-        set stage [expr {$padded - $mean}]
-        set count [expr {int(round(($target - $mean) / $stage))}]
+      insert_buffer -buffer_cell $pad_master -load_pins $pins -location [list [dbu $x] [dbu $y]] \
+        -buffer_name ${domain}_delay_$index -net_name ${domain}_delay_$index
+      set front [list [[[[[lindex $front 0] getNet] getFirstOutput] getInst] findITerm A]]
+
+      # The first buffer can make the mean earlier, since it drives the
+      # trunk better than the mux, so the chain grows until the mean is
+      # within half a step of the target.
+      set now [domain_mean $domain]
+      set step [expr {$now - $before}]
+      set before $now
+      if {$step > 0 && $now >= $target - $step / 2} {
+        break
       }
     }
-    puts "CTS $domain: $count delay buffers of [format %.1f $stage] ps, mean [format %.1f [domain_mean $domain]] ps"
+    puts "CTS $domain: [expr {$index + 1}] delay buffers, mean [format %.1f $now] ps"
   }
 
   pad_root clk_mem [dict get $clock_targets clk_mem]
