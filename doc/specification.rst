@@ -584,7 +584,14 @@ threads.
 10. ECO, where one is needed, as a script on the routed database.
 11. Final views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode.
 
-Runs recorded so far reach detailed placement (runs/place_1.rst).
+The run records and their table are in ``runs/``.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 15aacf4. The first clock tree, repair and routing on it called for no RTL change: setup
+closed after the tree and long paths, crossings and congestion were mended in the flow (runs/cts_2.rst). From here
+an RTL change needs a reason from a run report, a review row or a failing test, and its commit names that reason.
 
 
 Sign-off

@@ -30,10 +30,11 @@ $(FLOW_BUILD)/reports/clock_tree_%.txt: $(FLOW_BUILD)/8_cts.odb
 
 # Routing
 $(FLOW_BUILD)/9_groute.odb: $(call signature,route) $(FLOW_BUILD)/8_cts.odb
-	$(call run_backend,route.tcl,9_groute,ROUTE_STEP=global)
+	$(call run_backend,route.tcl,9_groute,ROUTE_STEP=global NUM_CORES=8)
 
-# Detailed routing is most of the run time and runs on 8 threads; the
-# router's result depends on the thread count, so it is pinned here.
+# Pin access and detailed routing are most of the run time and run on 8
+# threads. The router's result depends on the thread count, so it is
+# pinned here.
 $(FLOW_BUILD)/10_route.odb: $(call signature,route) $(FLOW_BUILD)/9_groute.odb
 	$(call run_backend,route.tcl,10_route,ROUTE_STEP=detail NUM_CORES=8)
 

@@ -48,7 +48,7 @@ if {$step eq "tree"} {
       foreach group [split_groups $items $limit] {
         set sum_x 0
         set sum_y 0
-        set branch [odb::dbNet_create $block ${prefix}_${level}_$index]
+        set branch [odb::dbNet_create $block ${prefix}_net_${level}_$index]
         foreach item $group {
           lassign $item iterm x y
           if {[$iterm getNet] ne "NULL"} {
@@ -175,7 +175,7 @@ if {$step eq "tree"} {
     if {[llength $others] > 0} {
       lassign [$flop getLocation] x y
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $others -location [list [dbu $x] [dbu $y]] \
-        -buffer_name [$flop getName]_logic -net_name [$flop getName]_logic
+        -buffer_name [$flop getName]_logic -net_name [$flop getName]_logic_net
     }
   }
   detailed_placement
@@ -302,7 +302,7 @@ if {$step eq "tree"} {
         lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
       insert_buffer -buffer_cell $pad_master -load_pins $pins -location [list [dbu $x] [dbu $y]] \
-        -buffer_name ${domain}_delay_$index -net_name ${domain}_delay_$index
+        -buffer_name ${domain}_delay_$index -net_name ${domain}_delay_net_$index
       set front [list [[[[[lindex $front 0] getNet] getFirstOutput] getInst] findITerm A]]
 
       # The first buffer can make the mean earlier, since it drives the

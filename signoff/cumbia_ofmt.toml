@@ -1,9 +1,13 @@
 include = "signoff/cumbia_ofmt.limits.toml"
 design = "design.json"
 
+# The logic checks can read an earlier stage: -D database=8_cts
+[vars]
+database = "final"
+
 [files]
 synth = "build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$database.odb"
 gds = "build/flow/final.gds"
 
 # MODES
