@@ -42,3 +42,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arsize", "m_axi_arburst"]
+reason = "reads are 32-byte aligned INCR bursts of 32-byte beats and at most 16 beats (interface specification, AXI read port)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]"]
+reason = "OKAY and EXOKAY are both good data, so only rresp[1] tells an error (interface specification, AXI read port)"
