@@ -3,6 +3,7 @@ BACKEND_DEPS = $(STAGES_ROOT)/flow/backend_common.tcl $(STAGE_DEPS)
 
 SIGNATURE_FILES_cts   = $(STAGES_ROOT)/flow/cts.tcl $(BACKEND_DEPS)
 SIGNATURE_FILES_route = $(STAGES_ROOT)/flow/route.tcl $(BACKEND_DEPS)
+SIGNATURE_FILES_eco   = $(STAGES_ROOT)/flow/eco.tcl $(BACKEND_DEPS)
 SIGNATURE_FILES_final = $(STAGES_ROOT)/flow/final.tcl $(BACKEND_DEPS) \
                         $(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc
 
@@ -38,8 +39,15 @@ $(FLOW_BUILD)/9_groute.odb: $(call signature,route) $(FLOW_BUILD)/8_cts.odb
 $(FLOW_BUILD)/10_route.odb: $(call signature,route) $(FLOW_BUILD)/9_groute.odb
 	$(call run_backend,route.tcl,10_route,ROUTE_STEP=detail NUM_CORES=8)
 
+# ECO on the routed database: setup at SS, then hold at FF
+$(FLOW_BUILD)/11_1_eco_setup.odb: $(call signature,eco) $(FLOW_BUILD)/10_route.odb
+	$(call run_backend,eco.tcl,11_1_eco_setup,ECO_STEP=setup FLOW_CORNER=SS NUM_CORES=8)
+
+$(FLOW_BUILD)/11_eco.odb: $(call signature,eco) $(FLOW_BUILD)/11_1_eco_setup.odb
+	$(call run_backend,eco.tcl,11_2_eco_hold,ECO_STEP=hold FLOW_CORNER=FF NUM_CORES=8)
+
 # Final views
-$(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/10_route.odb
+$(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/11_eco.odb
 	$(call run_backend,final.tcl,11_final,FINAL_STEP=views FLOW_CORNER=SS)
 
 $(FLOW_BUILD)/final_%.lib: $(call signature,final) $(FLOW_BUILD)/final.odb
@@ -51,12 +59,13 @@ $(FLOW_BUILD)/final_shift.sdc: $(call signature,final) $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.gds: $(call signature,final) $(FLOW_BUILD)/final.odb
 	$(call run_backend,final.tcl,11_final_gds,FINAL_STEP=gds)
 
-.PHONY: cts clock_tree_reports route final clean_backend
+.PHONY: cts clock_tree_reports route eco final clean_backend
 cts: $(FLOW_BUILD)/8_cts.odb
 clock_tree_reports: $(FLOW_BUILD)/reports/clock_tree_SS.txt $(FLOW_BUILD)/reports/clock_tree_FF.txt
 route: $(FLOW_BUILD)/10_route.odb
+eco: $(FLOW_BUILD)/11_eco.odb
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_SS.lib $(FLOW_BUILD)/final_FF.lib \
        $(FLOW_BUILD)/final_shift.sdc clock_tree_reports
 
 clean_backend:
-	rm -f $(FLOW_BUILD)/[89]_*.odb $(FLOW_BUILD)/10_*.odb $(FLOW_BUILD)/final*
+	rm -f $(FLOW_BUILD)/[89]_*.odb $(FLOW_BUILD)/1[01]_*.odb $(FLOW_BUILD)/final*

@@ -27,7 +27,7 @@ proc model_sdc {} {
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 if {$step eq "views"} {
-  load_backend 10_route none
+  load_backend 11_eco none
   global_connect
   save_stage final
   write_def $flow_dir/final.def

@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] backend_common.tcl]
+
+set step setup
+if {[info exists ::env(ECO_STEP)]} {
+  set step $::env(ECO_STEP)
+}
+set report $flow_dir/reports
+array set stage_in {setup 10_route hold 11_1_eco_setup}
+array set stage_out {setup 11_1_eco_setup hold 11_eco}
+
+# TIMING ON THE ROUTED DATABASE
+# Setup is judged at SS and hold at FF, each in a session of its own, with
+# parasitics extracted from the routed wires.
+load_backend $stage_in($step) extract
+set side [expr {$step eq "setup" ? "max" : "min"}]
+set before [report_slacks eco_${step}_before]
+set failing 0
+foreach clock {clk_mem clk_d2 clk_d4} {
+  lassign [clock_slack $clock $side] worst total count
+  incr failing $count
+}
+puts "ECO $step at $corner: $failing failing endpoints"
+if {$failing == 0} {
+  save_stage $stage_out($step)
+  exit
+}
+
+# NET SIGNATURES
+# Every net whose pins change or whose cells move or change size loses its
+# wires, so that the incremental routes reroute it.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set was([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins([$net getName]) [net_signature $net]
+  }
+}
+
+# REPAIR
+# Unchanged cells are locked through legalization, so that only new and
+# resized cells move.
+remove_fillers
+global_route -start_incremental
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "ECO no global routes to estimate from ($message), placement estimates used"
+  estimate_parasitics -placement
+}
+if {$step eq "setup"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+} else {
+  repair_timing -hold -hold_margin 5
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists was($name)] && [lindex $was($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists was($name)] ||
+      $was($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![info exists pins($name)] || $pins($name) ne [net_signature $net])} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO $step: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# ROUTING
+detailed_route \
+  -output_drc $report/$stage_out($step)_drc.rpt \
+  -output_maze $flow_dir/$stage_out($step)_maze.log \
+  -verbose 1
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+save_stage $stage_out($step)
+
+# The slack after the round comes from a fresh extraction in the next
+# stage, or in the final views.
+exit
