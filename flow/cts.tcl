@@ -214,20 +214,88 @@ if {$step eq "tree"} {
 
   # Register trees
   # The clk_mem tree has three buffers before the clock gates, the gate and
-  # three or four after it, and the ungated registers are delayed to match.
-  # In LVT that came to 420 ps, so the tree buffers are SLVT.
+  # three after it, and the ungated registers are delayed to match. In LVT
+  # that came to 420 ps, so the tree buffers are SLVT. Leaf clusters of 20
+  # registers save a level in the register and payload trees.
+  # Obstruction awareness is off. With it, the builder pulled the branch
+  # points over the bank row into the channel at x = 125.8 um, and leaves
+  # 150 um away came 60 ps late. The SRAMs block only M1 to M4, so the clock
+  # wires cross them, and legalizing moves a buffer 24 um at most.
   clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 50 \
+    -no_obstruction_aware \
     -repair_clock_nets
 
-
+  # Clock mux and gates in SLVT
+  # The mux is swapped only once the trunk is buffered. Before the tree, the
+  # faster mux let repair_clock_nets drop the first trunk repeater, which
+  # cost more than the swap saved and clocked the divider flops 30 ps later.
+  [clock_mux clk_mem] swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+      $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+    }
+  }
+  detailed_placement
   estimate_parasitics -placement
   set_propagated_clock [all_clocks]
   foreach inst $clock_cells {
     $inst setPlacementStatus PLACED
   }
+
+  # Ungated register delay
+  # The builder delays the ungated registers with whole buffer stages
+  # (delaybuf_*) ahead of clkbuf_regs_0, and they came 15 to 20 ps after the
+  # gated registers. Both means are measured on the legal tree, and the
+  # stages in excess are removed.
+  proc sink_latencies {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found {*}[sink_latencies $output]
+        }
+      } else {
+        lappend found [pin_latency [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    return $found
+  }
+  proc pin_latency {pin} {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    return [expr {1e12 * [lindex [dict values [dict get $arrival clk_mem]] 0]}]
+  }
+  set regs_root [$block findInst clkbuf_regs_0_clk_mem]
+  set delay_chain {}
+  set driver [[[$regs_root findITerm A] getNet] getFirstOutput]
+  while {[string match delaybuf_* [[$driver getInst] getName]]} {
+    set delay_chain [linsert $delay_chain 0 [[$driver getInst] getName]]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  lassign [clock_figures [clock_sinks] clk_mem] count low mean high
+  set ungated [sink_latencies [[$regs_root findITerm Y] getNet]]
+  set ungated_sum [tcl::mathop::+ {*}$ungated]
+  set ungated_mean [expr {$ungated_sum / [llength $ungated]}]
+  set gated_mean [expr {($mean * $count - $ungated_sum) / ($count - [llength $ungated])}]
+  set remove 0
+  if {[llength $delay_chain] > 0} {
+    set stage [expr {([pin_latency [$regs_root getName]/A] - [pin_latency [lindex $delay_chain 0]/A]) / [llength $delay_chain]}]
+    set remove [expr {min([llength $delay_chain], max(0, int(round(($ungated_mean - $gated_mean) / $stage))))}]
+  }
+  if {$remove > 0} {
+    remove_buffers {*}[lrange $delay_chain 0 [expr {$remove - 1}]]
+    estimate_parasitics -placement
+  }
+  puts "CTS clk_mem ungated registers [format %.1f $ungated_mean] ps, gated [format %.1f $gated_mean] ps:\
+ $remove of [llength $delay_chain] delay buffers removed"
 
   # SRAM clock pins
   # Each SRAM gets a buffer of its own beside its clock pins, driven from
@@ -315,7 +383,15 @@ if {$step eq "tree"} {
         break
       }
     }
-    puts "CTS $domain: [expr {$index + 1}] delay buffers, mean [format %.1f $now] ps"
+    set count [expr {$index + 1}]
+    # The last buffer goes again if the mean was nearer the target without
+    # it, as for a domain that starts within half a step.
+    if {$target - ($now - $step) < $now - $target} {
+      remove_buffers [[[lindex $front 0] getInst] getName]
+      set now [domain_mean $domain]
+      incr count -1
+    }
+    puts "CTS $domain: $count delay buffers, mean [format %.1f $now] ps"
   }
 
   pad_root clk_mem [dict get $clock_targets clk_mem]
