@@ -33,11 +33,11 @@ $(FLOW_BUILD)/reports/clock_tree_%.txt: $(FLOW_BUILD)/8_cts.odb
 $(FLOW_BUILD)/9_groute.odb: $(call signature,route) $(FLOW_BUILD)/8_cts.odb
 	$(call run_backend,route.tcl,9_groute,ROUTE_STEP=global NUM_CORES=8)
 
-# Pin access and detailed routing are most of the run time and run on 8
-# threads. The router's result depends on the thread count, so it is
-# pinned here.
+# Pin access and detailed routing are most of the run time. Detailed
+# routing takes about 30 GB on 8 threads and runs alone on 12. The router's
+# result depends on the thread count, so it is pinned here.
 $(FLOW_BUILD)/10_route.odb: $(call signature,route) $(FLOW_BUILD)/9_groute.odb
-	$(call run_backend,route.tcl,10_route,ROUTE_STEP=detail NUM_CORES=8)
+	$(call run_backend,route.tcl,10_route,ROUTE_STEP=detail NUM_CORES=12)
 
 # ECO on the routed database: setup at SS, then hold at FF
 $(FLOW_BUILD)/11_1_eco_setup.odb: $(call signature,eco) $(FLOW_BUILD)/10_route.odb

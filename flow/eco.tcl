@@ -108,7 +108,7 @@ detailed_route \
   -output_drc $report/$stage_out($step)_drc.rpt \
   -output_maze $flow_dir/$stage_out($step)_maze.log \
   -verbose 1
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 save_stage $stage_out($step)

@@ -68,12 +68,15 @@ if {$step eq "detail"} {
     -output_maze $flow_dir/10_route_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1
+  save_stage 10_1_wires
   check_antennas -report_file $report/10_route_antennas.rpt
 
   # Fill
   # Every gap in the rows gets a filler, so the n-wells run through to the
-  # taps. Decap is left out because it would be placed after the wires.
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  # taps. Decap is left out because it would be placed after the wires. The
+  # filler placer matches each gap's threshold-voltage layer, so both
+  # flavours are offered.
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement -verbose
   global_connect
   save_stage 10_route
