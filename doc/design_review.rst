@@ -84,9 +84,10 @@ Review table
        release on an edge into divider phase 3, so every domain first runs on the clk_d4 rising edge after it.
      - ``make reset-four-state``, which releases four resets at every divider phase and requires the first rise of
        clk_d2, clk_d4, m_axis_aclk and cfg_clk on the clk_mem edge after the release. Every bench run checks the
-       forwarded clocks' rate and phase, and ``+test=reset`` resets in mid-frame. No run record holds the four-state
-       result yet. Sign-off timing of both modes with the forwarded clocks defined has not been run on a clock-tree
-       database.
+       forwarded clocks' rate and phase, and ``+test=reset`` resets in mid-frame. The four-state result passes in CI
+       on the synthesized netlist. runs/cts_2.rst gives the forwarded clocks after the tree (m_axis_aclk 22 ps after
+       the clk_d2 mean, cfg_clk 13 ps after the clk_d4 mean). Sign-off timing of both modes on a routed database has
+       not been run.
    * - DR-2
      - AXI bursts crossed 4 KB. A 4-beat payload at beat 127 of a page covers bytes 4064 to 4191. On an 8K frame the
        headers of stripe 0, tile row 1 span bytes 3840 to 4351.
@@ -160,7 +161,8 @@ Review table
        formed in parallel, and SLVT is allowed on it.
      - runs/place_1.rst. Placed timing at SS with scan flops and ideal clocks. After setup repair in a scratch
        session had mended the paths of the lane handshake, the worst path was the bit reader's offset register at
-       -0.4 ps. Timing with clock trees and routing is not recorded yet.
+       -0.4 ps. runs/groute_3.rst: with the built tree and global-route parasitics at SS, the offset loop has
+       +15.0 ps (lane 6). Extracted timing after detailed routing is not recorded yet.
    * - DR-11
      - A crossbar in the bank channels would send all 8 lane words to both channels, about 1,290 nets across banks 1
        and 2 against about 1,150 free M6 tracks (112%).
@@ -168,8 +170,9 @@ Review table
      - Lane words are steered to their bank beside the lanes, and each channel receives only its two banks' buses.
        The count over an inner bank is derived in the specification, section Floorplan.
      - runs/place_1.rst. The floorplan counts 1,312 M6 tracks over a bank, and the placement counts 439 nets across
-       bank 3, 33% of them. Congestion from global route is still missing, since no global route has
-       been run. ``make check_floorplan`` holds the keep-outs and pin sides, with no result recorded yet.
+       bank 3, 33% of them. runs/route_1.rst and runs/groute_3.rst: global route has no overflow, with M6 at
+       17% and M5 at 11% of their resources, and the first detailed route converged to no violation.
+       ``make check_floorplan`` holds the keep-outs and pin sides and passes in CI.
    * - DR-12
      - The locked size of 100,000 cells lets the size check pass up to 150,000 synthesized cells, three times the
        planned 50,000.

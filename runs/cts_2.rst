@@ -66,5 +66,78 @@ Result
      - 423.4 / 424.6 / 430.0
      - 431.6 / 432.9 / 458.0
 
-The clk_mem window is still missed. The mean is 33 ps over 350 and the skew (120 ps) is wider than the 80 ps window.
-The shared trunk and the stranded branch buffers over the bank row are the causes, and neither is fixed by this run.
+The clk_mem window is still missed at commit 23ecefd. The mean is 33 ps over 350 and the skew (120 ps) is wider
+than the 80 ps window.
+
+Tree trials
+-----------
+
+Each trial is a whole tree step on the same placed database, in a scratch folder, judged at SS with placement
+parasitics. Buffers count tree, trunk, delay and padding buffers, then the tree builder's dummy loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - clk_mem min / mean / max (outside)
+     - clk_d2 mean (outside)
+     - clk_d4 mean (outside)
+     - Buffers
+   * - base
+     - script of 23ecefd
+     - 331.8 / 383.3 / 451.9 (4,822)
+     - 437.3 (1)
+     - 432.9 (0)
+     - 2,153 + 1,372
+   * - T1
+     - ``-no_obstruction_aware``
+     - 339.7 / 378.0 / 406.1 (592)
+     - 432.6 (0)
+     - 420.0 (0)
+     - 2,149 + 1,372
+   * - T2
+     - T1, clusters of 20 within 50 um
+     - 338.5 / 370.1 / 406.4 (1,009)
+     - 427.6 (0)
+     - 418.0 (0)
+     - 1,514 + 344
+   * - T4
+     - T2, SLVT mux and gates before the tree
+     - 344.3 / 365.5 / 400.3 (210)
+     - 461.5 (1,040)
+     - 428.3 (0)
+     - 1,511 + 344
+   * - T5
+     - T2, SLVT mux and ICGx1 after the tree, ungated delay trimmed
+     - 327.9 / 354.9 / 392.2 (1)
+     - 445.0 (1)
+     - 411.1 (0)
+     - 1,514 + 344
+   * - T7
+     - T5 with ICGx2 SLVT gates, padding chain may drop its last buffer
+     - 325.2 / 353.2 / 389.2 (0)
+     - 419.7 (0)
+     - 411.1 (0)
+     - 1,513 + 344
+
+Without obstruction awareness the branch buffers stay where the H-tree puts them, over the bank row, and legalizing
+moves none more than 24 um. The SRAMs block M1 to M4 only, so the clock wires on M5 cross them. Clusters of 20 take a
+level out of the register tree and the payload trees and cut the dummy loads by three quarters. A faster mux before
+the tree let ``repair_clock_nets`` drop a trunk repeater, which clocked the divider flops 30 ps later (T4), so the
+swaps come after the tree. The tree builder's two delay stages ahead of the ungated tree (49 ps) left those
+registers 15 to 20 ps after the gated ones. Their means are now measured and the excess stages removed (one of two).
+``-delay_buffer_derate 0`` changed nothing (T3), and a 30 um cluster diameter widened the skew (T6).
+
+T7 became the script at commit 3ae53ba. Its tree step gives::
+
+    domain    sinks      min     mean      max     skew   target       window  outside
+    clk_mem   16966    325.2    353.2    389.2     64.0      350   310-390           0
+    clk_d2     1322    390.3    419.7    442.8     52.5      420   380-460           0
+    clk_d4      318    418.0    419.4    444.2     26.2      420   380-460           0
+
+The forwarded clocks leave 22.4 ps (m_axis_aclk) and 13.0 ps (cfg_clk) after their domain means at commit 23ecefd,
+and 21 and 10 ps with T7. The latest clk_mem sink has 0.8 ps to spare. It sits in the lane 0 data_clk tree, whose leaf was legalized into the
+bank channel 61 um from its registers. Before repair, clk_mem setup WNS at SS moved from -202.2 to -187.3 ps and the
+hold misses from 1,550 to 852 endpoints. These figures are from the tree step only, at SS with placement
+parasitics. The routed figures of this tree are in the run table.

@@ -87,3 +87,33 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run
      - 72,662 cells, 11,521.2 um2, 52.09% of the core
      - place_4.rst
+   * - cts_2
+     - 15aacf4
+     - Clock-tree step and trials on place_4
+     - not judged (tree step only)
+     -
+     - not judged
+     - not run
+     - not run
+     - clk_mem 325.2-389.2 ps, no sink outside its window (trial T7)
+     - cts_2.rst
+   * - route_1
+     - 15aacf4
+     - Detailed route, 0 violations; lost at fill
+     - +15.6 (clk_mem, SS, placement parasitics); -12.4 at global route
+     - -12.9 at global route
+     - +8.0 (clk_mem, FF, placement parasitics)
+     - 0
+     - 0 router violations; database not written
+     - 93,536 cells
+     - route_1.rst
+   * - groute_3
+     - 15aacf4
+     - Global route with the designed tree
+     - +12.3 (clk_mem, SS, global route)
+     - 0
+     - +12.0 (clk_mem, SS, global route)
+     - 0
+     - not run
+     - 89,582 cells
+     - groute_3.rst

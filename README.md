@@ -12,49 +12,58 @@ in the middle with their registers in the channels, the chroma line buffer north
 
 ## Targets and results
 
-Figures come from the runs named, each recorded under `runs/`, on the commit given. Slack is at SS (0.63 V, 100 C)
-with 5% derates and the limits' uncertainty.
+Figures come from the runs named, each recorded under `runs/`. Every run so far is of the RTL frozen at commit
+15aacf4, and the flow commit is given. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertainty.
 
-| Target | Specification | Measured | Run | Commit |
+| Target | Specification | Measured | Run | Flow commit |
 |---|---|---|---|---|
 | Output rate | at least 7470 pixels per 1000 clk_d2 cycles | 7989 | bench run test=workload (`make bench`) | 15aacf4 |
 | Lanes | 7 to 10, nearest 50,000 cells | 7 (74,186 cells; 80,194 at 8; 93,801 at 10) | synth_lanes | 551fa66 |
-| Placed cells | about 50,000 | 72,662 (145.3%) | place_4 | 15aacf4 |
-| Outline | 1.5:1 at 52% starting utilization | 243.0 x 162.0 um core, 1.5000, 51.72% | place_4 | 15aacf4 |
-| clk_mem setup, placed, ideal clocks | within 5% of 938 ps (-47 ps) | +82.6 ps | place_4 | 15aacf4 |
-| clk_d2 / clk_d4 setup, placed, ideal clocks | 0 or better | +297.0 / +466.0 ps | place_4 | 15aacf4 |
-| Floorplan and scan targets (`make check_floorplan`) | utilization, outline, keep-outs, pin sides, orientation, chains, layers | all items pass | place_4 | 15aacf4 |
-| SLVT share | at most 35% | 4.26% | place_4 | 15aacf4 |
-| Scan chains | 16, lengths within 10% | 16 chains of 1162 to 1163 flops, flushed in simulation | `make scan-shift` in a CI run of the place_4 scripts | 15aacf4 |
-| Reset phase | first clk_d2 and clk_d4 rises on one clk_mem edge, no unknown control output | pass in Icarus on the netlist | place_2 (`make reset-four-state`) | 15aacf4 |
+| Placed cells | about 50,000 | 72,662 placed (145.3%), 89,582 after the tree and repair | place_4, groute_3 | 6b1268d, 3ae53ba |
+| Outline | 1.5:1 at 52% starting utilization | 243.0 x 162.0 um core (247.32 x 166.32 um die), 52.09% | place_4 | 6b1268d |
+| clk_mem setup, placed, ideal clocks | within 5% of 938 ps (-47 ps) | +82.6 ps | place_4 | 6b1268d |
+| Setup after the tree, global-route parasitics | 0 or better | clk_mem +12.3, clk_d2 +263.0, clk_d4 +467.8 ps | groute_3 | 3ae53ba |
+| Hold after repair | 0 or better | +5.8 ps at FF, +12.0 ps at SS with global-route parasitics | groute_3 | 3ae53ba |
+| Floorplan and scan targets (`make check_floorplan`) | utilization, outline, keep-outs, pin sides, orientation, chains, layers | all items pass | place_4 | 6b1268d |
+| SLVT share | at most 35% | 4.26% placed | place_4 | 6b1268d |
+| Scan chains | 16, lengths within 10% | 16 chains of 1162 to 1163 flops, flushed in simulation | `make scan-shift` in CI | 3ae53ba |
+| Reset phase | first clk_d2 and clk_d4 rises on one clk_mem edge, no unknown control output | pass in Icarus on the netlist | `make reset-four-state` in CI | 3ae53ba |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `make function` | 15aacf4 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make function` | 15aacf4 |
-| Insertion delay at SS | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 346-418 (3,910 sinks late), clk_d2 431-463 (1 late), clk_d4 405-409 | cts_1 | 551fa66 |
-| Skew | 80 ps | 71.5 / 31.8 / 3.3 ps | cts_1 | 551fa66 |
-| Setup at SS / hold at FF after the tree | 0 or better | -2.1 ps (one endpoint) / +7.5 ps | cts_1 | 551fa66 |
-| Global routing | no overflow | 104,846 after the first tree (capped trial); 0 on the placed database once the scan stitch was fixed | cts_1, groute_2 | 551fa66, 15aacf4 |
-| Detailed routing, IR drop, DRC, LVS, sign-off | `signoff run` passes | not run | | |
+| Insertion delay at SS | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 325.2-389.2, clk_d2 390.3-442.8, clk_d4 418.0-444.2, none outside | cts_2 (tree step, placement parasitics) | 3ae53ba |
+| Skew | 80 ps | 64.0 / 52.5 / 26.2 ps | cts_2 | 3ae53ba |
+| Global routing | no overflow | 0 | route_1, groute_3 | 9ecf3d8, 3ae53ba |
+| Detailed routing | no violation | 0 after seven passes (1 h 58 min on 8 threads), lost at fill | route_1 | 9ecf3d8 |
+| GDS, IR drop, DRC, LVS, extracted timing, sign-off | `signoff run` passes | not run | | |
 
 ## Status
 
-Signed off: nothing yet. No whole `signoff run` has been made, because the design does not route yet.
+Signed off: nothing yet. No whole `signoff run` has been made, because no routed database has been written yet.
 
 Closed:
-- Every unit and macro is in at full size, with LANES = 7 set from the synthesis count.
-- The testbench's twelve runs pass under `signoff run --only lock,design,bench`, with coverage and mutants passing too,
-  and the workload meets its rate.
-- The block is placed on the floorplan designed from the data flow at 938 ps, with placed slack met at SS with ideal
-  clocks, and `signoff run --early` passes lock, placement, sdc, constrained and exceptions on the placed database.
+- Every unit and macro is in at full size, with LANES = 7 set from the synthesis count. The RTL is frozen at commit
+  15aacf4 (see the specification, section Flow). After freeze an RTL change needs a reason from a run report, a review
+  row or a failing test, and its commit names it.
+- The testbench's twelve runs pass under `signoff run --only lock,design,bench`, with coverage and mutants passing
+  too, and the workload meets its rate. Coverage and mutants run in CI.
+- The block is placed on the floorplan designed from the data flow at 938 ps, and `signoff run --early` passes.
+- The clock trees meet their windows at SS after the tree step (cts_2). The tree builder had moved the branch points
+  over the bank row into one channel, and the tree is now built without obstruction awareness, with SLVT mux and
+  gates and the ungated delay trimmed by measurement.
+- Setup and hold are met after the tree, and global routing has no overflow (groute_3). A first detailed route
+  converged to no violation (route_1).
+- `signoff run --only structure,crossings,equiv,placement,macros` passes on the clock-tree database of route_1, with the lockup
+  latches, the fixed AXI address bits and the unread rresp bit listed in `signoff/cumbia_ofmt.toml`.
 - The floorplan, scan, reset and design-figure checks pass.
 
 Open:
-- Global routing overflowed in a band at the bank row's height (cts_1). The cause was the scan stitch's sort order,
-  which sent every scan link across the middle of the core; with it fixed a capped global route of the placed
-  database has no overflow (groute_2). The clock tree, routing after it, GDS, hand-off views and the whole sign-off
-  have not been run with the fix yet.
-- The clk_mem tree is 32 ps late on average, so 3,910 sinks pass 390 ps (cts_1).
-- The block is 50% over its planned 50,000 cells. 13,855 of the cells are the inverters beside QN-only flops
-  (runs/synth_lanes.rst).
+- No routed database, GDS, hand-off views or whole sign-off run yet. The first detailed route was lost when fill
+  stopped on SLVT rows (route_1). The fix is in, and the ECO stage (`flow/eco.tcl`) is written but has not run.
+  `make signoff` is the next run, and its misses go into `signoff/pending`.
+- 13,880 hold buffers, at least 9,689 of them on scan-in links, where a capturing flop is clocked after its launching
+  one (groute_3). Ordering each chain by clock arrival, or a smaller hold margin at FF, would remove most of them.
+- The block is 50% over its planned 50,000 cells before the tree. 13,855 of the cells are the inverters beside QN-only
+  flops (runs/synth_lanes.rst).
 - The exported clocks m_axis_aclk and cfg_clk leave the receivers no tree delay of their own (design review R2-1). The
   integration notes state the condition the receivers must meet. The interface change is not made.
 - Mutant survivors that the bench does not catch: a barrier request on bank 3 (a closed barrier only meets a tile's
@@ -63,7 +72,9 @@ Open:
   formatter's idle flag for the abort drain, and a stripe-start constant that only matters for widths the format does
   not allow.
 
-Figures above come from the RTL of commits 551fa66 and 15aacf4, as the table says; place_4 ran the flow scripts of commit 6b1268d. This README is at the commit that adds it.
+The block is one flat level, so the timing of `signoff run` is the flat timing and no script of our own is needed
+for it. Figures above come from the runs and commits that the table names. This README is at the commit that last
+changes it.
 
 ## Using the repository
 
@@ -76,6 +87,8 @@ The specification is in `doc/`: `specification.rst` (units, rates, clocking, flo
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | The testbench, coverage and mutants through `signoff` |
 | `make detail_place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitch and detailed placement, each saving a database in `build/flow/` |
+| `make cts`, `make route`, `make eco`, `make final` | Clock trees with setup and hold repair, global and detailed route, the ECO rounds on the routed database, then the final database, GDS, netlist, SPEF, Liberty at SS and FF, abstract LEF and the SDC of each mode |
+| `make signoff` | Everything above from a clean checkout, then `signoff run` in full and the project's own checks on the final database |
 | `make checks` | The project's own checks: scan shift, four-state reset, clock tree, design figures |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 
