@@ -1,7 +1,7 @@
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 BACKEND_DEPS = $(STAGES_ROOT)/flow/backend_common.tcl $(STAGE_DEPS)
 
-SIGNATURE_FILES_cts   = $(STAGES_ROOT)/flow/cts.tcl $(BACKEND_DEPS)
+SIGNATURE_FILES_cts   = $(STAGES_ROOT)/flow/cts.tcl $(STAGES_ROOT)/flow/scan_reorder.tcl $(BACKEND_DEPS)
 SIGNATURE_FILES_route = $(STAGES_ROOT)/flow/route.tcl $(BACKEND_DEPS)
 SIGNATURE_FILES_eco   = $(STAGES_ROOT)/flow/eco.tcl $(BACKEND_DEPS)
 SIGNATURE_FILES_final = $(STAGES_ROOT)/flow/final.tcl $(BACKEND_DEPS) \
@@ -20,7 +20,11 @@ endef
 $(FLOW_BUILD)/8_1_cts_tree.odb: $(call signature,cts) $(FLOW_BUILD)/7_detail_place.odb
 	$(call run_backend,cts.tcl,8_1_cts_tree,CTS_STEP=tree)
 
-$(FLOW_BUILD)/8_2_cts_setup.odb: $(call signature,cts) $(FLOW_BUILD)/8_1_cts_tree.odb
+# Scan chains reordered by clock leaf, judged at FF where hold is repaired
+$(FLOW_BUILD)/8_1_cts_scan.odb: $(call signature,cts) $(FLOW_BUILD)/8_1_cts_tree.odb
+	$(call run_backend,scan_reorder.tcl,8_1_cts_scan,FLOW_CORNER=FF)
+
+$(FLOW_BUILD)/8_2_cts_setup.odb: $(call signature,cts) $(FLOW_BUILD)/8_1_cts_scan.odb
 	$(call run_backend,cts.tcl,8_2_cts_setup,CTS_STEP=setup FLOW_CORNER=SS)
 
 $(FLOW_BUILD)/8_cts.odb: $(call signature,cts) $(FLOW_BUILD)/8_2_cts_setup.odb

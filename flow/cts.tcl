@@ -429,7 +429,7 @@ if {$step eq "tree"} {
 # mean arrival at the registers. Setup is repaired at SS, then hold at FF
 # in a session of its own (see CORNERS).
 if {$step eq "setup"} {
-  load_backend 8_1_cts_tree placement
+  load_backend 8_1_cts_scan placement
   report_slacks before
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
