@@ -398,14 +398,19 @@ The stitch finds each flop's tree from the clock mux at its root, so the divider
 The scan ports stand in the RTL with scan_out tied low. Synthesis maps plain DFFHQN flops only. After the floorplan,
 which has already sized the core for the twins, ``flow/scan_swap.tcl`` swaps each of them for its SDFH twin. SDFH
 keeps the QN output, so the shift path inverts at every flop. After global placement ``flow/scan_stitch.tcl``
-stitches the chains by location, each tree walked as a serpentine over strips one eighth of the core high. Sign-off
-lists the scan ports as inserted in the layout and holds scan_en and scan_mode at 0 for the RTL comparison.
+stitches the chains by location, each tree walked as a serpentine over strips one eighth of the core high. Once the
+clock trees are built, ``flow/scan_reorder.tcl`` re-links each chain inside columns of 20 um, one leaf clock buffer at
+a time and latest leaf first. A scan link has no logic, so a link between two leaves misses hold on the skew, the
+derates below their common buffer and the 10 ps uncertainty, while a link inside one leaf does not. The chains keep
+their flops, lengths, ports and lockup latches, and ``reports/scan_chains_reordered.txt`` lists the final order for
+pattern generation. Sign-off lists the scan ports as inserted in the layout and holds scan_en and scan_mode at 0 for
+the RTL comparison.
 
 ``make scan-shift`` runs ``scripts/scan_shift.sh`` on the placed database. ``scripts/scan_shift.tcl`` traces every
 chain from scan_in through the SI pins, lockup latches and buffers to scan_out and writes the netlist. Icarus then
 shifts a 192-bit pattern through all 16 chains (``tb/scan_shift_tb.sv``) with scan_mode and scan_en high and checks
 every scan_out bit from the chain's length on. The pattern differs by chain, so a short between chains or a wrong
-length shows. No run record holds its result yet.
+length shows. CI runs it on the placed database, and ``make signoff`` on the final one.
 
 
 Memories
@@ -577,8 +582,9 @@ threads.
 4. Global placement (``flow/place.tcl``).
 5. Scan stitch: 16 chains by location, lockup latches between trees (``flow/scan_stitch.tcl``).
 6. Detailed placement with setup repair (``flow/place.tcl``). The CI flow stops here.
-7. Clock trees: clk_mem with the divider's early branch, then the clk_d2 and clk_d4 trees to their 420 ps targets.
-   The SDC is read again after the trees are built, and the port budgets then count from the real mean arrivals.
+7. Clock trees: clk_mem with the divider's early branch, then the clk_d2 and clk_d4 trees to their 420 ps targets,
+   and the scan chains reordered by leaf (``flow/cts.tcl``, ``flow/scan_reorder.tcl``). The SDC is read again after
+   the trees are built, and the port budgets then count from the real mean arrivals.
 8. Timing repair for setup and hold.
 9. Global and detailed route.
 10. ECO, where one is needed, as a script on the routed database.

@@ -79,4 +79,41 @@ With global-route parasitics at SS:
 The bit reader's offset loop (DR-10) has +15.0 ps (lane 6, offset[3] to offset[5]). The congestion map has no
 overflowing gcell, so no picture of it is kept.
 
+Scan reorder trial
+------------------
+
+In a scratch folder, the chains of this run's tree database were re-linked by leaf clock buffer (the step that became
+``flow/scan_reorder.tcl`` at commit 9675ba6), and the flow's own repair steps were run on the result, with placement
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At FF, before hold repair
+     - Stitch order
+     - Reordered
+   * - Hold endpoints under 0 ps, SI / other
+     - 2,522 / 1,145
+     - 355 / 1,142
+   * - Hold endpoints under 10 ps, SI / other
+     - 6,296 / 1,380
+     - 1,298 / 1,343
+   * - Links that change leaf
+     - 10,359
+     - 2,886
+   * - Scan link length, QN to SI
+     - 41,411 um
+     - 55,557 um
+   * - Hold buffers, SS + FF repair
+     - 1,638 + 12,242
+     - 715 + 5,504
+   * - clk_mem setup WNS at SS before repair
+     - +39.2 ps
+     - +38.5 ps
+
+Chain lengths stay at 1,162 to 1,165 cells, and every chain still runs from its scan_in to its scan_out with the same
+flops and lockup latches. The two divider flops are on the chains and are clocked about 320 ps before the registers,
+so the link out of each misses hold by 170 to 235 ps in any order. Not judged in the trial: global route,
+extraction, shift-mode setup and a shift simulation of the new order.
+
 Not judged here: detailed routing, extracted parasitics, the FF and TT corners after routing.

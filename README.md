@@ -60,8 +60,10 @@ Open:
 - No routed database, GDS, hand-off views or whole sign-off run yet. The first detailed route was lost when fill
   stopped on SLVT rows (route_1). The fix is in, and the ECO stage (`flow/eco.tcl`) is written but has not run.
   `make signoff` is the next run, and its misses go into `signoff/pending`.
-- 13,880 hold buffers, at least 9,689 of them on scan-in links, where a capturing flop is clocked after its launching
-  one (groute_3). Ordering each chain by clock arrival, or a smaller hold margin at FF, would remove most of them.
+- 13,880 hold buffers in groute_3, at least 9,689 of them on scan-in links between flops of different leaf clock
+  buffers. The chains are now reordered by leaf after the tree (`flow/scan_reorder.tcl`), which took a trial on the
+  groute_3 tree to 6,219 hold buffers, but no routed run has used it yet. The divider flops' scan links still miss
+  hold by 170 to 235 ps in any order and are mended by buffers.
 - The block is 50% over its planned 50,000 cells before the tree. 13,855 of the cells are the inverters beside QN-only
   flops (runs/synth_lanes.rst).
 - The exported clocks m_axis_aclk and cfg_clk leave the receivers no tree delay of their own (design review R2-1). The
