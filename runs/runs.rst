@@ -117,3 +117,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run
      - 89,582 cells
      - groute_3.rst
+   * - route_2
+     - 15aacf4
+     - Detailed route and fill with the designed tree
+     - not judged
+     -
+     - not judged
+     - 0
+     - 0 router violations, no antenna violation
+     - 89,582 cells
+     - route_2.rst

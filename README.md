@@ -33,12 +33,12 @@ Figures come from the runs named, each recorded under `runs/`. Every run so far 
 | Insertion delay at SS | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 325.2-389.2, clk_d2 390.3-442.8, clk_d4 418.0-444.2, none outside | cts_2 (tree step, placement parasitics) | 3ae53ba |
 | Skew | 80 ps | 64.0 / 52.5 / 26.2 ps | cts_2 | 3ae53ba |
 | Global routing | no overflow | 0 | route_1, groute_3 | 9ecf3d8, 3ae53ba |
-| Detailed routing | no violation | 0 after seven passes (1 h 58 min on 8 threads), lost at fill | route_1 | 9ecf3d8 |
+| Detailed routing | no violation | 0 after seven passes, no antenna violation, filled (1 h 37 min on 12 threads) | route_2 | 954088c |
 | GDS, IR drop, DRC, LVS, extracted timing, sign-off | `signoff run` passes | not run | | |
 
 ## Status
 
-Signed off: nothing yet. No whole `signoff run` has been made, because no routed database has been written yet.
+Signed off: nothing yet. No whole `signoff run` has been made, because no final database or GDS has been written yet.
 
 Closed:
 - Every unit and macro is in at full size, with LANES = 7 set from the synthesis count. The RTL is frozen at commit
@@ -50,16 +50,15 @@ Closed:
 - The clock trees meet their windows at SS after the tree step (cts_2). The tree builder had moved the branch points
   over the bank row into one channel, and the tree is now built without obstruction awareness, with SLVT mux and
   gates and the ungated delay trimmed by measurement.
-- Setup and hold are met after the tree, and global routing has no overflow (groute_3). A first detailed route
-  converged to no violation (route_1).
+- Setup and hold are met after the tree, and global routing has no overflow (groute_3). Detailed routing of that
+  database ends with no violation and no antenna violation, and fill is placed (route_2).
 - `signoff run --only structure,crossings,equiv,placement,macros` passes on the clock-tree database of route_1, with the lockup
   latches, the fixed AXI address bits and the unread rresp bit listed in `signoff/cumbia_ofmt.toml`.
 - The floorplan, scan, reset and design-figure checks pass.
 
 Open:
-- No routed database, GDS, hand-off views or whole sign-off run yet. The first detailed route was lost when fill
-  stopped on SLVT rows (route_1). The fix is in, and the ECO stage (`flow/eco.tcl`) is written but has not run.
-  `make signoff` is the next run, and its misses go into `signoff/pending`.
+- No extracted timing, GDS, hand-off views or whole sign-off run yet. The ECO stage (`flow/eco.tcl`) is written but
+  has not run. `make signoff` is the next run, and its misses go into `signoff/pending`.
 - 13,880 hold buffers in groute_3, at least 9,689 of them on scan-in links between flops of different leaf clock
   buffers. The chains are now reordered by leaf after the tree (`flow/scan_reorder.tcl`), which took a trial on the
   groute_3 tree to 6,219 hold buffers, but no routed run has used it yet. The divider flops' scan links still miss
