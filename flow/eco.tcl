@@ -12,12 +12,16 @@ array set stage_out {setup 11_1_eco_setup hold 11_eco}
 # Setup is judged at SS and hold at FF, each in a session of its own, with
 # parasitics extracted from the routed wires.
 load_backend $stage_in($step) extract
-set side [expr {$step eq "setup" ? "max" : "min"}]
+# The SS round repairs hold too: on the routed clock wires of route_2, 27
+# endpoints missed hold at SS (clk_mem -35.3 ps) with setup met.
+set sides [expr {$step eq "setup" ? {max min} : {min}}]
 set before [report_slacks eco_${step}_before]
 set failing 0
 foreach clock {clk_mem clk_d2 clk_d4} {
-  lassign [clock_slack $clock $side] worst total count
-  incr failing $count
+  foreach side $sides {
+    lassign [clock_slack $clock $side] worst total count
+    incr failing $count
+  }
 }
 puts "ECO $step at $corner: $failing failing endpoints"
 if {$failing == 0} {
@@ -57,6 +61,7 @@ if {[catch {estimate_parasitics -global_routing} message]} {
 }
 if {$step eq "setup"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+  repair_timing -hold -hold_margin 5
 } else {
   repair_timing -hold -hold_margin 5
 }

@@ -31,4 +31,22 @@ The routed wire length is 573,732 um with 878,752 vias (route_1: 600,099 um and 
 violation, and fill placed 470,596 filler cells on both threshold-voltage flavours. The database is saved as
 ``10_route``.
 
-Not run on it within this record: extracted timing, the ECO rounds, the final views, the GDS and the sign-off run.
+Extracted timing
+----------------
+
+The first ECO round (``flow/eco.tcl``, setup at SS) extracted the routed database with the platform's RC rules and
+timed it at SS::
+
+    TIMING eco_setup_before SS clk_mem setup wns 159.7 tns 0.0 ps, 0 failing endpoints
+    TIMING eco_setup_before SS clk_mem hold wns -35.3 tns -344.4 ps, 25 failing endpoints
+    TIMING eco_setup_before SS clk_d2 setup wns 407.7 tns 0.0 ps, 0 failing endpoints
+    TIMING eco_setup_before SS clk_d2 hold wns -55.8 tns -82.0 ps, 2 failing endpoints
+    TIMING eco_setup_before SS clk_d4 setup wns 547.0 tns 0.0 ps, 0 failing endpoints
+    TIMING eco_setup_before SS clk_d4 hold wns 30.8 tns 0.0 ps, 0 failing endpoints
+
+Setup is 147 ps better than with global-route parasitics (+12.3 ps), which is more than the 20 to 45 ps usually seen,
+so the extraction rules want a cross-check against sign-off's own extraction. The round looked only for setup misses,
+found none and saved the database unchanged, although 27 endpoints miss hold at SS. The SS round now repairs hold as
+well (flow/eco.tcl after commit 270c44e).
+
+Not run on it: the hold round at FF, the final views, the GDS and the sign-off run.
