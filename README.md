@@ -33,6 +33,7 @@ Figures come from the runs named, each recorded under `runs/`. Every run so far 
 | Insertion delay at SS | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 325.2-389.2, clk_d2 390.3-442.8, clk_d4 418.0-444.2, none outside | cts_2 (tree step, placement parasitics) | 3ae53ba |
 | Skew | 80 ps | 64.0 / 52.5 / 26.2 ps | cts_2 | 3ae53ba |
 | Global routing | no overflow | 0 | route_1, groute_3 | 9ecf3d8, 3ae53ba |
+| Routed timing at SS, extracted | 0 or better | setup +159.7 / +407.7 / +547.0 ps, hold -35.3 ps on 25 clk_mem and -55.8 ps on 2 clk_d2 endpoints | route_2 | 954088c |
 | Detailed routing | no violation | 0 after seven passes, no antenna violation, filled (1 h 37 min on 12 threads) | route_2 | 954088c |
 | GDS, IR drop, DRC, LVS, extracted timing, sign-off | `signoff run` passes | not run | | |
 
@@ -57,8 +58,9 @@ Closed:
 - The floorplan, scan, reset and design-figure checks pass.
 
 Open:
-- No extracted timing, GDS, hand-off views or whole sign-off run yet. The ECO stage (`flow/eco.tcl`) is written but
-  has not run. `make signoff` is the next run, and its misses go into `signoff/pending`.
+- No GDS, hand-off views or whole sign-off run yet. Extracted at SS, route_2 meets setup but misses hold on 27
+  endpoints. Its first ECO round looked for setup only and changed nothing, and the round now repairs hold at SS too.
+  The hold round at FF has not run. `make signoff` is the next run, and its misses go into `signoff/pending`.
 - 13,880 hold buffers in groute_3, at least 9,689 of them on scan-in links between flops of different leaf clock
   buffers. The chains are now reordered by leaf after the tree (`flow/scan_reorder.tcl`), which took a trial on the
   groute_3 tree to 6,219 hold buffers, but no routed run has used it yet. The divider flops' scan links still miss
