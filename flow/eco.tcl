@@ -51,14 +51,13 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Unchanged cells are locked through legalization, so that only new and
-# resized cells move.
+# The repair works on the extracted parasitics. Estimating them again from
+# the global routes, as the first version of this stage did, hid the 27 hold
+# misses of route_2 at SS, and repair_timing found nothing to do. New nets
+# carry no wire load until the next extraction. Unchanged cells are locked
+# through legalization, so that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "ECO no global routes to estimate from ($message), placement estimates used"
-  estimate_parasitics -placement
-}
 if {$step eq "setup"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 5
@@ -106,9 +105,32 @@ foreach name [dict keys $touched] {
   }
 }
 puts "ECO $step: [dict size $touched] nets rerouted"
-global_route -end_incremental
+# Global routing of the routed block counts the detailed wires as usage and
+# stopped with congestion (GRT-0116) on route_2; the guides of the touched
+# nets are still written, and the detailed router resolves the rest.
+global_route -end_incremental -allow_congestion
 
 # ROUTING
+# The router routes every net that has guides, and the incremental global
+# route leaves guides on all of them: run on route_2 with none touched, it
+# routed the whole block again over its own wires (over a million markers at
+# 30%, 34 GB). Only the touched nets keep their guides, and the others keep
+# their wires.
+if {[dict size $touched] == 0} {
+  puts "ECO $step: no net changed, the routed database is kept"
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  save_stage $stage_out($step)
+  exit
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO $step: guides cleared on $cleared untouched nets"
 detailed_route \
   -output_drc $report/$stage_out($step)_drc.rpt \
   -output_maze $flow_dir/$stage_out($step)_maze.log \

@@ -1,5 +1,7 @@
 include = "signoff/cumbia_ofmt.limits.toml"
 design = "design.json"
+# About 82,000 cells and ten macros after the tree: every tool gets three times its time-out.
+patience = 3
 
 # The logic checks can read an earlier stage: -D database=8_cts
 [vars]
