@@ -3,8 +3,11 @@ BACKEND_DEPS = $(STAGES_ROOT)/flow/backend_common.tcl $(STAGE_DEPS)
 
 SIGNATURE_FILES_cts   = $(STAGES_ROOT)/flow/cts.tcl $(STAGES_ROOT)/flow/scan_reorder.tcl $(BACKEND_DEPS)
 SIGNATURE_FILES_route = $(STAGES_ROOT)/flow/route.tcl $(BACKEND_DEPS)
-SIGNATURE_FILES_eco   = $(STAGES_ROOT)/flow/eco.tcl $(BACKEND_DEPS)
-SIGNATURE_FILES_final = $(STAGES_ROOT)/flow/final.tcl $(BACKEND_DEPS) \
+SIGNATURE_FILES_eco   = $(STAGES_ROOT)/flow/eco.tcl $(STAGES_ROOT)/flow/extract.tcl \
+                        $(STAGES_ROOT)/flow/parasitics.tcl $(BACKEND_DEPS) \
+                        $(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc
+SIGNATURE_FILES_extract = $(STAGES_ROOT)/flow/extract.tcl $(STAGES_ROOT)/flow/parasitics.tcl $(BACKEND_DEPS)
+SIGNATURE_FILES_final = $(STAGES_ROOT)/flow/final.tcl $(STAGES_ROOT)/flow/parasitics.tcl $(BACKEND_DEPS) \
                         $(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc
 
 # Each stage log ends with its run time and peak memory.
@@ -43,12 +46,25 @@ $(FLOW_BUILD)/9_groute.odb: $(call signature,route) $(FLOW_BUILD)/8_cts.odb
 $(FLOW_BUILD)/10_route.odb: $(call signature,route) $(FLOW_BUILD)/9_groute.odb
 	$(call run_backend,route.tcl,10_route,ROUTE_STEP=detail NUM_CORES=12)
 
-# ECO on the routed database: setup at SS, then hold at FF
-$(FLOW_BUILD)/11_1_eco_setup.odb: $(call signature,eco) $(FLOW_BUILD)/10_route.odb
-	$(call run_backend,eco.tcl,11_1_eco_setup,ECO_STEP=setup FLOW_CORNER=SS NUM_CORES=8)
+# ECO on the routed database: setup and hold at SS, hold at FF and hold in
+# shift mode at FF, each repairing slew and capacitance first, on the routed
+# wires' SPEF. One detailed route then takes the changed nets (about 30 GB,
+# so it runs alone).
+$(FLOW_BUILD)/10_route.spef: $(call signature,extract) $(FLOW_BUILD)/10_route.odb
+	$(call run_backend,extract.tcl,10_route_extract,EXTRACT_STAGE=10_route)
 
-$(FLOW_BUILD)/11_eco.odb: $(call signature,eco) $(FLOW_BUILD)/11_1_eco_setup.odb
-	$(call run_backend,eco.tcl,11_2_eco_hold,ECO_STEP=hold FLOW_CORNER=FF NUM_CORES=8)
+$(FLOW_BUILD)/11_1_eco_setup.odb: $(call signature,eco) $(FLOW_BUILD)/10_route.spef
+	$(call run_backend,eco.tcl,11_1_eco_setup,ECO_STEP=setup FLOW_CORNER=SS)
+
+$(FLOW_BUILD)/11_2_eco_hold.odb: $(call signature,eco) $(FLOW_BUILD)/11_1_eco_setup.odb
+	$(call run_backend,eco.tcl,11_2_eco_hold,ECO_STEP=hold FLOW_CORNER=FF)
+
+$(FLOW_BUILD)/11_3_eco_shift.odb: $(call signature,eco) $(FLOW_BUILD)/11_2_eco_hold.odb
+	$(call run_backend,eco.tcl,11_3_eco_shift,ECO_STEP=shift FLOW_CORNER=FF \
+	  FLOW_SDC=$(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc)
+
+$(FLOW_BUILD)/11_eco.odb: $(call signature,eco) $(FLOW_BUILD)/11_3_eco_shift.odb
+	$(call run_backend,eco.tcl,11_4_eco_route,ECO_STEP=route NUM_CORES=12)
 
 # Final views
 $(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/11_eco.odb
@@ -72,4 +88,4 @@ final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_SS.lib $(FLOW_BUILD)/final_FF
        $(FLOW_BUILD)/final_shift.sdc clock_tree_reports
 
 clean_backend:
-	rm -f $(FLOW_BUILD)/[89]_*.odb $(FLOW_BUILD)/1[01]_*.odb $(FLOW_BUILD)/final*
+	rm -f $(FLOW_BUILD)/[89]_*.odb $(FLOW_BUILD)/1[01]_*.odb $(FLOW_BUILD)/10_*.spef $(FLOW_BUILD)/final*

@@ -5,33 +5,85 @@ if {[info exists ::env(ECO_STEP)]} {
   set step $::env(ECO_STEP)
 }
 set report $flow_dir/reports
-array set stage_in {setup 10_route hold 11_1_eco_setup}
-array set stage_out {setup 11_1_eco_setup hold 11_eco}
+array set stage_in {setup 10_route hold 11_1_eco_setup shift 11_2_eco_hold route 11_3_eco_shift}
+array set stage_out {setup 11_1_eco_setup hold 11_2_eco_hold shift 11_3_eco_shift route 11_eco}
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# TIMING ON THE ROUTED DATABASE
-# Setup is judged at SS and hold at FF, each in a session of its own, with
-# parasitics extracted from the routed wires.
-load_backend $stage_in($step) extract
-# The SS round repairs hold too: on the routed clock wires of route_2, 27
-# endpoints missed hold at SS (clk_mem -35.3 ps) with setup met.
+# ROUTING OF THE CHANGED NETS
+# The repair rounds leave their new and changed nets without wires, and one
+# detailed route at the end takes them all: a detailed route of this block
+# takes about 30 GB and half an hour however few nets it routes. Only those
+# nets keep guides, because the router routes every net that has them (run
+# with all guides, it routed the whole block again over its own wires).
+if {$step eq "route"} {
+  load_backend $stage_in($step) none
+  set block [ord::get_db_block]
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  puts "ECO route: $open nets to route"
+  if {$open > 0} {
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -allow_congestion
+    set kept 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net clearGuides
+        incr kept
+      }
+    }
+    puts "ECO route: guides cleared on $kept routed nets"
+    detailed_route \
+      -output_drc $report/11_eco_drc.rpt \
+      -output_maze $flow_dir/11_eco_maze.log \
+      -verbose 1
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  save_stage $stage_out($step)
+  exit
+}
+
+# TIMING ON THE ROUTED PARASITICS
+# Setup and hold are repaired at SS, hold at FF, and hold in shift mode at FF
+# with that mode's constraints (FLOW_SDC), each in a session of its own. In
+# shift mode the capture paths between the clk_mem tree and the later clk_d2
+# and clk_d4 trees all run on scan_clk, and missed hold by up to 55.8 ps at FF
+# in full_1, where the functional mode has no same-edge check. Every round
+# reads the routed database's SPEF (flow/extract.tcl, a session of its own
+# because extraction drops the router's patches), so the nets that earlier
+# rounds changed carry no wire load.
+load_backend $stage_in($step) spef:$flow_dir/10_route.spef
 set sides [expr {$step eq "setup" ? {max min} : {min}}]
-set before [report_slacks eco_${step}_before]
+set clocks [expr {$step eq "shift" ? {scan_clk} : {clk_mem clk_d2 clk_d4}}]
 set failing 0
-foreach clock {clk_mem clk_d2 clk_d4} {
+foreach clock $clocks {
   foreach side $sides {
     lassign [clock_slack $clock $side] worst total count
+    puts "TIMING eco_${step}_before $corner $clock $side wns $worst, $count failing endpoints"
     incr failing $count
   }
 }
-puts "ECO $step at $corner: $failing failing endpoints"
-if {$failing == 0} {
+
+# Slew and capacitance are repaired in every round: the routed wires of
+# three placement buffers' nets (up to 157 loads) gave slews of 0.43 ns
+# against the Liberty limit of 0.32 ns in full_1.
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "ECO $step at $corner: $failing failing endpoints, $slews slew and $caps capacitance violations"
+if {$failing == 0 && $slews == 0 && $caps == 0} {
   save_stage $stage_out($step)
   exit
 }
 
 # NET SIGNATURES
 # Every net whose pins change or whose cells move or change size loses its
-# wires, so that the incremental routes reroute it.
+# wires, so that the route round routes it.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -53,17 +105,14 @@ foreach net [$block getNets] {
 # REPAIR
 # The repair works on the extracted parasitics. Estimating them again from
 # the global routes, as the first version of this stage did, hid the 27 hold
-# misses of route_2 at SS, and repair_timing found nothing to do. New nets
-# carry no wire load until the next extraction. Unchanged cells are locked
-# through legalization, so that only new and resized cells move.
+# misses of route_2 at SS. Unchanged cells are locked through legalization,
+# so that only new and resized cells move.
 remove_fillers
-global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 if {$step eq "setup"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-  repair_timing -hold -hold_margin 5
-} else {
-  repair_timing -hold -hold_margin 5
 }
+repair_timing -hold -hold_margin 5
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -104,42 +153,5 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO $step: [dict size $touched] nets rerouted"
-# Global routing of the routed block counts the detailed wires as usage and
-# stopped with congestion (GRT-0116) on route_2; the guides of the touched
-# nets are still written, and the detailed router resolves the rest.
-global_route -end_incremental -allow_congestion
-
-# ROUTING
-# The router routes every net that has guides, and the incremental global
-# route leaves guides on all of them: run on route_2 with none touched, it
-# routed the whole block again over its own wires (over a million markers at
-# 30%, 34 GB). Only the touched nets keep their guides, and the others keep
-# their wires.
-if {[dict size $touched] == 0} {
-  puts "ECO $step: no net changed, the routed database is kept"
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  global_connect
-  save_stage $stage_out($step)
-  exit
-}
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "ECO $step: guides cleared on $cleared untouched nets"
-detailed_route \
-  -output_drc $report/$stage_out($step)_drc.rpt \
-  -output_maze $flow_dir/$stage_out($step)_maze.log \
-  -verbose 1
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
+puts "ECO $step: [dict size $touched] nets changed"
 save_stage $stage_out($step)
-
-# The slack after the round comes from a fresh extraction in the next
-# stage, or in the final views.
-exit

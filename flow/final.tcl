@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend_common.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set step views
 if {[info exists ::env(FINAL_STEP)]} {
@@ -41,8 +42,7 @@ if {$step eq "views"} {
   }
   write_verilog -remove_cells $physical $flow_dir/final.v
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed
   write_spef $flow_dir/final_$corner.spef
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
@@ -66,7 +66,8 @@ if {$step eq "views"} {
 # With several corners loaded, the fast view took the slow clock to
 # output, which hides hold at the next level.
 if {$step eq "model"} {
-  load_backend final extract [model_sdc]
+  load_backend final none [model_sdc]
+  extract_routed
   write_spef $flow_dir/final_$corner.spef
   write_timing_model -library_name cumbia_ofmt_$corner -cell_name cumbia_ofmt $flow_dir/final_$corner.lib
 
@@ -84,7 +85,7 @@ if {$step eq "model"} {
 
 # SHIFT MODE CONSTRAINTS
 if {$step eq "shift"} {
-  load_backend final extract $project_dir/constraints/cumbia_ofmt_shift.sdc
+  load_backend final none $project_dir/constraints/cumbia_ofmt_shift.sdc
   write_sdc -no_timestamp $flow_dir/final_shift.sdc
   exit
 }
