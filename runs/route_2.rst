@@ -50,3 +50,7 @@ found none and saved the database unchanged, although 27 endpoints miss hold at 
 well (flow/eco.tcl after commit 270c44e).
 
 Not run on it: the hold round at FF, the final views, the GDS and the sign-off run.
+
+The 147 ps came from the extraction: the technology LEF gives the cuts no resistance, and sign-off sets the kit's via
+resistances before it extracts. With them the same wires give +20.6 ps at SS (runs/full_1.rst), so the figures above
+are optimistic.

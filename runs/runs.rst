@@ -127,3 +127,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0 router violations, no antenna violation
      - 89,582 cells
      - route_2.rst
+   * - full_1
+     - 15aacf4
+     - GDS and whole sign-off, no ECO round
+     - +20.6 (clk_mem, SS, sign-off extraction)
+     - 0
+     - -19.9 func SS, -55.8 shift FF (166 endpoints)
+     - 0
+     - 0 router violations; DRC and LVS pass; IR 5.92% / 5.19%
+     - 81,920 cells, 54.6% of the core
+     - full_1.rst

@@ -3,14 +3,16 @@ design = "design.json"
 # About 82,000 cells and ten macros after the tree: every tool gets three times its time-out.
 patience = 3
 
-# The logic checks can read an earlier stage: -D database=8_cts
+# The logic checks can read an earlier stage (-D database=8_cts), and every check
+# another build folder (-D flow=NAME).
 [vars]
 database = "final"
+flow = "flow"
 
 [files]
-synth = "build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"
-odb = "build/flow/$database.odb"
-gds = "build/flow/final.gds"
+synth = "build/$flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"
+odb = "build/$flow/$database.odb"
+gds = "build/$flow/final.gds"
 
 # MODES
 [[mode]]
