@@ -86,8 +86,9 @@ Review table
        clk_d2, clk_d4, m_axis_aclk and cfg_clk on the clk_mem edge after the release. Every bench run checks the
        forwarded clocks' rate and phase, and ``+test=reset`` resets in mid-frame. The four-state result passes in CI
        on the synthesized netlist. runs/cts_2.rst gives the forwarded clocks after the tree (m_axis_aclk 22 ps after
-       the clk_d2 mean, cfg_clk 13 ps after the clk_d4 mean). Sign-off timing of both modes on a routed database has
-       not been run.
+       the clk_d2 mean, cfg_clk 13 ps after the clk_d4 mean). runs/full_1.rst: sign-off times both modes on the
+       routed database, the port budgets and skew at the port registers pass, and m_axis_tready meets its clk_d2
+       capture with +255.7 ps at SS.
    * - DR-2
      - AXI bursts crossed 4 KB. A 4-beat payload at beat 127 of a page covers bytes 4064 to 4191. On an 8K frame the
        headers of stripe 0, tile row 1 span bytes 3840 to 4351.
@@ -162,7 +163,8 @@ Review table
      - runs/place_1.rst. Placed timing at SS with scan flops and ideal clocks. After setup repair in a scratch
        session had mended the paths of the lane handshake, the worst path was the bit reader's offset register at
        -0.4 ps. runs/groute_3.rst: with the built tree and global-route parasitics at SS, the offset loop has
-       +15.0 ps (lane 6). Extracted timing after detailed routing is not recorded yet.
+       +15.0 ps (lane 6). runs/full_1.rst: after detailed routing, with sign-off's extraction at SS, this loop
+       (lane 6, offset[3] to offset[5]) is the worst clk_mem path at +20.6 ps.
    * - DR-11
      - A crossbar in the bank channels would send all 8 lane words to both channels, about 1,290 nets across banks 1
        and 2 against about 1,150 free M6 tracks (112%).
@@ -172,6 +174,7 @@ Review table
      - runs/place_1.rst. The floorplan counts 1,312 M6 tracks over a bank, and the placement counts 439 nets across
        bank 3, 33% of them. runs/route_1.rst and runs/groute_3.rst: global route has no overflow, with M6 at
        17% and M5 at 11% of their resources, and the first detailed route converged to no violation.
+       runs/full_1.rst: M6 at 16.5% and M5 at 9.0%, detailed routing with no violation after five passes.
        ``make check_floorplan`` holds the keep-outs and pin sides and passes in CI.
    * - DR-12
      - The locked size of 100,000 cells lets the size check pass up to 150,000 synthesized cells, three times the

@@ -19,7 +19,7 @@ Figures come from the runs named, each recorded under `runs/`. Every run so far 
 |---|---|---|---|---|
 | Output rate | at least 7470 pixels per 1000 clk_d2 cycles | 7989 | bench run test=workload (`make bench`) | 15aacf4 |
 | Lanes | 7 to 10, nearest 50,000 cells | 7 (74,186 cells; 80,194 at 8; 93,801 at 10) | synth_lanes | 551fa66 |
-| Placed cells | about 50,000 | 72,662 placed (145.3%), 89,582 after the tree and repair | place_4, groute_3 | 6b1268d, 3ae53ba |
+| Placed cells | about 50,000 | 72,662 placed (145.3%), 81,920 after the tree, scan reorder and repair | place_4, full_1 | 6b1268d, 1a25487 |
 | Outline | 1.5:1 at 52% starting utilization | 243.0 x 162.0 um core (247.32 x 166.32 um die), 52.09% | place_4 | 6b1268d |
 | clk_mem setup, placed, ideal clocks | within 5% of 938 ps (-47 ps) | +82.6 ps | place_4 | 6b1268d |
 | Setup after the tree, global-route parasitics | 0 or better | clk_mem +12.3, clk_d2 +263.0, clk_d4 +467.8 ps | groute_3 | 3ae53ba |
@@ -33,40 +33,55 @@ Figures come from the runs named, each recorded under `runs/`. Every run so far 
 | Insertion delay at SS | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 325.2-389.2, clk_d2 390.3-442.8, clk_d4 418.0-444.2, none outside | cts_2 (tree step, placement parasitics) | 3ae53ba |
 | Skew | 80 ps | 64.0 / 52.5 / 26.2 ps | cts_2 | 3ae53ba |
 | Global routing | no overflow | 0 | route_1, groute_3 | 9ecf3d8, 3ae53ba |
-| Routed timing at SS, extracted | 0 or better | setup +159.7 / +407.7 / +547.0 ps, hold -35.3 ps on 25 clk_mem and -55.8 ps on 2 clk_d2 endpoints | route_2 | 954088c |
-| Detailed routing | no violation | 0 after seven passes, no antenna violation, filled (1 h 37 min on 12 threads) | route_2 | 954088c |
-| GDS, IR drop, DRC, LVS, extracted timing, sign-off | `signoff run` passes | not run | | |
+| Routed timing, sign-off extraction | 0 or better in both modes at SS, TT and FF | setup +20.6 / +255.7 / +485.5 ps (SS); hold -19.9 ps (1 endpoint, SS) and -8.4 ps (13, FF) in func, -55.8 ps (166, FF) in shift | full_1 (no ECO round) | 1a25487 |
+| Detailed routing | no violation | 0 after five passes, no antenna violation, filled (1 h 32 min on 12 threads) | full_1 | 1a25487 |
+| Slew and capacitance | Liberty limits; clock slew 60 ps at TT | 107 data pins over 0.32 ns (FF), 6 clock pins at 70.8 ps (TT); capacitance met | full_1 | 1a25487 |
+| Static IR drop | 2% per rail | VDD 5.92%, VSS 5.19% at 93.4 mW (SS workload) | full_1 | 1a25487 |
+| GDS, DRC, LVS | `signoff run` passes | GDS written; routing, DRC and LVS pass | full_1 | 1a25487 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, ir, slack, clocks and electrical fail, 23 checks pass | full_1 | 1a25487 |
 
 ## Status
 
-Signed off: nothing yet. No whole `signoff run` has been made, because no final database or GDS has been written yet.
+Signed off: nothing. The first whole `signoff run` (full_1, both modes at SS, TT and FF) gives SIGNOFF FAIL, with
+rtl, ir, slack, clocks and electrical failing and 23 checks passing. Each miss stands in `signoff/pending` with its
+figure, and runs/full_1.rst gives the causes.
 
 Closed:
 - Every unit and macro is in at full size, with LANES = 7 set from the synthesis count. The RTL is frozen at commit
   15aacf4 (see the specification, section Flow). After freeze an RTL change needs a reason from a run report, a review
   row or a failing test, and its commit names it.
-- The testbench's twelve runs pass under `signoff run --only lock,design,bench`, with coverage and mutants passing
-  too, and the workload meets its rate. Coverage and mutants run in CI.
+- The testbench's twelve runs pass, with coverage and mutants passing too, and the workload meets its rate. Coverage
+  and mutants run in CI.
 - The block is placed on the floorplan designed from the data flow at 938 ps, and `signoff run --early` passes.
-- The clock trees meet their windows at SS after the tree step (cts_2). The tree builder had moved the branch points
-  over the bank row into one channel, and the tree is now built without obstruction awareness, with SLVT mux and
-  gates and the ungated delay trimmed by measurement.
-- Setup and hold are met after the tree, and global routing has no overflow (groute_3). Detailed routing of that
-  database ends with no violation and no antenna violation, and fill is placed (route_2).
-- `signoff run --only structure,crossings,equiv,placement,macros` passes on the clock-tree database of route_1, with the lockup
-  latches, the fixed AXI address bits and the unread rresp bit listed in `signoff/cumbia_ofmt.toml`.
-- The floorplan, scan, reset and design-figure checks pass.
+- The block goes to GDS (full_1). Detailed routing ends with no violation, and sign-off's routing, DRC, LVS, grid,
+  placement, macros, equivalence, structure, crossings, constraint and power checks pass, as does the bench on the
+  synthesised and final netlists.
+- Setup is met in both modes at every corner with sign-off's extraction (clk_mem +20.6 ps at SS).
+- On the final database of full_1 the scan shift (16 chains, 1,355 shifts), four-state reset, design-figure and
+  floorplan checks pass.
 
 Open:
-- No GDS, hand-off views or whole sign-off run yet. Extracted at SS, route_2 meets setup but misses hold on 27
-  endpoints. Its first ECO round looked for setup only and changed nothing, and the round now repairs hold at SS too.
-  The hold round at FF has not run. `make signoff` is the next run, and its misses go into `signoff/pending`.
-- 13,880 hold buffers in groute_3, at least 9,689 of them on scan-in links between flops of different leaf clock
-  buffers. The chains are now reordered by leaf after the tree (`flow/scan_reorder.tcl`), which took a trial on the
-  groute_3 tree to 6,219 hold buffers, but no routed run has used it yet. The divider flops' scan links still miss
-  hold by 170 to 235 ps in any order and are mended by buffers.
-- The block is 50% over its planned 50,000 cells before the tree. 13,855 of the cells are the inverters beside QN-only
-  flops (runs/synth_lanes.rst).
+- Hold: full_1 had no ECO round. It misses hold by 19.9 ps at SS on one scan input in the functional mode, and by up
+  to 55.8 ps at FF on 166 capture paths in shift mode, where scan_clk runs through the clk_mem tree and the later
+  clk_d2 and clk_d4 trees. The ECO stage failed on this database twice (it re-estimated parasitics from the global
+  routes, then extracted in the session that saved the database, which drops the router's patches). It now repairs
+  on the routed SPEF in four rounds, shift-mode hold among them, and routes the changed nets once at the end.
+- Slew: 107 data pins over 0.32 ns on the routed nets of three placement buffers with up to 157 loads, and 6 clock
+  pins at 70.8 ps against 60 ps at TT. The ECO rounds now repair slew first.
+- IR drop: 5.92% (VDD) and 5.19% (VSS) against 2%. The core M5 straps stop at the macro halo, so the rows above the
+  bank macros are fed along their rails, and the grid was sized for a third of the measured 93.4 mW. Sign-off also
+  counts each macro's Liberty power on top of the specification's macro figures (40.1 mW more). The grid needs a new
+  run from its stage.
+- RTL match: 1,669 registers that synthesis builds from RTL arrays carry generated names, so sign-off leaves their
+  fan-out unproved, and it reports 114 registers as differing. We have not yet shown whether those are real. The
+  bench passes on both netlists.
+- Clock tree on the final database: 200 of 16,970 clk_mem sinks arrive under 310 ps at SS and the skew is 80.9 ps,
+  read with the final views' old extraction (no via resistances).
+- Our own extraction lacked the kit's via resistances until commit 9b8639a, so route_2's extracted setup (+159.7 ps)
+  was optimistic. It now matches sign-off.
+- The block is 64% over its planned 50,000 cells after the tree (81,920). 13,855 of the cells are the inverters beside
+  QN-only flops (runs/synth_lanes.rst).
+- The divider flops' scan links miss hold by 170 to 235 ps in any order and are mended by buffers, not lockup latches.
 - The exported clocks m_axis_aclk and cfg_clk leave the receivers no tree delay of their own (design review R2-1). The
   integration notes state the condition the receivers must meet. The interface change is not made.
 - Mutant survivors that the bench does not catch: a barrier request on bank 3 (a closed barrier only meets a tile's
