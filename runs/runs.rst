@@ -137,3 +137,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0 router violations; DRC and LVS pass; IR 5.92% / 5.19%
      - 81,920 cells, 54.6% of the core
      - full_1.rst
+   * - eco_1
+     - 15aacf4
+     - ECO repair rounds on full_1; route of the changed nets stopped
+     - +20.6 (clk_mem, SS, before repair)
+     - 0
+     - 1,010 hold buffers for 1 + 13 + 161 endpoints
+     - not run
+     - 411 violations after two passes, then DRT-1231
+     - 82,931 cells by the repair counts
+     - eco_1.rst

@@ -39,6 +39,7 @@ Figures come from the runs named, each recorded under `runs/`. Every run so far 
 | Static IR drop | 2% per rail | VDD 5.92%, VSS 5.19% at 93.4 mW (SS workload) | full_1 | 1a25487 |
 | GDS, DRC, LVS | `signoff run` passes | GDS written; routing, DRC and LVS pass | full_1 | 1a25487 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, ir, slack, clocks and electrical fail, 23 checks pass | full_1 | 1a25487 |
+| ECO on the routed database | hold and slew repaired, changed nets routed | repair rounds done (21 slew and 990 hold buffers); route stopped in pass 3 (DRT-1231) | eco_1 | 9b8639a |
 
 ## Status
 
@@ -65,7 +66,9 @@ Open:
   to 55.8 ps at FF on 166 capture paths in shift mode, where scan_clk runs through the clk_mem tree and the later
   clk_d2 and clk_d4 trees. The ECO stage failed on this database twice (it re-estimated parasitics from the global
   routes, then extracted in the session that saved the database, which drops the router's patches). It now repairs
-  on the routed SPEF in four rounds, shift-mode hold among them, and routes the changed nets once at the end.
+  on the routed SPEF in four rounds, shift-mode hold among them, and routes the changed nets once at the end. On
+  full_1 the rounds added 21 slew and 990 hold buffers, and the route of the 1,576 changed nets stopped in its third
+  pass on a pin without an access point (runs/eco_1.rst), so no repaired design has been signed off yet.
 - Slew: 107 data pins over 0.32 ns on the routed nets of three placement buffers with up to 157 loads, and 6 clock
   pins at 70.8 ps against 60 ps at TT. The ECO rounds now repair slew first.
 - IR drop: 5.92% (VDD) and 5.19% (VSS) against 2%. The core M5 straps stop at the macro halo, so the rows above the
