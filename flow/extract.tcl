@@ -5,5 +5,4 @@ source [file join [file dirname [info script]] parasitics.tcl]
 # that saves its database reads this session's SPEF instead.
 set stage $::env(EXTRACT_STAGE)
 load_backend $stage none
-extract_routed
-write_spef $flow_dir/$stage.spef
+extract_routed $flow_dir/$stage.spef

@@ -42,8 +42,7 @@ if {$step eq "views"} {
   }
   write_verilog -remove_cells $physical $flow_dir/final.v
 
-  extract_routed
-  write_spef $flow_dir/final_$corner.spef
+  extract_routed $flow_dir/final_$corner.spef
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
 
@@ -67,8 +66,7 @@ if {$step eq "views"} {
 # output, which hides hold at the next level.
 if {$step eq "model"} {
   load_backend final none [model_sdc]
-  extract_routed
-  write_spef $flow_dir/final_$corner.spef
+  extract_routed $flow_dir/final_$corner.spef
   write_timing_model -library_name cumbia_ofmt_$corner -cell_name cumbia_ofmt $flow_dir/final_$corner.lib
 
   # Timing at this corner with the full constraints

@@ -2,7 +2,7 @@ First ECO on the routed database (eco_1)
 =======================================
 
 The ECO stage of flow commit 9b8639a ran on the routed database of full_1 (``10_route``). Its SPEF came from
-``flow/extract.tcl`` with the kit's via resistances, and the first round read the same figures as sign-off: clk_mem
+``flow/extract.tcl`` in a session of its own and was read back, and the first round read the same figures as sign-off: clk_mem
 setup +20.6 ps at SS, one functional hold miss of -19.9 ps on clk_d2, 100 slew violations.
 
 .. list-table::

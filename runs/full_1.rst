@@ -96,10 +96,11 @@ drops the router's patches, so the router saw over a million markers, climbed to
 now split into repair rounds on the routed SPEF (written in a session of its own), followed by one route of the
 changed nets.
 
-Our own extraction read 159.7 ps of clk_mem setup slack at SS, sign-off 20.6 ps. The technology LEF gives the cuts no
-resistance, and sign-off sets the kit's via resistances before it extracts. With the same values (``flow/parasitics.tcl``)
-our extraction gives +20.6 ps and the same hold misses as sign-off. route_2's extracted figures came from the old rules
-and are optimistic by the same amount.
+Our own timing of the routed database read 159.7 ps of clk_mem setup slack at SS, sign-off 20.6 ps. The SPEF that we
+wrote is the same as sign-off's to the byte, but extract_parasitics does not annotate the timer, so our sessions timed
+the routed block with no wire parasitics. With the SPEF read back (``flow/parasitics.tcl``) the same database gives
++20.6 ps and the same hold misses as sign-off. route_2's extracted figures, and the Liberty models of full_1's final
+views, were made the old way and are optimistic.
 
 The slew misses are on nets that placement buffered with one BUFx24 for up to 157 loads. The estimate at placement was
 within the limit, the routed wire is not. The ECO rounds now repair slew and capacitance first.

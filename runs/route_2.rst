@@ -51,6 +51,6 @@ well (flow/eco.tcl after commit 270c44e).
 
 Not run on it: the hold round at FF, the final views, the GDS and the sign-off run.
 
-The 147 ps came from the extraction: the technology LEF gives the cuts no resistance, and sign-off sets the kit's via
-resistances before it extracts. With them the same wires give +20.6 ps at SS (runs/full_1.rst), so the figures above
-are optimistic.
+The 147 ps came from the timing, not the extraction: extract_parasitics does not annotate the timer, and the session
+timed the routed block with no wire parasitics. With the SPEF read back, full_1's wires give +20.6 ps at SS
+(runs/full_1.rst), so the figures above are optimistic.

@@ -142,7 +142,7 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - ECO repair rounds on full_1; route of the changed nets stopped
      - +20.6 (clk_mem, SS, before repair)
      - 0
-     - 1,010 hold buffers for 1 + 13 + 161 endpoints
+     - 990 hold buffers for 1 + 13 + 161 endpoints
      - not run
      - 411 violations after two passes, then DRT-1231
      - 82,931 cells by the repair counts

@@ -78,10 +78,12 @@ Open:
 - RTL match: 1,669 registers that synthesis builds from RTL arrays carry generated names, so sign-off leaves their
   fan-out unproved, and it reports 114 registers as differing. We have not yet shown whether those are real. The
   bench passes on both netlists.
-- Clock tree on the final database: 200 of 16,970 clk_mem sinks arrive under 310 ps at SS and the skew is 80.9 ps,
-  read with the final views' old extraction (no via resistances).
-- Our own extraction lacked the kit's via resistances until commit 9b8639a, so route_2's extracted setup (+159.7 ps)
-  was optimistic. It now matches sign-off.
+- Clock tree on the final database: with the routed SPEF, 200 of 16,970 clk_mem sinks arrive under 310 ps at SS
+  (296.5 ps at the earliest) and the skew is 80.9 ps against 80.
+- Before the fix in `flow/parasitics.tcl`, our sessions timed the routed block without its extracted parasitics,
+  because extract_parasitics does not annotate the timer and the SPEF was not read back. route_2's extracted setup
+  (+159.7 ps) and full_1's Liberty models were optimistic. With the SPEF read back, our timing of full_1 matches
+  sign-off's (+20.6 ps).
 - The block is 64% over its planned 50,000 cells after the tree (81,920). 13,855 of the cells are the inverters beside
   QN-only flops (runs/synth_lanes.rst).
 - The divider flops' scan links miss hold by 170 to 235 ps in any order and are mended by buffers, not lockup latches.
