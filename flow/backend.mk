@@ -48,8 +48,8 @@ $(FLOW_BUILD)/10_route.odb: $(call signature,route) $(FLOW_BUILD)/9_groute.odb
 
 # ECO on the routed database: setup and hold at SS, hold at FF and hold in
 # shift mode at FF, each repairing slew and capacitance first, on the routed
-# wires' SPEF. One detailed route then takes the changed nets (about 30 GB,
-# so it runs alone).
+# wires' SPEF. The block is then routed again (about 30 GB and 1.5 hours on
+# 12 threads, so it runs alone).
 $(FLOW_BUILD)/10_route.spef: $(call signature,extract) $(FLOW_BUILD)/10_route.odb
 	$(call run_backend,extract.tcl,10_route_extract,EXTRACT_STAGE=10_route)
 

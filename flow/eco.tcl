@@ -9,12 +9,12 @@ array set stage_in {setup 10_route hold 11_1_eco_setup shift 11_2_eco_hold route
 array set stage_out {setup 11_1_eco_setup hold 11_2_eco_hold shift 11_3_eco_shift route 11_eco}
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ROUTING OF THE CHANGED NETS
-# The repair rounds leave their new and changed nets without wires, and one
-# detailed route at the end takes them all: a detailed route of this block
-# takes about 30 GB and half an hour however few nets it routes. Only those
-# nets keep guides, because the router routes every net that has them (run
-# with all guides, it routed the whole block again over its own wires).
+# ROUTE AFTER REPAIR
+# The repair rounds leave their new and changed nets without wires, and the
+# block is then routed again as in the route stage. Routing only the changed
+# nets, with guides on them alone, stopped in its third pass on a pin of an
+# unguided net that the router had ripped up (eco_1, DRT-1231), and every pass
+# cost as much as a full one.
 if {$step eq "route"} {
   load_backend $stage_in($step) none
   set block [ord::get_db_block]
@@ -25,23 +25,26 @@ if {$step eq "route"} {
       incr open
     }
   }
-  puts "ECO route: $open nets to route"
-  if {$open > 0} {
-    set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -allow_congestion
-    set kept 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        $net clearGuides
-        incr kept
-      }
-    }
-    puts "ECO route: guides cleared on $kept routed nets"
-    detailed_route \
-      -output_drc $report/11_eco_drc.rpt \
-      -output_maze $flow_dir/11_eco_maze.log \
-      -verbose 1
+  puts "ECO route: $open nets without wires"
+  if {$open == 0} {
+    save_stage $stage_out($step)
+    exit
   }
+  remove_fillers
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment M2-M7 0.25
+  pin_access
+  global_route -congestion_iterations 10 -congestion_report_file $report/11_eco_congestion.rpt
+  detailed_route \
+    -output_drc $report/11_eco_drc.rpt \
+    -output_maze $flow_dir/11_eco_maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  check_antennas -report_file $report/11_eco_antennas.rpt
   filler_placement $fillers
   check_placement -verbose
   global_connect

@@ -39,5 +39,6 @@ in the router's code. Each pass also walks the whole block, so a route of 1,576 
 the first detailed route.
 
 Nothing after the repair rounds was built: no ``11_eco`` database, no final views and no sign-off run on the repaired
-design. The next attempt keeps guides on every net, so that the router can reroute what it rips up, or moves the
-margins that the rounds found into the repair before routing.
+design. The stage now routes the whole block again after the rounds, as the route stage does, so that every net has
+its guides. That costs a full detailed route; moving the margins that the rounds found into the repair before routing
+would save it.

@@ -66,9 +66,10 @@ Open:
   to 55.8 ps at FF on 166 capture paths in shift mode, where scan_clk runs through the clk_mem tree and the later
   clk_d2 and clk_d4 trees. The ECO stage failed on this database twice (it re-estimated parasitics from the global
   routes, then extracted in the session that saved the database, which drops the router's patches). It now repairs
-  on the routed SPEF in four rounds, shift-mode hold among them, and routes the changed nets once at the end. On
-  full_1 the rounds added 21 slew and 990 hold buffers, and the route of the 1,576 changed nets stopped in its third
-  pass on a pin without an access point (runs/eco_1.rst), so no repaired design has been signed off yet.
+  on the routed SPEF in four rounds, shift-mode hold among them. On full_1 the rounds added 21 slew and 990 hold
+  buffers, and a route of only the 1,576 changed nets stopped in its third pass on a pin without an access point
+  (runs/eco_1.rst). The stage now routes the whole block again after the rounds (about 1.5 hours), which has not
+  run to the end yet, so no repaired design has been signed off.
 - Slew: 107 data pins over 0.32 ns on the routed nets of three placement buffers with up to 157 loads, and 6 clock
   pins at 70.8 ps against 60 ps at TT. The ECO rounds now repair slew first.
 - IR drop: 5.92% (VDD) and 5.19% (VSS) against 2%. The core M5 straps stop at the macro halo, so the rows above the
