@@ -552,9 +552,12 @@ Total              10                27.0 mW     42.9 mA
 The macro powers are the estimates given with the drop target and stand in for the typical-only Liberty. The fetch
 FIFO macros are the densest load per area and set the mesh pitch over the macros.
 
-The standard-cell power will come from the sign-off power check (power of the final netlist with extracted parasitics
-on the workload run). None has been run yet. Until it has, the grid stage (``flow/pdn.tcl``) takes a vectorless
-estimate of the synthesized netlist, doubled for the clock trees and wires, and prints it as ``PDN power``.
+The standard-cell power comes from the sign-off power check (power of the final netlist with extracted parasitics on
+the workload run). The grid stage (``flow/pdn.tcl``) takes a vectorless estimate of the synthesized netlist, doubled
+for the clock trees and wires, and prints it as ``PDN power``. That estimate was 4.2 mW, and the first sign-off run
+(runs/full_1.rst) measured 26.3 mW of standard cells. Sign-off also adds each macro's Liberty power to the figures
+above, 67.1 mW of macros in all. The drop was 5.92% on VDD and 5.19% on VSS, so the pitches are to be derived again
+from the measured power, and the core M5 straps carried up to the macros.
 
 Each level of the grid is treated as parallel lines fed at both ends by the level above and loaded evenly. The drop at
 mid-span is then i r P^2 / 8, where i is the current a line collects per um, r its resistance per um and P the pitch
@@ -587,7 +590,9 @@ threads.
    the trees are built, and the port budgets then count from the real mean arrivals.
 8. Timing repair for setup and hold.
 9. Global and detailed route.
-10. ECO, where one is needed, as a script on the routed database.
+10. ECO on the routed database (``flow/eco.tcl``). Extraction runs in a session of its own (``flow/extract.tcl``),
+    because it drops the router's patches, and its SPEF is read back into the timer. Four rounds then repair slew and
+    capacitance, setup and hold at SS, hold at FF and hold in shift mode at FF, and the block is routed again.
 11. Final views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode.
 
 The run records and their table are in ``runs/``.
