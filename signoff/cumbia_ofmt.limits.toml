@@ -11,11 +11,16 @@ top_layer = "M7"
 [power]
 corner = "SS"
 
+# The requirements count 4.0 mW per 256x128, 2.5 mW per 256x64 or 64x256 and 1.5 mW per 64x64.
+# Sign-off adds macro_mw to each macro's own Liberty power. With its clocks running, that
+# Liberty gives about 3.0 mW for a 256x128 or 256x64 on clk_mem, 1.6 mW for the 64x256 on
+# clk_d2 and 5.9 mW for a 64x64 with both clocks, so the additions below bring every macro to
+# at least the requirements' figure and add nothing where the Liberty already exceeds it.
 [power.macro_mw]
-fakeram_256x128 = 4.0
-fakeram_256x64 = 2.5
-fakeram7_64x256 = 2.5
-fakeregfile_64x64 = 1.5
+fakeram_256x128 = 1.0
+fakeram_256x64 = 0.0
+fakeram7_64x256 = 1.0
+fakeregfile_64x64 = 0.0
 
 [[timing.clock]]
 name = ["clk_mem"]
@@ -75,3 +80,9 @@ load_ff = 6.0
 [[goal]]
 figure = "bench_d2_pixels_per_kcycle"
 min = 7470
+
+# Outline at RTL freeze: 52% starting utilization at 1.5:1 gives a 243.0 x 162.0 um core
+# and a 247.32 x 166.32 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 41135
