@@ -9,9 +9,6 @@ create_generated_clock -name clk_d2 -source [get_ports clk_mem] -divide_by 2 $d2
 # clk_d4 starts at its scan clock mux, one gate after the divider flop
 create_generated_clock -name clk_d4 -source [get_ports clk_mem] -divide_by 4 $d4_mux
 
-create_generated_clock -name m_axis_aclk -combinational -source $d2_mux -divide_by 1 [get_ports m_axis_aclk]
-create_generated_clock -name cfg_clk -combinational -source $d4_mux -divide_by 1 [get_ports cfg_clk]
-
 # Declared although the muxes stop it in this mode, so that its pin counts as a clock.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
@@ -40,7 +37,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfil
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [get_ports m_axi_* -filter "direction == output"]
 set_load 10 [get_ports m_axis_* -filter "direction == output"]
-set_load 6 [get_ports {cfg_* scan_out*} -filter "direction == output"]
+set_load 6 [get_ports {cfg_* scan_out* div_phase*} -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl
 
@@ -58,6 +55,11 @@ set_input_delay {*}$outside -max 281.4 [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 281.4 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# DIVIDER PHASE
+# Neighbours divide their own clk_mem in this phase, so it is budgeted like any clk_mem output.
+set_output_delay {*}$outside -max 281.4 [get_ports div_phase*]
+set_output_delay {*}$outside -min 0 [get_ports div_phase*]
 
 # STREAM PORT
 set outside [at_mean_arrival clk_d2]

@@ -30,6 +30,11 @@ combinationally on valid.
      - 1
      - clk_mem
      - Synchronous reset, active low, held at least 16 clk_mem cycles
+   * - div_phase
+     - out
+     - 2
+     - clk_mem
+     - Divider phase, the value of the block's phase counter after each clk_mem edge
    * - m_axi_araddr
      - out
      - 40
@@ -80,11 +85,6 @@ combinationally on valid.
      - 1
      - clk_mem
      - High whenever the block is out of reset
-   * - m_axis_aclk
-     - out
-     - 1
-     -
-     - clk_d2, driven from the level of the stream port registers
    * - m_axis_tdata
      - out
      - 256
@@ -105,11 +105,6 @@ combinationally on valid.
      - 1
      - clk_d2
      - Stream handshake
-   * - cfg_clk
-     - out
-     - 1
-     -
-     - clk_d4, driven from the level of the configuration port registers
    * - cfg_req_data, cfg_req_valid, cfg_req_ready
      - in, in, out
      - 32, 1, 1
@@ -146,15 +141,22 @@ The AXI port has a single ID, so read data return in request order. The bus is l
 Clocks and reset
 ----------------
 
-clk_d2 and clk_d4 are divided from clk_mem on the block by a 2-bit phase counter. They leave the block on
-m_axis_aclk and cfg_clk. A port on a divided clock is timed from that clock's mean arrival at the port
-registers, 420 ps after the clk_mem pin. The receivers' port registers must be clocked at that same insertion
-from the clk_mem source, as the integration notes describe.
+clk_d2 and clk_d4 are divided from clk_mem on the block by a 2-bit phase counter s, which counts up by one on
+every clk_mem edge. clk_d2 is high while s is 0 or 2 and clk_d4 while s is 0 or 1, so both rise on the clk_mem
+edge into phase 0 and clk_d2 rises again on the edge into phase 2. No divided clock leaves the block.
+
+div_phase gives s after each clk_mem edge, from a register on clk_mem. A neighbour on the stream or configuration
+port divides its own clk_mem in this phase: on each clk_mem edge its own counter takes div_phase + 1 (modulo 4),
+which is the phase that the block's counter takes on that same edge, and its clk_d2 and clk_d4 follow from that
+counter as above. A port on a divided clock is timed from that clock's mean arrival at the port registers, 420 ps
+after the clk_mem pin, on both sides, so the neighbour's divided trees must also be built to 420 ps from the
+clk_mem source.
 
 rst_n is synchronous to clk_mem and is registered at the pin. The SoC releases it on a clk_mem edge, as it does
 for every block that divides clk_mem. Each time the registered rst_n changes, when it falls and when it rises, the
-divider stops for four clk_mem cycles at the phase where both divided clocks are low and then runs, so the divided
-domains see clock edges while their resets are held. When rst_n rises, the resets of the clk_mem, clk_d2 and
+divider stops for four clk_mem cycles at phase 3, where both divided clocks are low, and then runs, so the divided
+domains see clock edges while their resets are held. div_phase reads 3 throughout the stop, so a neighbour's
+counter differs from the block's during those four cycles only. Both sides are in reset then. When rst_n rises, the resets of the clk_mem, clk_d2 and
 clk_d4 logic release together on the clk_mem edge before a clk_d4 rising edge. That clk_d4 rising edge, which is
 also a clk_d2 rising edge, is the first on which the logic of any of the three clocks runs.
 
@@ -168,7 +170,7 @@ There is no other reset. CTRL.ABORT resets the datapath only (see Abort).
 Configuration network
 ---------------------
 
-Each word moves on a cfg_clk rising edge with valid and ready both high.
+Each word moves on a clk_d4 rising edge with valid and ready both high.
 
 A request packet is a header word, followed by one data word for a write.
 

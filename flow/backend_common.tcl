@@ -199,19 +199,17 @@ proc write_clock_report {file} {
   puts $out "Windows apply at SS. The divider flops are left out of clk_mem."
   puts $out ""
 
-  # Divider and forwarded clocks
+  # Divider flops and phase output
   foreach domain {clk_d2 clk_d4} {
     set flop [divider_flop $domain]
     set pin [get_pins [$flop getName]/CLK]
     set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     puts $out [format "divider %-40s clock pin %6.1f ps" [$flop getName] [expr {1e12 * [lindex [dict values [dict get $arrival clk_mem]] 0]}]]
   }
-  foreach {port clock} {m_axis_aclk clk_d2 cfg_clk clk_d4} {
-    set pin [sta::get_port_pin [get_ports $port]]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set value [expr {1e12 * [lindex [dict values [lindex [dict values $arrival] 0]] 0]}]
-    puts $out [format "forwarded %-10s %6.1f ps at the port, %+6.1f ps from the %s mean" $port $value \
-      [expr {$value - [lindex [clock_figures $sinks $clock] 2]}] $clock]
+  foreach port [get_ports div_phase*] {
+    set path_end [lindex [find_timing_paths -to $port -path_delay max] 0]
+    puts $out [format "phase output %-12s %6.1f ps at the port, slack %6.1f ps" [get_full_name $port] \
+      [expr {1e12 * [$path_end data_arrival_time]}] [expr {1e12 * [$path_end slack]}]]
   }
   puts $out ""
 

@@ -247,7 +247,7 @@ proc ports_matching {pattern} {
 set west_pins [ports_matching {^m_axi_}]
 set east_pins [ports_matching {^m_axis_}]
 set cfg_pins [ports_matching {^cfg_}]
-set test_pins [concat [ports_matching {^scan_}] rst_n]
+set test_pins [concat [ports_matching {^scan_}] rst_n [ports_matching {^div_phase}]]
 
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names clk_mem -region left:[expr {$core_y}]-[expr {$core_y + 20}]

@@ -13,7 +13,8 @@ module clock_reset (
   output logic dp_rst_mem,
   output logic dp_rst_d2,
   output logic d2_edge_next,
-  output logic d4_edge_next
+  output logic d4_edge_next,
+  output logic [1:0] div_phase
 );
 
   logic [1:0] divider;                   // phase counter, 0 on the clk_d4 rising edge
@@ -100,6 +101,12 @@ module clock_reset (
   always_ff @(posedge clk_mem_root) begin
     clock_d2_q <= ~divider_next[0];
     clock_d4_q <= ~divider_next[1];
+  end
+
+  // PHASE OUTPUT
+  // A copy of the divider, so the port register and its load stay off the divider loop.
+  always_ff @(posedge clk_mem_root) begin
+    div_phase <= divider_next;
   end
 
   // PHASE ENABLES

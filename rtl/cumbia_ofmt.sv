@@ -4,6 +4,7 @@ module cumbia_ofmt #(
 ) (
   input  logic         clk_mem,
   input  logic         rst_n,
+  output logic [1:0]   div_phase,
 
   // AXI4 READ
   output logic [39:0]  m_axi_araddr,
@@ -21,7 +22,6 @@ module cumbia_ofmt #(
   output logic         m_axi_rready,
 
   // AXI4-STREAM
-  output logic         m_axis_aclk,
   output logic [255:0] m_axis_tdata,
   output logic [1:0]   m_axis_tuser,
   output logic         m_axis_tlast,
@@ -29,7 +29,6 @@ module cumbia_ofmt #(
   input  logic         m_axis_tready,
 
   // CONFIGURATION
-  output logic         cfg_clk,
   input  logic [31:0]  cfg_req_data,
   input  logic         cfg_req_valid,
   output logic         cfg_req_ready,
@@ -73,11 +72,9 @@ module cumbia_ofmt #(
     .dp_rst_mem             (dp_rst_mem),
     .dp_rst_d2              (dp_rst_d2),
     .d2_edge_next           (d2_edge_next),
-    .d4_edge_next           (d4_edge_next)
+    .d4_edge_next           (d4_edge_next),
+    .div_phase              (div_phase)
   );
-
-  assign m_axis_aclk = clk_d2_root;
-  assign cfg_clk     = clk_d4_root;
 
   // SCAN
   // Chains are stitched in the layout, so the RTL only holds the ports.

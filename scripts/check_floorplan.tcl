@@ -159,7 +159,7 @@ foreach bterm [$block getBTerms] {
   switch -regexp $name {
     {^m_axis_} {set side east}
     {^(m_axi_|clk_mem$)} {set side west}
-    {^(cfg_|scan_|rst_n$)} {set side south}
+    {^(cfg_|scan_|rst_n$|div_phase)} {set side south}
     default {set side none}
   }
   foreach bpin [$bterm getBPins] {
