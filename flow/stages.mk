@@ -18,10 +18,12 @@ SIGNATURE_FILES_scan_swap   = $(STAGES_ROOT)/flow/scan_swap.tcl $(STAGE_DEPS)
 SIGNATURE_FILES_place       = $(STAGES_ROOT)/flow/place.tcl $(STAGE_DEPS)
 SIGNATURE_FILES_scan_stitch = $(STAGES_ROOT)/flow/scan_stitch.tcl $(STAGE_DEPS)
 
+# Each stage log ends with its run time and peak memory.
 # $(call run_stage,script,log name,extra environment)
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	cd $(FLOW_BUILD) && env $(STAGE_ENV) $(3) $(OPENROAD) -no_splash -exit $(STAGES_ROOT)/flow/$(1) \
+	cd $(FLOW_BUILD) && env $(STAGE_ENV) $(3) /usr/bin/time -f 'STAGE $(2): %e s, peak memory %M kB' \
+	  $(OPENROAD) -no_splash -exit $(STAGES_ROOT)/flow/$(1) \
 	  > $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_BUILD)/logs/$(2).log; exit 1; }
 endef
 
