@@ -252,7 +252,12 @@ if {$step eq "global"} {
 load_stage 6_scan_stitch
 buffer_ports
 estimate_parasitics -placement
-repair_design
+
+# The bit readers' shifter selects fan out to 100 to 157 mux inputs. One
+# buffer on each gave 0.43 ns of slew on its routed net in full_1, so the
+# fan-out is bounded and the slew target kept below the Liberty limit.
+set_max_fanout 40 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 
 # Setup repair with placement wires and ideal clocks. The tree and its own
 # repair follow, so no margin is asked for here.
