@@ -15,8 +15,8 @@ Sign-off runs the testbench once for each line of the bench arguments in ``desig
 arguments. Every run compares each stream beat, with its TLAST and TUSER, against the cases written by the reference
 model. In every run the testbench's memory fails a burst that is misaligned, longer than 16 beats or crosses 4 KB, an
 address withdrawn or changed before arready, and rready low with a burst outstanding. The stream checker fails tvalid
-dropped without a handshake and data changed in a stall. The ports must be quiet in reset, and m_axis_aclk and
-cfg_clk must rise every second and every fourth clk_mem cycle.
+dropped without a handshake and data changed in a stall. The ports must be quiet in reset, and div_phase must follow
+the bench's model of the divider on every clk_mem edge.
 
 .. list-table::
    :header-rows: 1
@@ -79,14 +79,14 @@ Review table
        off, tready arrives at 938 + 1030 = 1968 ps against a capture at 1876 ps. Three cycles off on clk_d4 leave a
        slack of -762 ps.
      - High
-     - clk_d2 leaves on m_axis_aclk and clk_d4 on cfg_clk, each a generated clock on its port. rst_n is synchronous to
-       clk_mem and registered without a synchronizer, and the reset sequencer fixes the divider phase. The resets
+     - The divider phase leaves on div_phase (first as the clocks m_axis_aclk and cfg_clk, withdrawn by R2-1). rst_n
+       is synchronous to clk_mem and registered without a synchronizer, and the reset sequencer fixes the divider
+       phase. The resets
        release on an edge into divider phase 3, so every domain first runs on the clk_d4 rising edge after it.
      - ``make reset-four-state``, which releases four resets at every divider phase and requires the first rise of
-       clk_d2, clk_d4, m_axis_aclk and cfg_clk on the clk_mem edge after the release. Every bench run checks the
-       forwarded clocks' rate and phase, and ``+test=reset`` resets in mid-frame. The four-state result passes in CI
-       on the synthesized netlist. runs/cts_2.rst gives the forwarded clocks after the tree (m_axis_aclk 22 ps after
-       the clk_d2 mean, cfg_clk 13 ps after the clk_d4 mean). runs/full_1.rst: sign-off times both modes on the
+       clk_d2 and clk_d4 on the clk_mem edge after the release and div_phase known and right. Every bench run checks
+       div_phase on every clk_mem edge, and ``+test=reset`` resets in mid-frame. The four-state result passes in CI
+       on the synthesized netlist. runs/full_1.rst (with the forwarded clocks of that time): sign-off times both modes on the
        routed database, the port budgets and skew at the port registers pass, and m_axis_tready meets its clk_d2
        capture with +255.7 ps at SS.
    * - DR-2
@@ -193,12 +193,13 @@ Review table
        margin. No data are timed against the exported clock, and both blocks sign off clean. cfg_clk has the same
        fault.
      - High
-     - Open. The fix considered is to export the divider phase, timed on clk_mem, in place of the clocks. Until then
-       the integration notes require the receivers' port registers to be clocked at the same 420 ps insertion from
-       the clk_mem source, not through a tree hung from m_axis_aclk or cfg_clk. The interface is not changed yet.
-     - None. The block's own sign-off cannot see it, and ``make clock-tree`` (scripts/clock_tree.tcl) reports the
-       domain windows but not yet the insertion at m_axis_aclk and cfg_clk. The receivers' side is checked only at
-       chip level.
+     - Fixed. m_axis_aclk and cfg_clk are removed. div_phase[1:0] leaves from a clk_mem register that copies the
+       divider, timed like any clk_mem output (30% of 938 ps), and the neighbours divide their own clk_mem in that
+       phase on their own 420 ps trees (integration notes, Divider phase).
+     - The bench checks div_phase against its own model of the divider on every clk_mem edge, through rst_n in
+       mid-traffic and through CTRL.ABORT, and runs the stream and configuration ports on clocks it divides in that
+       phase. ``make reset-four-state`` requires div_phase known and right after each release. The clock report
+       gives the arrival of div_phase at its port.
    * - R2-2
      - ABORT closed the configuration port until the datapath left reset. The output waits for the compositor to take
        the rest of its line, so while the compositor stalls, software can neither read STATUS nor act, and the two

@@ -4,7 +4,8 @@ Cumbia-OFMT integration notes
 Cumbia-OFMT is one hard block, ``cumbia_ofmt``, on the clk_mem clock of the memory PLL. Its AXI4 read port abuts the
 fabric port on the west edge, its AXI4-Stream port faces the display compositor across a channel on the east edge, and
 its configuration port joins the configuration network on the south edge. The block divides clk_mem by 2 and by 4
-itself and sends both divided clocks out with the ports that use them.
+itself. No divided clock leaves the block. Its divider phase does, so that the neighbours divide their own clk_mem in
+step with it.
 
 These notes give what the chip team must connect and assume. Port and register behaviour is in the interface
 specification. Sizes, clocking and the power grid are derived in the specification.
@@ -23,20 +24,26 @@ registered at the pin without a synchronizer, which is what fixes the phase of t
 be held low for at least 16 clk_mem cycles. rst_n also resets the fabric side of the AXI port. The fabric port must be
 reset with it under the ARESETn rules and have no burst outstanding after it.
 
-The divided clocks leave the block as follows:
+Divider phase
+~~~~~~~~~~~~~
 
-============= ======= ========== ================================================================================
-Port          Edge    Clock      Taken from
-============= ======= ========== ================================================================================
-m_axis_aclk   east    clk_d2     The clk_d2 tree at the level of the stream port registers, about 420 ps
-cfg_clk       south   clk_d4     The clk_d4 tree at the level of the configuration port registers, about 420 ps
-============= ======= ========== ================================================================================
+The block's divider is a 2-bit phase counter that counts up on every clk_mem edge. clk_d2 is high in phases 0 and 2
+and clk_d4 in phases 0 and 1. div_phase[1:0] gives the phase after each clk_mem edge, from a register on clk_mem on
+the south edge. It is budgeted like any clk_mem output (281 ps, 30% of 938 ps, from the mean clk_mem arrival).
+
+The compositor and the configuration network divide their own clk_mem, taken from the same memory PLL, in this phase:
+
+- Their own 2-bit counter takes div_phase + 1 (modulo 4) on every clk_mem edge. That is the phase the block's counter
+  takes on the same edge.
+- Their clk_d2 and clk_d4 follow from that counter as in the block, and their divided trees are built to 420 ps from
+  the clk_mem source, divider included, as the block's are.
+- The port budgets below count from the mean arrival of clk_d2 and clk_d4 at the port registers on both sides.
 
 After reset the first rising edges of clk_d2 and clk_d4 fall on the same clk_mem edge, a fixed number of clk_mem
 cycles after rst_n rises. It is also the first edge on which the block's logic runs after reset. Each change of the
-registered rst_n, falling or rising, parks the divider with both divided clocks low for four clk_mem cycles, so
-m_axis_aclk and cfg_clk pause at both ends of a reset. Both outputs are generated clocks on their ports in the block's
-SDC. No data are timed against them.
+registered rst_n, falling or rising, parks the divider at phase 3 for four clk_mem cycles with both divided clocks
+low. div_phase reads 3 throughout, so a neighbour's counter is one phase ahead of the block's during those four cycles
+only. Both blocks are in reset then, and the resets release two clk_d4 periods after the park ends.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -52,6 +59,7 @@ AXI4 read           west    clk_mem    420 ps       375 ps       4 fF     the fa
 AXI4-Stream         east    clk_d2     1030 ps      1030 ps      10 fF    across a channel
 Configuration       south   clk_d4     1700 ps      1700 ps      6 fF
 rst_n               south   clk_mem    281 ps                             30% of 938 ps
+div_phase           south   clk_mem                 281 ps       6 fF     30% of 938 ps
 Scan (shift mode)   south   scan_clk   3 ns         3 ns         6 fF     30% of 10 ns
 =================== ======= ========== ============ ============ ======== ====================================
 
@@ -61,20 +69,12 @@ at 3 ns each way.
 Clock trees of the receivers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets above hold only if the receiving registers are clocked where the block assumes. The compositor's and the
-configuration network's port registers must be clocked at the same 420 ps insertion from the clk_mem source as the
-block's clk_d2 and clk_d4 sinks, in the same divider phase. They must not be clocked through a tree hung from
-m_axis_aclk or cfg_clk.
-
-This is an open item (design review table, R2-1). m_axis_aclk leaves at about 420 ps. A compositor that builds a tree
-of, say, 200 ps from it clocks its registers 200 ps late. Its tready then arrives 200 ps later than the block's
-sign-off assumes, and the 1876 - 1030 - 56 = 790 ps that the block keeps for tready inside (after the 3% setup
-uncertainty) becomes 590 ps. In the other direction tdata loses 200 ps of hold margin at the compositor. Both blocks
-still sign off clean, since no data are timed against the exported clock. cfg_clk and the configuration network have
-the same fault. The change considered is to export the divider phase as a signal timed on clk_mem, so that the
-receivers build their divided clocks on their own 420 ps trees. It has not been made, and the ports stay as they are
-in the interface specification until it is. The block's clock-tree check does not yet report the insertion at
-m_axis_aclk and cfg_clk.
+The budgets above hold only if the receiving registers are clocked where the block assumes, at the same 420 ps
+insertion from the clk_mem source as the block's clk_d2 and clk_d4 sinks and in the same divider phase. An earlier
+version of the block sent clk_d2 and clk_d4 out from the level of its port registers (design review, R2-1). A
+compositor that built a tree of, say, 200 ps on that clock clocked its registers 200 ps late, and neither block's
+sign-off saw it. With the phase exported instead, each side builds its divided trees from its own clk_mem, and the
+only signal that crosses for the clocks is div_phase, which is timed on clk_mem like any other output.
 
 
 Edges and pins
@@ -84,13 +84,13 @@ Edges and pins
 Edge      Pins                                                     Count   Layer
 ========= ======================================================== ======= =======
 West      m_axi_* (AXI4 read), clk_mem                             324     M4
-East      m_axis_* (AXI4-Stream), m_axis_aclk                      262     M4
-South     cfg_* (configuration), cfg_clk, rst_n, scan_*            105     M5
+East      m_axis_* (AXI4-Stream)                                   261     M4
+South     cfg_* (configuration), rst_n, div_phase, scan_*          106     M5
 ========= ======================================================== ======= =======
 
 clk_mem sits at the south end of the west edge, next to the divider and reset logic. The stream pins lie on the east
 edge below the chroma line buffer. The configuration pins take the middle of the south edge, and rst_n and the scan
-pins its west end. Each bus is placed as one group. The LEF of the hand-off gives the exact positions.
+pins and div_phase its west end. Each bus is placed as one group. The LEF of the hand-off gives the exact positions.
 
 
 Scan
@@ -140,8 +140,8 @@ SPEF                             Parasitics extracted from the final layout
 SDC, func mode                   constraints/cumbia_ofmt_func.sdc
 SDC, shift mode                  constraints/cumbia_ofmt_shift.sdc
 Clock-tree reports               Insertion delay and skew of clk_mem, clk_d2 and clk_d4 at SS and FF, from
-                                 ``make clock-tree`` (scripts/clock_tree.tcl). The insertion at
-                                 m_axis_aclk and cfg_clk is not reported yet
+                                 ``make clock-tree`` (scripts/clock_tree.tcl), and the arrival of
+                                 div_phase at its port in the flow's clock report
 ================================ =========================================================================
 
 The Makefile builds the views from the routed database. If the design is not signed off, the README says so and the

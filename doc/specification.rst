@@ -204,8 +204,6 @@ Clock (SDC)   Source                             Period    Defined on           
 clk_mem       pin clk_mem, clock mux             938 ps    port clk_mem                350 ps       310-390 ps
 clk_d2        divider flop, clock mux            1876 ps   clock mux output, divide 2  420 ps       380-460 ps
 clk_d4        divider flop, clock mux            3752 ps   clock mux output, divide 4  420 ps       380-460 ps
-m_axis_aclk   clk_d2 at the stream port level    1876 ps   output port                 about 420 ps
-cfg_clk       clk_d4 at the cfg port level       3752 ps   output port                 about 420 ps
 scan_clk      pin scan_clk, shift mode only      10 ns     port scan_clk
 ============= ================================== ========= =========================== ============ ==========
 
@@ -220,7 +218,8 @@ Divider
 
 The divider is a 2-bit phase counter s on clk_mem. Two flops hold ~s[0] and ~s[1] and drive the clk_d2 and clk_d4
 trees through their clock muxes. Reset parks s at 3, where both divided clocks are low, and the next edge takes s to
-0, so both divided clocks rise on the same clk_mem edge.
+0, so both divided clocks rise on the same clk_mem edge. A 2-bit register copies s onto the port div_phase, so
+that the neighbours divide their own clk_mem in the same phase. No divided clock leaves the block.
 
 ===== ======= ======= ============= =============
 s     clk_d2  clk_d4  d2_edge_next  d4_edge_next
@@ -524,8 +523,8 @@ placed nets that span each bank. The first placement counts 439 nets across bank
 Pins
 ~~~~
 
-The AXI read port and clk_mem are on the west edge, the stream port and m_axis_aclk on the east edge, the
-configuration port, cfg_clk, rst_n and the scan ports on the south edge. Signal pins are on M4 on the west and east
+The AXI read port and clk_mem are on the west edge, the stream port on the east edge, the configuration port,
+rst_n, div_phase and the scan ports on the south edge. Signal pins are on M4 on the west and east
 edges and on M5 on the south edge. Signals route on M1 to M7.
 
 
@@ -639,8 +638,8 @@ or cannot run.
    * - reset-four-state
      - scripts/reset_four_state.sh and tb/reset_four_state_tb.sv on the synthesized netlist
      - From an all-unknown start, four resets of 16 to 19 cycles released at every divider phase. Block and datapath
-       resets leave together on an edge without a divided rising edge, clk_d2, clk_d4, m_axis_aclk and cfg_clk first
-       rise on the next clk_mem edge, and no control output is unknown after the first release
+       resets leave together on an edge without a divided rising edge, clk_d2 and clk_d4 first rise on the next
+       clk_mem edge, div_phase is known and right, and no control output is unknown after the first release
    * - scan-shift
      - scripts/scan_shift.sh, scripts/scan_shift.tcl and tb/scan_shift_tb.sv on the detailed placement
      - Every chain shifts from scan_in to scan_out (see Test)
