@@ -32,3 +32,5 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 export SYNTH_HIERARCHICAL     = 0
+# Runs the stock script with the array flops renamed to their RTL elements.
+export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/synth_names.tcl
