@@ -147,3 +147,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 411 violations after two passes, then DRT-1231
      - 82,931 cells by the repair counts
      - eco_1.rst
+   * - synth_names_1
+     - 15aacf4
+     - Synthesis with array flops named after their elements; rtl check on the netlist
+     -
+     -
+     -
+     -
+     -
+     - 73,402 cells, the same netlist as full_1 but for names
+     - synth_names_1.rst
