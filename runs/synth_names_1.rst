@@ -1,5 +1,5 @@
 Register names of the arrays after synthesis (synth_names_1)
-===========================================================
+============================================================
 
 Sign-off's rtl check on full_1 left 1,669 RTL registers and 1,448 netlist registers without a partner, most of them
 in the register arrays of the reconstruction lanes (luma_line, cb_store, cr_store) and the distributor's queue.
