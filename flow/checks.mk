@@ -13,8 +13,10 @@ CLOCK_DB   ?= $(FLOW_BUILD)/8_cts.odb
 CLOCK_SPEF_SS ?=
 CLOCK_SPEF_FF ?=
 FIGURES_DB ?= $(FLOW_BUILD)/7_detail_place.odb
+IR_DB      ?= $(FLOW_BUILD)/7_detail_place.odb
+IR_POWER   ?=
 
-.PHONY: checks scan-shift reset-four-state clock-tree design-figures
+.PHONY: checks scan-shift reset-four-state clock-tree design-figures ir-placed
 
 checks: scan-shift reset-four-state clock-tree design-figures
 
@@ -44,3 +46,11 @@ design-figures: $(FIGURES_DB)
 	@mkdir -p $(CHECKS_BUILD)
 	FIGURES_DB=$(FIGURES_DB) $(OPENROAD) -no_splash -exit $(CHECKS_ROOT)/scripts/design_figures.tcl > $(CHECKS_BUILD)/design_figures.log 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL|Error)' $(CHECKS_BUILD)/design_figures.log; exit $$status
+
+# Static drop of a placed database at the power table of a sign-off power
+# check (its instances.tsv), given as IR_POWER. Fails above 2% on a rail.
+ir-placed: $(IR_DB)
+	@mkdir -p $(CHECKS_BUILD)/ir_placed
+	IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_OUT=$(CHECKS_BUILD)/ir_placed \
+	  $(OPENROAD) -no_splash -threads 4 -exit $(CHECKS_ROOT)/scripts/ir_placed.tcl > $(CHECKS_BUILD)/ir_placed.log 2>&1; \
+	  status=$$?; grep -E '^(IR|Error)' $(CHECKS_BUILD)/ir_placed.log; exit $$status
