@@ -535,34 +535,57 @@ The block has one supply, VDD and VSS. The grid has M1 and M2 rails along the ro
 that carry the supply pins, M7 being the top supply layer. Each macro brings VDD and VSS as M4 stripes, which a finer
 M5 grid over the macro picks up and joins to M6.
 
+================== ========== ================ ==============================================================
+Layer              Width      Pitch per net    Where
+================== ========== ================ ==============================================================
+M1, M2             0.018 um   0.54 um          rails on every row, joined along their length
+M5                 0.12 um    5.4 um           core, placed to reach the ends of the rows beside macros
+M5                 0.12 um    2.16 um          over the RAMs, joined to their M4 pins
+M5                 0.12 um    1.08 um          over the fetch FIFO register files
+M6                 0.288 um   10.8 um          core and RAMs
+M6                 0.288 um   2.7 um           over the fetch FIFO register files
+M7                 0.544 um   10.8 um          core, a VDD and VSS pair centred on the fetch FIFO column
+================== ========== ================ ==============================================================
+
+The macro grids have no halo, so the core M5 straps run on up to each macro and feed the first rows above and below
+it. The rows end 4 um short of a macro's east and west edges, and these ends are fed from one side only. The clock
+buffers of the macro clock pins sit there, so the core M5 offset is chosen to bring a strap pair within about 4 um of
+every such row end.
+
 The static drop budget is 2% per rail at SS. The kit's SS Liberty, which the flow and the sign-off IR check read, has
 a supply of 0.63 V. The budget is therefore 0.02 x 0.63 V = 12.6 mV on VDD and the same on VSS.
 
+The grid is sized for the power that the sign-off power check measured in full_1 (SS, bench workload, routed
+parasitics), with the macros at their own Liberty power plus the locked sign-off additions.
+
 ================== ===== =========== =========== ============ =================
-Macro              Count Power each  Power all   Current all  Current density
+Load               Count Power each  Power all   Current all  Current density
 ================== ===== =========== =========== ============ =================
 fakeram_256x128    4     4.0 mW      16.0 mW     25.4 mA      4.5 uA/um2
-fakeram_256x64     1     2.5 mW      2.5 mW      4.0 mA       5.7 uA/um2
-fakeram7_64x256    1     2.5 mW      2.5 mW      4.0 mA       2.6 uA/um2
-fakeregfile_64x64  4     1.5 mW      6.0 mW      9.5 mA       10.2 uA/um2
-Total              10                27.0 mW     42.9 mA
+fakeram_256x64     1     3.0 mW      3.0 mW      4.8 mA       6.8 uA/um2
+fakeram7_64x256    1     2.6 mW      2.6 mW      4.1 mA       2.7 uA/um2
+fakeregfile_64x64  4     5.9 mW      23.6 mW     37.5 mA      40 uA/um2
+Standard cells           26.3 mW     26.3 mW     41.7 mA      1.4 uA/um2
+Total                                71.5 mW     113.5 mA
 ================== ===== =========== =========== ============ =================
 
-The macro powers are the estimates given with the drop target and stand in for the typical-only Liberty. The fetch
-FIFO macros are the densest load per area and set the mesh pitch over the macros.
-
-The standard-cell power comes from the sign-off power check (power of the final netlist with extracted parasitics on
-the workload run). The grid stage (``flow/pdn.tcl``) takes a vectorless estimate of the synthesized netlist, doubled
-for the clock trees and wires, and prints it as ``PDN power``. That estimate was 4.2 mW, and the first sign-off run
-(runs/full_1.rst) measured 26.3 mW of standard cells. Sign-off also adds each macro's Liberty power to the figures
-above, 67.1 mW of macros in all. The drop was 5.92% on VDD and 5.19% on VSS, so the pitches are to be derived again
-from the measured power, and the core M5 straps carried up to the macros.
+The first grid was sized for a vectorless estimate of 4.2 mW of standard cells, and full_1 measured 5.92% on VDD and
+5.19% on VSS (runs/full_1.rst). The fetch FIFO register files are the densest load by far and have a grid of their
+own.
 
 Each level of the grid is treated as parallel lines fed at both ends by the level above and loaded evenly. The drop at
 mid-span is then i r P^2 / 8, where i is the current a line collects per um, r its resistance per um and P the pitch
 of the level above. The budget is shared out as 15% to the rails, 30% to M5, 35% to M6 and 20% to vias and pin spread,
-and each pitch is the largest that keeps its level within its share. The grid stage prints each pitch as it is
-derived. The static drop itself is measured by the sign-off IR check at the power of the sign-off power check.
+and each pitch is the largest that keeps its level within its share, with the cell current taken at twice the
+average. The grid stage prints each pitch as it is derived. M5, M6 and M7 are held below their derived pitch (to
+5.4, 10.8 and 10.8 um) because the clock buffers load the rows in clusters and a row end beside a macro has no second
+feed.
+
+``make ir-placed`` measures the drop of a placed database with OpenROAD's analyze_power_grid, at the layer
+resistances and per-instance power of the sign-off IR check, and fails above 2% on a rail. On full_1's placement the
+grid gives 3.67 mV (0.58%) on VDD and 3.61 mV (0.57%) on VSS, and on full_1's clock-tree database 7.91 mV (1.26%) and
+7.71 mV (1.22%), worst beside fetch FIFO slice 0 (runs/grid_1.rst). The sign-off IR check on a routed run is still to
+come.
 
 
 Flow
