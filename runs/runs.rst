@@ -157,3 +157,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      -
      - 73,402 cells, the same netlist as full_1 but for names
      - synth_names_1.rst
+   * - grid_1
+     - 15aacf4
+     - New grid on full_1's placement and tree, no routing
+     -
+     -
+     -
+     - not run
+     - not run; IR 0.58% / 0.57% placed, 1.26% / 1.22% with the tree
+     - full_1's cells
+     - grid_1.rst
