@@ -146,11 +146,21 @@ proc nearest {insts x y} {
 # CLOCK TREE FIGURES
 # Latencies are those of the sign-off script: each register clock pin at
 # its active edge, midway between early and late, macros included. The
-# divider flops belong to the divided trees and are left out of clk_mem.
+# divider flops belong to the divided trees and are left out of clk_mem,
+# as are the lockup latches on their branch.
 proc clock_sinks {} {
   set skip {}
   foreach domain {clk_d2 clk_d4} {
-    lappend skip [[divider_flop $domain] getName]
+    set flop [divider_flop $domain]
+    lappend skip [$flop getName]
+    set branch [[$flop findITerm CLK] getNet]
+    if {$branch ne "NULL"} {
+      foreach iterm [$branch getITerms] {
+        if {[string match scan_lockup_* [[$iterm getInst] getName]]} {
+          lappend skip [[$iterm getInst] getName]
+        }
+      }
+    }
   }
   set sinks {}
   dict for {clock pins} [::clock_arrival::latencies {}] {
@@ -196,7 +206,7 @@ proc write_clock_report {file} {
     puts "CLOCK $corner $clock sinks $count min [format %.1f $low] mean [format %.1f $mean] max [format %.1f $high] skew [format %.1f [expr {$high - $low}]] outside $outside"
   }
   puts $out ""
-  puts $out "Windows apply at SS. The divider flops are left out of clk_mem."
+  puts $out "Windows apply at SS. The divider flops and their lockup latches are left out of clk_mem."
   puts $out ""
 
   # Divider flops and phase output

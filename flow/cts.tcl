@@ -411,6 +411,62 @@ if {$step eq "tree"} {
   $early setLocation {*}[[clock_mux clk_mem] getLocation]
   $early setPlacementStatus PLACED
 
+  # Divider scan links
+  # On this branch the divider flops are clocked some 250 ps before the
+  # registers after them on their scan chains, and hold repair strung
+  # buffers on those links. Each link out of a divider flop gets a lockup
+  # latch on the branch instead, as at every crossing between trees.
+  proc scan_successor {net} {
+    global clock_cells
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [string match SDFH* $master]) ||
+          ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+        return $iterm
+      } elseif {[string match BUF* $master] && [lsearch $clock_cells $inst] < 0} {
+        set found [scan_successor [[$inst findITerm Y] getNet]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+    return ""
+  }
+  set lockup_index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_lockup_([0-9]+)$} [$inst getName] -> number]} {
+      set lockup_index [expr {max($lockup_index, $number + 1)}]
+    }
+  }
+  foreach domain {clk_d2 clk_d4} {
+    set flop [divider_flop $domain]
+    set next [scan_successor [[$flop findITerm QN] getNet]]
+    if {$next eq ""} {
+      error "no scan successor after [$flop getName]"
+    }
+    set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] scan_lockup_$lockup_index]
+    set latch_net [odb::dbNet_create $block scan_lockup_${lockup_index}_q]
+    [$latch findITerm D] connect [$next getNet]
+    [$latch findITerm CLK] connect $early_net
+    [$latch findITerm Q] connect $latch_net
+    $next disconnect
+    $next connect $latch_net
+    $latch setLocation {*}[$flop getLocation]
+    $latch setPlacementStatus PLACED
+    puts "CTS lockup [$latch getName] after [$flop getName]"
+    incr lockup_index
+  }
+
   pad_root clk_d2 [dict get $clock_targets clk_d2]
   pad_root clk_d4 [dict get $clock_targets clk_d4]
 

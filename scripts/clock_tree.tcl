@@ -105,6 +105,17 @@ if {[llength $divider_flops] != 2} {
   exit 1
 }
 
+# The lockup latches after the divider flops share their branch.
+set branch_latches {}
+foreach name $divider_flops {
+  foreach iterm [[[[$block findInst $name] findITerm CLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match scan_lockup_* [$inst getName]] && [$inst getName] ni $branch_latches} {
+      lappend branch_latches [$inst getName]
+    }
+  }
+}
+
 # SINKS
 # Register clock pins and every clocked input of a macro.
 set sinks {}
@@ -138,6 +149,11 @@ foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
   if {$instance in $divider_flops} {
     puts "CLOCK divider flop $name on $clocks: [format %.1f $arrival] ps"
+    puts $listing "divider $name [format %.1f $arrival]"
+    continue
+  }
+  if {$instance in $branch_latches} {
+    puts "CLOCK divider lockup latch $name on $clocks: [format %.1f $arrival] ps"
     puts $listing "divider $name [format %.1f $arrival]"
     continue
   }
