@@ -474,9 +474,111 @@ if {$step eq "tree"} {
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
-  save_stage 8_1_cts_tree
   write_clock_report $flow_dir/reports/clock_tree_built_SS.txt
   report_slacks tree
+
+  # Scan clock branches
+  # In shift mode scan_clk enters each tree at its mux, behind no divider,
+  # and the clk_d2 and clk_d4 registers came about 80 ps before the clk_mem
+  # registers at SS. A chain on the scan input of each early mux brings the
+  # mean of its tree to that of the latest one, so that only the skew is
+  # left to hold repair in shift mode. The generated clocks would stop
+  # scan_clk at the muxes, so they are deleted with scan_mode set to 1,
+  # after the functional reports above. The session only places and saves
+  # from here on.
+  delete_generated_clock [get_clocks {m_axis_aclk cfg_clk clk_d2 clk_d4}]
+  set_case_analysis 1 [get_ports scan_mode]
+
+  proc tree_registers {net domain} {
+    global tree_of
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst getName] eq "clkbuf_divider"} {
+        continue
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          tree_registers $output $domain
+        }
+      } elseif {[string match ICG* $master]} {
+        tree_registers [[$inst findITerm GCLK] getNet] $domain
+      } else {
+        set tree_of([string map {\\ ""} [$inst getName]]) $domain
+      }
+    }
+  }
+  foreach domain {clk_mem clk_d2 clk_d4} {
+    tree_registers [root_net $domain] $domain
+  }
+
+  proc shift_means {} {
+    global tree_of
+    estimate_parasitics -placement
+    set times [dict create]
+    foreach sink [dict get [clock_sinks] scan_clk] {
+      set pin [lindex $sink 0]
+      set inst [string range $pin 0 [string last / $pin]-1]
+      if {[info exists tree_of($inst)]} {
+        dict lappend times $tree_of($inst) [lindex $sink 1]
+      }
+    }
+    set means [dict create]
+    dict for {domain values} $times {
+      dict set means $domain [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+  }
+
+  proc scan_delay {domain index} {
+    global pad_master
+    set mux [clock_mux $domain]
+    lassign [$mux getLocation] x y
+    insert_buffer -buffer_cell $pad_master -load_pins [get_pins [string map {\\ ""} [$mux getName]]/B1] \
+      -location [list [dbu $x] [dbu $y]] \
+      -buffer_name ${domain}_scan_delay_$index -net_name ${domain}_scan_delay_net_$index
+  }
+
+  # One buffer on each early mux gives the step, and the rest of each chain
+  # follows from it. The branches are apart, so they are measured together.
+  set means [shift_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early {}
+  dict for {domain mean} $means {
+    puts "CTS scan_clk $domain shift mean [format %.1f $mean] ps before"
+    if {$mean < $latest} {
+      lappend early $domain
+      scan_delay $domain 0
+    }
+  }
+  if {[llength $early] > 0} {
+    set stepped [shift_means]
+    foreach domain $early {
+      set step [expr {[dict get $stepped $domain] - [dict get $means $domain]}]
+      set count 1
+      if {$step > 0} {
+        set count [expr {min(20, round(($latest - [dict get $means $domain]) / $step))}]
+      }
+      if {$count == 0} {
+        remove_buffers [[[[[clock_mux $domain] findITerm B1] getNet] getFirstOutput] getInst] getName]
+      }
+      for {set index 1} {$index < $count} {incr index} {
+        scan_delay $domain $index
+      }
+      puts "CTS scan_clk $domain: $count delay buffers of [format %.1f $step] ps"
+    }
+  }
+
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  dict for {domain mean} [shift_means] {
+    puts "CTS scan_clk $domain shift mean [format %.1f $mean] ps after"
+  }
+  save_stage 8_1_cts_tree
   exit
 }
 
