@@ -185,12 +185,11 @@ if {$step eq "tree"} {
   puts "CTS clock cells at the clk_mem pin: [llength $clock_cells], [llength $wire_buffers] wire buffers removed"
 
   # Sinks kept off the tree builder
-  # The SRAM clock pins, the forwarded clock port buffers and the divider
-  # flops are disconnected now and joined again once the trees are built.
+  # The SRAM clock pins and the divider flops are disconnected now and
+  # joined again once the trees are built.
   # The tree builder would otherwise put the SRAMs on a macro tree of their
   # own and balance the divider flops with the registers.
   set macro_pins {}
-  set port_buffers {}
   foreach domain {clk_mem clk_d2 clk_d4} {
     foreach iterm [[root_net $domain] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -200,17 +199,13 @@ if {$step eq "tree"} {
       if {[[$inst getMaster] isBlock]} {
         lappend macro_pins [list $iterm $domain]
         $iterm disconnect
-      } elseif {[string match BUF* [[$inst getMaster] getName]] &&
-                [llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} {
-        lappend port_buffers [list $inst $domain]
-        $iterm disconnect
       }
     }
   }
   foreach domain {clk_d2 clk_d4} {
     [[divider_flop $domain] findITerm CLK] disconnect
   }
-  puts "CTS held back: [llength $macro_pins] SRAM clock pins, [llength $port_buffers] port buffers, 2 divider flops"
+  puts "CTS held back: [llength $macro_pins] SRAM clock pins, 2 divider flops"
 
   # Register trees
   # The clk_mem tree has three buffers before the clock gates, the gate and
@@ -321,16 +316,6 @@ if {$step eq "tree"} {
     $iterm connect $macro_net([$inst getName])
   }
 
-  # Forwarded clocks
-  # m_axis_aclk and cfg_clk keep their port buffer, now driven from the
-  # parent of the leaf buffer nearest to it, at the level of the port
-  # registers.
-  foreach item $port_buffers {
-    lassign $item inst domain
-    lassign [$inst getLocation] x y
-    set leaf [nearest [leaf_buffers [root_net $domain]] $x $y]
-    [$inst findITerm A] connect [[$leaf findITerm A] getNet]
-  }
   estimate_parasitics -placement
 
   # Insertion delay
@@ -486,7 +471,7 @@ if {$step eq "tree"} {
   # scan_clk at the muxes, so they are deleted with scan_mode set to 1,
   # after the functional reports above. The session only places and saves
   # from here on.
-  delete_generated_clock [get_clocks {m_axis_aclk cfg_clk clk_d2 clk_d4}]
+  delete_generated_clock [get_clocks {clk_d2 clk_d4}]
   set_case_analysis 1 [get_ports scan_mode]
 
   proc tree_registers {net domain} {
