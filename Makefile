@@ -17,6 +17,7 @@ include flow/synth.mk
 include flow/stages.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 
 # MODEL AND CASES
 model-test:
@@ -45,9 +46,9 @@ early: detail_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_detail_place.odb --out build/signoff/early -j $(JOBS)
 
 # The whole sign-off: the command, then the project's own checks on the final database.
-signoff: final
+signoff: final views
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \
-	$(MAKE) checks check_floorplan SCAN_DB=$(FLOW_BUILD)/final.odb CLOCK_DB=$(FLOW_BUILD)/final.odb \
+	$(MAKE) checks check_floorplan check-model SCAN_DB=$(FLOW_BUILD)/final.odb CLOCK_DB=$(FLOW_BUILD)/final.odb \
 	  CLOCK_SPEF_SS=$(FLOW_BUILD)/final_SS.spef CLOCK_SPEF_FF=$(FLOW_BUILD)/final_FF.spef \
 	  FIGURES_DB=$(FLOW_BUILD)/final.odb || status=1; \
 	exit $$status

@@ -1,0 +1,66 @@
+# HAND-OFF VIEWS
+VIEWS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD  ?= $(VIEWS_ROOT)/build/flow
+VIEWS_BUILD  = $(FLOW_BUILD)/views
+MODEL_OUT   ?= $(VIEWS_ROOT)/build/checks/model
+
+VIEWS_COMMITTED = cumbia_ofmt.lef cumbia_ofmt_SS.lib cumbia_ofmt_FF.lib cumbia_ofmt_func.sdc cumbia_ofmt_shift.sdc
+VIEWS_LINKED    = cumbia_ofmt.gds cumbia_ofmt.v cumbia_ofmt_SS.spef cumbia_ofmt_FF.spef
+
+.PHONY: views check-model
+
+# The final stage writes these beside its database and the FF model.
+$(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final_func.sdc $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_SS.spef: $(FLOW_BUILD)/final.odb ;
+$(FLOW_BUILD)/final_FF.spef: $(FLOW_BUILD)/final_FF.lib ;
+
+# Design commit
+# The header names the last commit that changed rtl/, constraints/ or flow/,
+# so that a commit of documents or of the views themselves leaves the views
+# unchanged. The file is rewritten only when the name changes.
+$(VIEWS_BUILD)/design_commit: FORCE
+	@mkdir -p $(VIEWS_BUILD)
+	@commit=$$(git -C $(VIEWS_ROOT) log -1 --format=%H -- rtl constraints flow); \
+	test -n "$$commit" || { echo "views: no commit of the design found"; exit 1; }; \
+	git -C $(VIEWS_ROOT) diff --quiet HEAD -- rtl constraints flow || commit="$$commit with local changes"; \
+	echo "$$commit" > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# $(call view_copy,comment opening,comment closing)
+define view_copy
+	{ echo '$(1) Written by make views from design commit '"$$(cat $(VIEWS_BUILD)/design_commit)"'$(2)'; \
+	  cat $<; } > $@.tmp && mv -f $@.tmp $@
+endef
+
+$(VIEWS_BUILD)/cumbia_ofmt.lef: $(FLOW_BUILD)/final.lef $(VIEWS_BUILD)/design_commit
+	$(call view_copy,#,)
+
+$(VIEWS_BUILD)/cumbia_ofmt_%.lib: $(FLOW_BUILD)/final_%.lib $(VIEWS_BUILD)/design_commit
+	$(call view_copy,/*, */)
+
+$(VIEWS_BUILD)/cumbia_ofmt_%.sdc: $(FLOW_BUILD)/final_%.sdc $(VIEWS_BUILD)/design_commit
+	$(call view_copy,#,)
+
+# Built only
+$(VIEWS_BUILD)/cumbia_ofmt.gds: $(FLOW_BUILD)/final.gds
+	ln -sf ../final.gds $@
+
+$(VIEWS_BUILD)/cumbia_ofmt.v: $(FLOW_BUILD)/final.v
+	ln -sf ../final.v $@
+
+$(VIEWS_BUILD)/cumbia_ofmt_%.spef: $(FLOW_BUILD)/final_%.spef
+	ln -sf ../final_$*.spef $@
+
+# The committed copies are made equal to the built ones whatever their dates,
+# because a checkout leaves the committed files newer.
+views: $(addprefix $(VIEWS_BUILD)/,$(VIEWS_COMMITTED) $(VIEWS_LINKED))
+	@mkdir -p $(VIEWS_ROOT)/views
+	@for view in $(VIEWS_COMMITTED); do \
+	  cmp -s $(VIEWS_BUILD)/$$view $(VIEWS_ROOT)/views/$$view || \
+	  { cp $(VIEWS_BUILD)/$$view $(VIEWS_ROOT)/views/$$view && echo "views/$$view renewed"; }; \
+	done
+
+# LIBERTY MODEL AGAINST THE BLOCK
+# No prerequisites, so that the check never starts a stage of the flow. It
+# fails when a database, SPEF or model is missing.
+check-model:
+	FLOW_BUILD=$(FLOW_BUILD) MODEL_OUT=$(MODEL_OUT) $(VIEWS_ROOT)/scripts/check_model.sh
