@@ -1,0 +1,247 @@
+set step $::env(MODEL_STEP)
+set corner $::env(MODEL_CORNER)
+set mode $::env(MODEL_MODE)
+set out_dir [file normalize $::env(MODEL_OUT)]
+set base $out_dir/${mode}_$corner
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+proc fail {message} {
+  puts "MODEL FAIL: $message"
+  exit 1
+}
+
+proc ps {seconds} {
+  return [expr {1e12 * $seconds}]
+}
+
+# Worst path end of a port on one side, inputs from the port and outputs to it
+proc port_end {port side} {
+  if {[get_property $port direction] eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay $side -sort_by_slack]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay $side -sort_by_slack]
+  }
+  return [lindex $ends 0]
+}
+
+# BLOCK
+# Flat timing of the routed database with its SPEF and the block's SDC. It
+# writes each port's slack and the port budgets as plain numbers, because the
+# block's SDC counts them from a register clock pin that the top level lacks.
+if {$step eq "block"} {
+  source [file join [file dirname [info script]] .. flow backend_common.tcl]
+  set flow_dir [file dirname [file normalize $::env(MODEL_DB)]]
+  set corner $::env(MODEL_CORNER)
+  foreach file [list $::env(MODEL_DB) $::env(MODEL_SPEF) $::env(MODEL_SDC)] {
+    if {![file exists $file]} {
+      fail "no $file"
+    }
+  }
+  read_corner_libraries $corner
+  read_db $::env(MODEL_DB)
+  set_parasitic_rc
+  set_wire_rc -clock -layer M5
+  read_spef $::env(MODEL_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(MODEL_SDC)
+  set_propagated_clock [all_clocks]
+
+  set out [open $base.block w]
+  foreach clock [all_clocks] {
+    set sources {}
+    foreach pin [get_property $clock sources] {
+      lappend sources [get_full_name $pin]
+    }
+    puts $out [list clock [get_name $clock] [get_property $clock period] \
+      [expr {[llength [get_ports -quiet $sources]] == [llength $sources] ? $sources : {}}]]
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    puts $out [list port $name $direction]
+    foreach side {max min} {
+      set end [port_end $port $side]
+      if {$end eq ""} {
+        continue
+      }
+      puts $out [list slack $name $side [ps [$end slack]]]
+      if {$direction eq "input"} {
+        set start [lindex [get_property $end points] 0]
+        puts $out [list input $name $side [get_name [get_property $end startpoint_clock]] [get_property $start arrival]]
+      } else {
+        set margin [ps [$end margin]]
+        set delay [expr {$side eq "max" ? $margin : -$margin}]
+        puts $out [list output $name $side [get_name [get_property $end endpoint_clock]] \
+          [expr {$delay - [ps [$end target_clk_delay]]}]]
+      }
+    }
+  }
+  close $out
+  puts "MODEL block timing at $corner in $mode mode written"
+  exit 0
+}
+
+# TOP LEVEL
+# The block is one cell of its Liberty model, each pin wired to a top-level
+# port of the same name. The SDC has the block's clocks, uncertainty, drive,
+# loads and the port budgets. Derates are left out, because the model's arcs
+# already carry them. A divided clock is virtual here, since the model has no
+# pin for it.
+if {$step ne "top"} {
+  fail "unknown MODEL_STEP $step"
+}
+foreach file [list $::env(MODEL_LIB) $::env(MODEL_SDC) $base.block] {
+  if {![file exists $file]} {
+    fail "no $file"
+  }
+}
+set clocks {}
+set ports {}
+set budgets {}
+set in [open $base.block]
+while {[gets $in line] >= 0} {
+  switch [lindex $line 0] {
+    clock { lappend clocks [lrange $line 1 end] }
+    port {
+      if {[lindex $line 2] in {input output}} {
+        dict set ports [lindex $line 1] [lindex $line 2]
+      }
+    }
+    slack { set block([lindex $line 1],[lindex $line 2]) [lindex $line 3] }
+    input - output { lappend budgets $line }
+  }
+}
+close $in
+
+# Netlist
+set buses {}
+dict for {name direction} $ports {
+  if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+    dict lappend buses $bus $bit
+    dict set bus_direction $bus $direction
+  } else {
+    dict set buses $name {}
+    dict set bus_direction $name $direction
+  }
+}
+set out [open $base.top.v w]
+puts $out "module cumbia_ofmt_top ([join [dict keys $buses] {, }]);"
+dict for {bus bits} $buses {
+  set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+  puts $out "  [dict get $bus_direction $bus] $range$bus;"
+}
+set pins {}
+foreach bus [dict keys $buses] {
+  lappend pins ".$bus\($bus\)"
+}
+puts $out "  cumbia_ofmt block ([join $pins {, }]);"
+puts $out "endmodule"
+close $out
+
+# Constraints
+set out [open $base.top.sdc w]
+foreach clock $clocks {
+  lassign $clock name period sources
+  if {[llength $sources]} {
+    puts $out "create_clock -name $name -period $period \[get_ports {$sources}\]"
+    puts $out "set_propagated_clock \[get_clocks $name\]"
+  } else {
+    puts $out "create_clock -name $name -period $period"
+  }
+}
+set in [open $::env(MODEL_SDC)]
+while {[gets $in line] >= 0} {
+  if {[regexp {^\s*(set_clock_uncertainty|set_driving_cell|set_load)\s} $line] ||
+      [regexp {^\s*set_timing_derate\s+-(early|late)\s+[0-9.]+\s*$} $line]} {
+    puts $out $line
+  }
+}
+close $in
+foreach budget $budgets {
+  lassign $budget kind name side clock delay
+  puts $out "set_${kind}_delay -$side $delay -clock $clock -add_delay \[get_ports {$name}\]"
+}
+close $out
+
+foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_*.lib*] {
+  read_liberty $file
+}
+read_liberty $::env(MODEL_LIB)
+read_verilog $base.top.v
+link_design cumbia_ofmt_top
+read_sdc $base.top.sdc
+
+# COMPARISON
+# Each port's slack against the block's own, on both sides. A port timed on
+# one side only, or out of the tolerance, fails.
+set tolerance_ps 1.0
+set tolerance_share 0.01
+set interfaces $::env(MODEL_INTERFACES)
+set failed {}
+puts [format "%-10s %-6s %-5s %-6s %5s  %-24s %9s %9s  %-24s %8s" interface corner mode side ports \
+  "worst port" block model "largest difference" ps]
+foreach {interface patterns} $interfaces {
+  set members {}
+  foreach pattern $patterns {
+    lassign [split $pattern :] glob direction
+    dict for {name port_direction} $ports {
+      if {[string match $glob $name] && ($direction eq "" || $direction eq $port_direction)} {
+        lappend members $name
+      }
+    }
+  }
+  if {![llength $members]} {
+    fail "$interface has no port in this design"
+  }
+  foreach side {max min} {
+    set worst ""
+    set largest ""
+    set missing {}
+    set timed 0
+    foreach name $members {
+      set end [port_end [get_ports $name] $side]
+      set model_slack [expr {$end eq "" ? "" : [ps [$end slack]]}]
+      set block_slack [expr {[info exists block($name,$side)] ? $block($name,$side) : ""}]
+      if {$model_slack eq "" && $block_slack eq ""} {
+        continue
+      }
+      if {$model_slack eq "" || $block_slack eq ""} {
+        lappend missing $name
+        continue
+      }
+      incr timed
+      set difference [expr {$model_slack - $block_slack}]
+      if {$worst eq "" || $block_slack < [lindex $worst 1]} {
+        set worst [list $name $block_slack $model_slack]
+      }
+      if {$largest eq "" || abs($difference) > abs([lindex $largest 1])} {
+        set largest [list $name $difference $block_slack]
+      }
+    }
+    set label [expr {$side eq "max" ? "setup" : "hold"}]
+    if {$worst eq ""} {
+      set worst {- 0 0}
+      set largest {- 0 0}
+    }
+    puts [format "%-10s %-6s %-5s %-6s %5d  %-24s %9.1f %9.1f  %-24s %8.1f" $interface $corner $mode $label $timed \
+      {*}$worst {*}[lrange $largest 0 1]]
+    if {[llength $missing]} {
+      lappend failed "$interface $label: [llength $missing] ports timed on one side only (block or model), first [lindex $missing 0]"
+    }
+    if {$timed == 0 && ![llength $missing]} {
+      lappend failed "$interface $label: no port timed"
+    }
+    lassign $largest name difference block_slack
+    if {$name ne "-" && abs($difference) > max($tolerance_ps, $tolerance_share * abs($block_slack))} {
+      lappend failed "$interface $label: model and block differ by [format %.1f $difference] ps at $name"
+    }
+  }
+}
+foreach line $failed {
+  puts "MODEL FAIL at $corner in $mode mode: $line"
+}
+if {[llength $failed]} {
+  exit 1
+}
+puts "MODEL PASS at $corner in $mode mode: every port within $tolerance_ps ps or [expr {100 * $tolerance_share}]%"
+exit 0
