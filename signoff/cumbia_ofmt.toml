@@ -63,3 +63,25 @@ reason = "reads are 32-byte aligned INCR bursts of 32-byte beats and at most 16 
 what = "unread_input"
 names = ["m_axi_rresp[0]"]
 reason = "OKAY and EXOKAY are both good data, so only rresp[1] tells an error (interface specification, AXI read port)"
+
+# HAND-OFF VIEWS
+# make views writes each with a header naming the design commit, in build/$flow/views and views/.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/$flow/views/*.sdc"
+
+# A model arc 20% slower than the block: make check-model must see it.
+[[fault]]
+name = "scaled_model_arc"
+build = "python3 tests/faults/scale_arc.py build/flow/views/cumbia_ofmt_SS.lib m_axi_arvalid"
+command = "make check-model MODEL_CORNERS=SS MODEL_MODES=func"
+says = "model and block differ"
+needs = ["build/$flow/final.odb", "build/$flow/final_SS.spef"]
