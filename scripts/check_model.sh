@@ -33,20 +33,20 @@ for corner in $corners; do
 
     # Block timing, kept while its inputs are older
     stale=0
-    for input in "$database" "$spef" "$sdc" "$root/scripts/check_model.tcl"; do
+    for input in "$database" "$spef" "$sdc" "$root/scripts/model_block.tcl"; do
       [ -f "$input" ] || { echo "MODEL FAIL: no $input"; exit 1; }
       [ "$input" -nt "$block" ] && stale=1
     done
     if [ $stale = 1 ]; then
       rm -f "$block"
-      MODEL_STEP=block MODEL_CORNER=$corner MODEL_MODE=$mode MODEL_OUT=$out_dir MODEL_DB=$database \
+      MODEL_CORNER=$corner MODEL_MODE=$mode MODEL_OUT=$out_dir MODEL_DB=$database \
         MODEL_SPEF=$spef MODEL_SDC=$sdc FLOW_BUILD=$flow NUM_CORES=${NUM_CORES:-2} \
-        openroad -no_splash -exit "$root/scripts/check_model.tcl" >"$out_dir/${mode}_$corner.block.log" 2>&1 ||
+        openroad -no_splash -exit "$root/scripts/model_block.tcl" >"$out_dir/${mode}_$corner.block.log" 2>&1 ||
         { tail -5 "$out_dir/${mode}_$corner.block.log"; echo "MODEL FAIL: block timing at $corner in $mode mode"; exit 1; }
     fi
 
     # Top level with the model
-    MODEL_STEP=top MODEL_CORNER=$corner MODEL_MODE=$mode MODEL_OUT=$out_dir MODEL_SDC=$sdc \
+    MODEL_CORNER=$corner MODEL_MODE=$mode MODEL_OUT=$out_dir MODEL_SDC=$sdc \
       MODEL_LIB=$models/cumbia_ofmt_$corner.lib MODEL_INTERFACES="${interfaces[$mode]}" \
       sta -no_splash -exit "$root/scripts/check_model.tcl" >"$out_dir/${mode}_$corner.log" 2>&1
     result=$?

@@ -1,4 +1,3 @@
-set step $::env(MODEL_STEP)
 set corner $::env(MODEL_CORNER)
 set mode $::env(MODEL_MODE)
 set out_dir [file normalize $::env(MODEL_OUT)]
@@ -24,72 +23,11 @@ proc port_end {port side} {
   return [lindex $ends 0]
 }
 
-# BLOCK
-# Flat timing of the routed database with its SPEF and the block's SDC. It
-# writes each port's slack and the port budgets as plain numbers, because the
-# block's SDC counts them from a register clock pin that the top level lacks.
-if {$step eq "block"} {
-  source [file join [file dirname [info script]] .. flow backend_common.tcl]
-  set flow_dir [file dirname [file normalize $::env(MODEL_DB)]]
-  set corner $::env(MODEL_CORNER)
-  foreach file [list $::env(MODEL_DB) $::env(MODEL_SPEF) $::env(MODEL_SDC)] {
-    if {![file exists $file]} {
-      fail "no $file"
-    }
-  }
-  read_corner_libraries $corner
-  read_db $::env(MODEL_DB)
-  set_parasitic_rc
-  set_wire_rc -clock -layer M5
-  read_spef $::env(MODEL_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(MODEL_SDC)
-  set_propagated_clock [all_clocks]
-
-  set out [open $base.block w]
-  foreach clock [all_clocks] {
-    set sources {}
-    foreach pin [get_property $clock sources] {
-      lappend sources [get_full_name $pin]
-    }
-    puts $out [list clock [get_name $clock] [get_property $clock period] \
-      [expr {[llength [get_ports -quiet $sources]] == [llength $sources] ? $sources : {}}]]
-  }
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    set direction [get_property $port direction]
-    puts $out [list port $name $direction]
-    foreach side {max min} {
-      set end [port_end $port $side]
-      if {$end eq ""} {
-        continue
-      }
-      puts $out [list slack $name $side [ps [$end slack]]]
-      if {$direction eq "input"} {
-        set start [lindex [get_property $end points] 0]
-        puts $out [list input $name $side [get_name [get_property $end startpoint_clock]] [get_property $start arrival]]
-      } else {
-        set margin [ps [$end margin]]
-        set delay [expr {$side eq "max" ? $margin : -$margin}]
-        puts $out [list output $name $side [get_name [get_property $end endpoint_clock]] \
-          [expr {$delay - [ps [$end target_clk_delay]]}]]
-      }
-    }
-  }
-  close $out
-  puts "MODEL block timing at $corner in $mode mode written"
-  exit 0
-}
-
 # TOP LEVEL
 # The block is one cell of its Liberty model, each pin wired to a top-level
 # port of the same name. The SDC has the block's clocks, uncertainty, drive,
-# loads and the port budgets. Derates are left out, because the model's arcs
-# already carry them. A divided clock is virtual here, since the model has no
-# pin for it.
-if {$step ne "top"} {
-  fail "unknown MODEL_STEP $step"
-}
+# loads and port budgets, and its global derates as a chip level would set
+# them. A divided clock is virtual here, since the model has no pin for it.
 foreach file [list $::env(MODEL_LIB) $::env(MODEL_SDC) $base.block] {
   if {![file exists $file]} {
     fail "no $file"
@@ -176,11 +114,10 @@ read_sdc $base.top.sdc
 # one side only, or out of the tolerance, fails.
 set tolerance_ps 1.0
 set tolerance_share 0.01
-set interfaces $::env(MODEL_INTERFACES)
 set failed {}
-puts [format "%-10s %-6s %-5s %-6s %5s  %-24s %9s %9s  %-24s %8s" interface corner mode side ports \
-  "worst port" block model "largest difference" ps]
-foreach {interface patterns} $interfaces {
+puts [format "%-10s %-6s %-5s %-6s %5s %5s %5s  %-22s %8s %8s  %-22s %7s" interface corner mode side both \
+  block model "worst port" block model "largest difference" ps]
+foreach {interface patterns} $::env(MODEL_INTERFACES) {
   set members {}
   foreach pattern $patterns {
     lassign [split $pattern :] glob direction
@@ -191,12 +128,16 @@ foreach {interface patterns} $interfaces {
     }
   }
   if {![llength $members]} {
-    fail "$interface has no port in this design"
+    puts [format "%-10s %-6s %-5s no port" $interface $corner $mode]
+    lappend failed "$interface: no port in this design"
+    continue
   }
   foreach side {max min} {
-    set worst ""
-    set largest ""
-    set missing {}
+    set label [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst {- - -}
+    set largest {- - -}
+    set block_only {}
+    set model_only {}
     set timed 0
     foreach name $members {
       set end [port_end [get_ports $name] $side]
@@ -204,36 +145,33 @@ foreach {interface patterns} $interfaces {
       set block_slack [expr {[info exists block($name,$side)] ? $block($name,$side) : ""}]
       if {$model_slack eq "" && $block_slack eq ""} {
         continue
-      }
-      if {$model_slack eq "" || $block_slack eq ""} {
-        lappend missing $name
+      } elseif {$model_slack eq ""} {
+        lappend block_only $name
+        continue
+      } elseif {$block_slack eq ""} {
+        lappend model_only $name
         continue
       }
       incr timed
       set difference [expr {$model_slack - $block_slack}]
-      if {$worst eq "" || $block_slack < [lindex $worst 1]} {
-        set worst [list $name $block_slack $model_slack]
+      if {$timed == 1 || $block_slack < [lindex $worst 1]} {
+        set worst [list $name [format %.1f $block_slack] [format %.1f $model_slack]]
       }
-      if {$largest eq "" || abs($difference) > abs([lindex $largest 1])} {
-        set largest [list $name $difference $block_slack]
+      if {$timed == 1 || abs($difference) > abs([lindex $largest 1])} {
+        set largest [list $name [format %.1f $difference] $block_slack]
       }
     }
-    set label [expr {$side eq "max" ? "setup" : "hold"}]
-    if {$worst eq ""} {
-      set worst {- 0 0}
-      set largest {- 0 0}
+    puts [format "%-10s %-6s %-5s %-6s %5d %5d %5d  %-22s %8s %8s  %-22s %7s" $interface $corner $mode $label \
+      $timed [llength $block_only] [llength $model_only] {*}$worst {*}[lrange $largest 0 1]]
+    if {[llength $block_only]} {
+      lappend failed "$interface $label: [llength $block_only] ports have no arc in the model, [lindex $block_only 0] first"
     }
-    puts [format "%-10s %-6s %-5s %-6s %5d  %-24s %9.1f %9.1f  %-24s %8.1f" $interface $corner $mode $label $timed \
-      {*}$worst {*}[lrange $largest 0 1]]
-    if {[llength $missing]} {
-      lappend failed "$interface $label: [llength $missing] ports timed on one side only (block or model), first [lindex $missing 0]"
-    }
-    if {$timed == 0 && ![llength $missing]} {
-      lappend failed "$interface $label: no port timed"
+    if {[llength $model_only]} {
+      lappend failed "$interface $label: [llength $model_only] ports are timed in the model only, [lindex $model_only 0] first"
     }
     lassign $largest name difference block_slack
-    if {$name ne "-" && abs($difference) > max($tolerance_ps, $tolerance_share * abs($block_slack))} {
-      lappend failed "$interface $label: model and block differ by [format %.1f $difference] ps at $name"
+    if {$timed && abs($difference) > max($tolerance_ps, $tolerance_share * abs($block_slack))} {
+      lappend failed "$interface $label: model and block differ by $difference ps at $name"
     }
   }
 }
@@ -243,5 +181,5 @@ foreach line $failed {
 if {[llength $failed]} {
   exit 1
 }
-puts "MODEL PASS at $corner in $mode mode: every port within $tolerance_ps ps or [expr {100 * $tolerance_share}]%"
+puts "MODEL PASS at $corner in $mode mode: every port within $tolerance_ps ps or [expr {100 * $tolerance_share}]% of its slack"
 exit 0
