@@ -126,26 +126,52 @@ with the drop target, not figures from the typical-only macro Liberty). The stan
 sign-off power check on the workload run, which has not been run yet.
 
 
-Hand-off views
---------------
+Views
+-----
 
-================================ =========================================================================
-View                             Contents
-================================ =========================================================================
-GDS                              Final layout of the routed database
-LEF                              Abstract with signal pins on M4 and M5, supply straps on M7, obstructions
-Liberty                          Timing model of the block. Arcs through the macros are estimates
-Netlist                          Final gate-level netlist with the scan chains
-SPEF                             Parasitics extracted from the final layout
-SDC, func mode                   constraints/cumbia_ofmt_func.sdc
-SDC, shift mode                  constraints/cumbia_ofmt_shift.sdc
-Clock-tree reports               Insertion delay and skew of clk_mem, clk_d2 and clk_d4 at SS and FF, from
-                                 ``make clock-tree`` (scripts/clock_tree.tcl), and the arrival of
-                                 div_phase at its port in the flow's clock report
-================================ =========================================================================
+``make views`` writes the hand-off views of the final database to build/flow/views. It depends on the final stage,
+so it runs whatever part of the flow is out of date first. The text views are then copied into views/ and committed.
+If the design is not signed off, the README says so and the views come from the best routed database.
 
-The Makefile builds the views from the routed database. If the design is not signed off, the README says so and the
-views come from the best routed database.
+============================= =========================== ========= ===================================================
+View                          File                        Committed Contents
+============================= =========================== ========= ===================================================
+LEF                           cumbia_ofmt.lef             yes       Abstract with signal pins on M4 and M5, supply
+                                                                    straps on M7, obstructions
+Liberty, SS                   cumbia_ofmt_SS.lib          yes       Timing model of the block at SS. Arcs through the
+                                                                    macros are estimates
+Liberty, FF                   cumbia_ofmt_FF.lib          yes       The same at FF
+SDC, func mode                cumbia_ofmt_func.sdc        yes       The block's func constraints as the final session
+                                                                    applied them
+SDC, shift mode               cumbia_ofmt_shift.sdc       yes       The same for shift mode
+GDS                           cumbia_ofmt.gds             no        Final layout of the routed database
+Netlist                       cumbia_ofmt.v               no        Final gate-level netlist with the scan chains,
+                                                                    without fill, tap and decap cells
+SPEF, SS and FF               cumbia_ofmt_SS.spef and _FF no        Parasitics extracted from the final layout
+============================= =========================== ========= ===================================================
+
+Every committed view starts with a comment that names the make target and the design commit it was built from. The
+design commit is the last commit that changed rtl/, constraints/ or flow/, so a commit of documents alone does not
+change the views. It is followed by "with local changes" when those folders differ from the commit. Sign-off
+rebuilds the views and compares them with the committed ones (the rebuilt check), Liberty figures within 1% or 0.5
+ps.
+
+GDS, netlist and SPEF are built but not committed, because of their size. In build/flow/views they are links to the
+final stage's own files, and ``make views`` builds them with the rest. A single one is built by its file in the final
+stage, for example ``make build/flow/final.gds``. The netlist and the SS SPEF come with build/flow/final.odb, and the
+FF SPEF with build/flow/final_FF.lib.
+
+The clock-tree reports of the hand-off give the insertion delay and skew of clk_mem, clk_d2 and clk_d4 at SS and
+FF. They come from ``make clock-tree`` (scripts/clock_tree.tcl), and the arrival of div_phase at its port is in the
+flow's clock report.
+
+``make check-model`` times the block as one cell of its Liberty model, in a top level with the block's port budgets,
+drive, loads, uncertainty and global derates. Each port's slack is compared with the flat timing of the final
+database and its SPEF, at SS and FF, in func mode and for the scan ports in shift mode. Every port must agree within
+1 ps or 1% of its slack. On the flow5 set the check failed (run record, Hand-off views and the Liberty model check on
+the flow5 set). The model's arcs carried no derate, and the ports timed on clk_d2 and clk_d4 and the scan ports in
+shift mode had no arcs at all. Until the check passes, the chip level must time these ports, and the setup and hold
+of every input, from the port budgets and not from the model.
 
 
 Software notes
