@@ -17,14 +17,16 @@ views/. Every header named design commit f737c0e, the commit that added flow/vie
 
 ``signoff run signoff/cumbia_ofmt.toml --only rebuilt -D flow=flow5`` passed 5 of 5 items. With the commit in the
 header of the committed LEF and SS Liberty altered, the LEF failed (``differs from build/flow5/views/cumbia_ofmt.lef``)
-and the Liberty still passed, because sign-off ignores Liberty comments. The views of this run were not
-committed.
+and the Liberty still passed, because sign-off ignores Liberty comments. After six later commits of scripts,
+documents and sign-off files, ``make views`` rebuilt nothing and the header still named f737c0e. The views of this
+run were not committed.
 
 Liberty model against the block
 -------------------------------
 
 ``make check-model`` timed the flat block (final.odb with the SPEF of the corner and the block's SDC) and the model in
-a top level with the same budgets, drive, loads, uncertainty and global derates. Slacks in ps, at the interface's
+a top level with the same budgets, drive, loads, uncertainty and global derates. The four flat sessions took 23
+minutes on 2 threads, with a peak of 1.7 GB, and are kept for later runs of the check. Slacks in ps, at the interface's
 worst port in the block, and the largest difference (model less block) over all its ports:
 
 .. list-table::
