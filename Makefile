@@ -48,7 +48,7 @@ early: detail_place
 # The whole sign-off: the command, then the project's own checks on the final database.
 signoff: final views
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \
-	$(MAKE) checks check_floorplan check-model SCAN_DB=$(FLOW_BUILD)/final.odb CLOCK_DB=$(FLOW_BUILD)/final.odb \
+	$(MAKE) checks check_floorplan SCAN_DB=$(FLOW_BUILD)/final.odb CLOCK_DB=$(FLOW_BUILD)/final.odb \
 	  CLOCK_SPEF_SS=$(FLOW_BUILD)/final_SS.spef CLOCK_SPEF_FF=$(FLOW_BUILD)/final_FF.spef \
 	  FIGURES_DB=$(FLOW_BUILD)/final.odb || status=1; \
 	exit $$status

@@ -110,13 +110,14 @@ tolerance, to::
 
     MODEL FAIL at SS in func mode: axi_out setup: model and block differ by -116.7 ps at m_axi_arvalid
 
-The same scaling is the sign-off fault scaled_model_arc, on build/flow.
+The same scaling is not yet a sign-off [[fault]] entry. Sign-off rejects a fault whose command fails without the
+fault, which ``make check-model`` does on every model so far, so the entry waits for a model that agrees.
 
 Not checked
 -----------
 
 - The div_phase interface, which this design does not have. The check reports it as a failure.
-- The sign-off faults check. It rejects a fault whose command fails without the fault, which ``make check-model``
-  does on every model so far.
+- The sign-off faults check, for the reason above. ``make signoff`` does not run ``make check-model`` either (23
+  minutes on two threads, and it fails on the present model); it is run by hand.
 - ``make views`` through the final stage, and the rebuilt check on a full run's build folder.
 - The GDS, netlist and SPEF views, which are links to the final stage's files and were not opened.

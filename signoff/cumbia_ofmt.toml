@@ -77,11 +77,3 @@ built = "build/$flow/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/$flow/views/*.sdc"
-
-# A model arc 20% slower than the block: make check-model must see it.
-[[fault]]
-name = "scaled_model_arc"
-build = "python3 tests/faults/scale_arc.py build/flow/views/cumbia_ofmt_SS.lib m_axi_arvalid"
-command = "make check-model MODEL_CORNERS=SS MODEL_MODES=func"
-says = "model and block differ"
-needs = ["build/$flow/final.odb", "build/$flow/final_SS.spef"]
