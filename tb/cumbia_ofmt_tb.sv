@@ -32,6 +32,8 @@ module cumbia_ofmt_tb;
   logic clk_mem = 1'b0;
   logic scan_clk = 1'b0;
   logic rst_n = 1'b0;
+  logic clk_d2 = 1'b0;                               // own divided clocks, from div_phase
+  logic clk_d4 = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -56,13 +58,12 @@ module cumbia_ofmt_tb;
   logic         m_axi_rlast;
   logic         m_axi_rvalid;
   logic         m_axi_rready;
-  logic         m_axis_aclk;
+  logic [1:0]   div_phase;
   logic [255:0] m_axis_tdata;
   logic [1:0]   m_axis_tuser;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
   logic         m_axis_tready;
-  logic         cfg_clk;
   logic [31:0]  cfg_req_data;
   logic         cfg_req_valid;
   logic         cfg_req_ready;
@@ -74,6 +75,7 @@ module cumbia_ofmt_tb;
   cumbia_ofmt dut (
     .clk_mem        (clk_mem),
     .rst_n          (rst_n),
+    .div_phase      (div_phase),
     .m_axi_araddr   (m_axi_araddr),
     .m_axi_arlen    (m_axi_arlen),
     .m_axi_arsize   (m_axi_arsize),
@@ -87,13 +89,11 @@ module cumbia_ofmt_tb;
     .m_axi_rlast    (m_axi_rlast),
     .m_axi_rvalid   (m_axi_rvalid),
     .m_axi_rready   (m_axi_rready),
-    .m_axis_aclk    (m_axis_aclk),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tuser   (m_axis_tuser),
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
-    .cfg_clk        (cfg_clk),
     .cfg_req_data   (cfg_req_data),
     .cfg_req_valid  (cfg_req_valid),
     .cfg_req_ready  (cfg_req_ready),
@@ -127,7 +127,7 @@ module cumbia_ofmt_tb;
   );
 
   stream_checker u_stream (
-    .clk     (m_axis_aclk),
+    .clk     (clk_d2),
     .rst_n   (rst_n),
     .tdata   (m_axis_tdata),
     .tuser   (m_axis_tuser),
@@ -137,7 +137,7 @@ module cumbia_ofmt_tb;
   );
 
   cfg_driver u_cfg (
-    .clk        (cfg_clk),
+    .clk        (clk_d4),
     .rst_n      (rst_n),
     .req_data   (cfg_req_data),
     .req_valid  (cfg_req_valid),
@@ -234,36 +234,133 @@ module cumbia_ofmt_tb;
     prev_rst_n = rst_n;
   end
 
-  // FORWARDED CLOCKS
-  // Out of reset m_axis_aclk rises every second clk_mem cycle and cfg_clk every fourth, on an
-  // m_axis_aclk rising edge.
-  logic prev_stream_clock = 1'b0;
-  logic prev_cfg_clock = 1'b0;
-  int   stream_clock_cycles = 0;
-  int   cfg_clock_cycles = 0;
-  int   high_cycles = 0;
+  // OWN DIVIDED CLOCKS
+  // The bench divides its own clk_mem as a neighbour of the block does. div_phase is read a
+  // quarter period after each edge, so the counter never depends on the order of events at the
+  // edge, where a netlist's clock trees are still settling.
+  logic [1:0] phase_seen = 2'd0;                   // div_phase after the last clk_mem edge
+  logic [1:0] phase = 2'd0;
+
+  always @(posedge clk_mem) begin
+    phase = phase_seen + 2'd1;
+    clk_d2 = !phase[0];
+    clk_d4 = !phase[1];
+  end
+
+  // DIVIDER MODEL
+  // The block's phase counter, rebuilt from rst_n. The block's pin register has no known value
+  // before rst_n is first sampled, so the model takes its phase from the first change of the
+  // registered rst_n that it has seen from both sides, which is the first release.
+  int         model_edges = 0;
+  logic       model_rst_n = 1'b0;                  // rst_n as the coming edge samples it
+  logic       model_request = 1'b0;
+  logic       model_request_last = 1'b0;
+  int         model_hold = 0;
+  logic [1:0] model_phase = 2'd0;
+  bit         model_known = 0;
+  bit         model_stopped = 0;                   // the last edge was one of the four at phase 3
+
+  // PHASE AND CLOCK CHECKS
+  // Own and block clocks have the same edges where the own counter equals the model on two
+  // edges in a row. There the stream outputs change only on clk_d2 rising edges and the
+  // configuration outputs only on clk_d4 rising edges.
+  bit           agree = 0;
+  bit           agree_before = 0;
+  logic         clk_d2_before = 1'b0;
+  logic         clk_d4_before = 1'b0;
+  logic [259:0] stream_before = '0;
+  logic [33:0]  cfg_before = '0;
+  int           phase_checks = 0;
+  int           phase_stops = 0;
+  int           stream_changes = 0;
+  int           cfg_changes = 0;
+  int           stream_clock_cycles = 0;
+  int           cfg_clock_cycles = 0;
+  int           high_cycles = 0;
 
   always begin
+    logic         d2_rise;
+    logic         d4_rise;
+    logic [259:0] stream_now;
+    logic [33:0]  cfg_now;
     @(posedge clk_mem);
     #(drive_ns);
+    phase_seen = div_phase;
+
+    // model step
+    model_stopped = 0;
+    if (model_edges == 3 && model_request != model_request_last) begin
+      model_known = 1;
+      model_stopped = 1;
+      model_hold = 4;
+      model_phase = 2'd3;
+      phase_stops++;
+    end else if (model_hold > 1) begin
+      model_stopped = 1;
+      model_hold--;
+      model_phase = 2'd3;
+    end else begin
+      if (model_hold > 0) model_hold--;
+      model_phase++;
+    end
+    model_request_last = model_request;
+    model_request = !model_rst_n;
+    model_rst_n = rst_n;
+    if (model_edges < 3) model_edges++;
+
+    // div_phase against the model
+    if (model_known) begin
+      phase_checks++;
+      if (div_phase != model_phase) begin
+        fail($sformatf("div_phase %0d after a clk_mem edge, the divider model is at %0d", div_phase, model_phase));
+      end
+    end
+
+    // own counter against the model
+    agree_before = agree;
+    agree = model_known && phase == model_phase;
+    if (model_known && !model_stopped && !agree) begin
+      fail($sformatf("own divider at phase %0d outside a stop, the block's at %0d", phase, model_phase));
+    end
+
+    // output changes on own clock edges
+    d2_rise = clk_d2 && !clk_d2_before;
+    d4_rise = clk_d4 && !clk_d4_before;
+    stream_now = {m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    cfg_now = {cfg_req_ready, cfg_rsp_valid, cfg_rsp_data};
+    if (agree && agree_before) begin
+      if (d4_rise && !d2_rise) fail("own clk_d4 rose without clk_d2");
+      if (stream_now != stream_before) begin
+        if (d2_rise) stream_changes++;
+        else fail("stream outputs changed on a clk_mem edge that is no own clk_d2 rising edge");
+      end
+      if (cfg_now != cfg_before) begin
+        if (d4_rise) cfg_changes++;
+        else fail("configuration outputs changed on a clk_mem edge that is no own clk_d4 rising edge");
+      end
+    end
+
+    // periods out of reset
     stream_clock_cycles++;
     cfg_clock_cycles++;
     high_cycles = rst_n ? high_cycles + 1 : 0;
-    if (m_axis_aclk && !prev_stream_clock) begin
-      if (high_cycles > 16 && stream_clock_cycles != 2) fail($sformatf("m_axis_aclk rose after %0d cycles", stream_clock_cycles));
+    if (d2_rise) begin
+      if (high_cycles > 16 && stream_clock_cycles != 2) fail($sformatf("clk_d2 rose after %0d cycles", stream_clock_cycles));
       stream_clock_cycles = 0;
     end
-    if (cfg_clk && !prev_cfg_clock) begin
-      if (high_cycles > 16 && cfg_clock_cycles != 4) fail($sformatf("cfg_clk rose after %0d cycles", cfg_clock_cycles));
-      if ((reset_edges > 8 || resets_released > 0) && stream_clock_cycles != 0) fail("cfg_clk rose without m_axis_aclk");
+    if (d4_rise) begin
+      if (high_cycles > 16 && cfg_clock_cycles != 4) fail($sformatf("clk_d4 rose after %0d cycles", cfg_clock_cycles));
       cfg_clock_cycles = 0;
     end
     if (high_cycles > 16 && (stream_clock_cycles > 2 || cfg_clock_cycles > 4)) begin
-      fail("a forwarded clock stopped");
+      fail("a divided clock stopped");
       finish_run();
     end
-    prev_stream_clock = m_axis_aclk;
-    prev_cfg_clock = cfg_clk;
+
+    clk_d2_before = clk_d2;
+    clk_d4_before = clk_d4;
+    stream_before = stream_now;
+    cfg_before = cfg_now;
   end
 
   // CASE FILES
@@ -576,7 +673,7 @@ module cumbia_ofmt_tb;
         void'(u_cfg.post_read(STATUS));
         posted++;
       end
-      @(posedge cfg_clk);
+      @(posedge clk_d4);
       while (u_cfg.responses() > number + taken) begin
         value = u_cfg.response_log[number + taken];
         taken++;
@@ -600,7 +697,7 @@ module cumbia_ofmt_tb;
       end
     end
     u_cfg.wait_idle();
-    while (u_cfg.responses() < u_cfg.reads_posted) @(posedge cfg_clk);
+    while (u_cfg.responses() < u_cfg.reads_posted) @(posedge clk_d4);
   endtask
 
   // SETTINGS
@@ -656,7 +753,7 @@ module cumbia_ofmt_tb;
     wait_frames(1);
     pixels = 8 * longint'(frame_beats.size());
     cycles = u_stream.frame_last_cycle - u_stream.frame_first_cycle + 1;
-    $display("workload: %0d pixels in %0d m_axis_aclk cycles, read latency %0d", pixels, cycles, u_memory.latency);
+    $display("workload: %0d pixels in %0d clk_d2 cycles, read latency %0d", pixels, cycles, u_memory.latency);
     $display("FIGURE d2_pixels_per_kcycle %0d", pixels * 1000 / cycles);
     check_status_after(case_status);
     check_frame_count(1);
@@ -991,6 +1088,7 @@ module cumbia_ofmt_tb;
   task automatic test_reset(string name);
     int reads [3];
     int accepted;
+    int stops;
     logic [31:0] value;
     load_case(name);
     write_case_registers();
@@ -1014,6 +1112,7 @@ module cumbia_ofmt_tb;
     end
     $display("reset: rst_n falls after %0d beats of frame 2, %0d bursts and %0d beats owed by the memory",
              u_stream.beats_in_frame, u_memory.outstanding_bursts(), u_memory.outstanding_beats());
+    stops = phase_stops;
     @(posedge clk_mem);
     #(reset_ns);
     rst_n = 1'b0;
@@ -1040,6 +1139,7 @@ module cumbia_ofmt_tb;
     u_cfg.wait_response(reads[2], value);
     if (value != 32'h0) fail($sformatf("FRAME_SIZE %08h after reset", value));
     u_cfg.wait_idle();
+    if (phase_stops != stops + 2) fail($sformatf("%0d divider stops at the reset, expected 2", phase_stops - stops));
     wait_frames(2);
     check_status_after(case_status);
     check_frame_count(1);
@@ -1267,6 +1367,10 @@ module cumbia_ofmt_tb;
     if (u_stream.expected.size() != 0) fail($sformatf("%0d expected beats never came", u_stream.expected.size()));
     if (u_memory.outstanding_bursts() != 0) fail("bursts outstanding at the end");
     if (resets_released == 0) fail("the block never left reset");
+    $display("phase: %0d clk_mem edges checked against the divider model, %0d stops, %0d stream and %0d configuration output changes on own clock edges",
+             phase_checks, phase_stops, stream_changes, cfg_changes);
+    if (phase_checks == 0 || phase_stops == 0) fail("div_phase was never checked against the divider model");
+    if (stream_changes == 0 || cfg_changes == 0) fail("no output change was seen on an own divided clock edge");
     finish_run();
   end
 
