@@ -5,23 +5,23 @@ module reset_four_state_tb;
 
   localparam realtime HALF_PERIOD = 0.469;
   localparam int      RESETS      = 4;
-  localparam int      EDGE_LIMIT  = 24;  // clk_mem edges from a release to the first divided edge
+  localparam int      EDGE_LIMIT  = 24;  // clk_mem edges watched after each release
 
   logic         clk_mem;
   logic         rst_n;
+  wire  [1:0]   div_phase;
   wire          m_axi_arvalid;
   wire          m_axi_rready;
-  wire          m_axis_aclk;
   wire  [1:0]   m_axis_tuser;
   wire          m_axis_tlast;
   wire          m_axis_tvalid;
-  wire          cfg_clk;
   wire          cfg_req_ready;
   wire          cfg_rsp_valid;
 
   cumbia_ofmt dut (
     .clk_mem       (clk_mem),
     .rst_n         (rst_n),
+    .div_phase     (div_phase),
     .m_axi_araddr  (),
     .m_axi_arlen   (),
     .m_axi_arsize  (),
@@ -35,13 +35,11 @@ module reset_four_state_tb;
     .m_axi_rlast   (1'b0),
     .m_axi_rvalid  (1'b0),
     .m_axi_rready  (m_axi_rready),
-    .m_axis_aclk   (m_axis_aclk),
     .m_axis_tdata  (),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (1'b1),
-    .cfg_clk       (cfg_clk),
     .cfg_req_data  (32'b0),
     .cfg_req_valid (1'b0),
     .cfg_req_ready (cfg_req_ready),
@@ -73,7 +71,7 @@ module reset_four_state_tb;
   localparam int OUTPUTS = 10;
   string names [OUTPUTS] = '{"m_axi_arvalid", "m_axi_rready", "m_axis_tvalid", "m_axis_tlast",
                              "m_axis_tuser[0]", "m_axis_tuser[1]", "cfg_req_ready", "cfg_rsp_valid",
-                             "m_axis_aclk", "cfg_clk"};
+                             "div_phase[0]", "div_phase[1]"};
   realtime known_since [OUTPUTS];
   int      unknown_count [OUTPUTS];
   bit      window_open;
@@ -89,8 +87,8 @@ module reset_four_state_tb;
     bits[5] = (^m_axis_tuser[1]) === 1'bx;
     bits[6] = (^cfg_req_ready) === 1'bx;
     bits[7] = (^cfg_rsp_valid) === 1'bx;
-    bits[8] = (^m_axis_aclk) === 1'bx;
-    bits[9] = (^cfg_clk) === 1'bx;
+    bits[8] = (^div_phase[0]) === 1'bx;
+    bits[9] = (^div_phase[1]) === 1'bx;
     return bits;
   endfunction
 
@@ -124,14 +122,16 @@ module reset_four_state_tb;
   // A rising edge is a clean change from 0 to 1, so X to 1 at power-up does
   // not count. Every watch records its last rise and its first rise after the
   // latest reset release.
-  localparam int CLOCKS = 5;
-  string   clock_names [CLOCKS] = '{"clk_mem", "clk_d2", "clk_d4", "m_axis_aclk", "cfg_clk"};
-  wire     [CLOCKS-1:0] clocks = {cfg_clk, m_axis_aclk, clk_d4_root, clk_d2_root, clk_mem_root};
+  localparam int CLOCKS = 3;
+  string   clock_names [CLOCKS] = '{"clk_mem", "clk_d2", "clk_d4"};
+  wire     [CLOCKS-1:0] clocks = {clk_d4_root, clk_d2_root, clk_mem_root};
   logic    [CLOCKS-1:0] clocks_last;
   realtime last_rise [CLOCKS];
   realtime first_rise [CLOCKS];
   bit      rise_at_release [CLOCKS];
   realtime release_time;
+  string   phases;
+  logic [1:0] expected;
 
   always @(clocks) begin
     for (int index = 0; index < CLOCKS; index++) begin
@@ -206,13 +206,26 @@ module reset_four_state_tb;
       repeat (16 + round - (round > 0 ? 2 : 0)) @(posedge clk_mem);
       #0.1 rst_n = 1'b1;
 
-      repeat (EDGE_LIMIT) begin
-        @(negedge clk_mem);
-        if (first_rise[2] >= 0) break;
+      // PHASE AFTER THE RELEASE
+      // The edge after the release samples rst_n high. The next four edges hold the divider
+      // at phase 3, and from the fifth it counts up from 0.
+      @(posedge clk_mem);
+      phases = "";
+      for (int edge_count = 1; edge_count <= EDGE_LIMIT; edge_count++) begin
+        @(posedge clk_mem);
+        #(HALF_PERIOD / 2);
+        expected = (edge_count <= 4) ? 2'd3 : 2'(edge_count - 5);
+        phases = {phases, $sformatf("%0d", div_phase)};
+        if (div_phase !== expected) begin
+          $display("RESET FAIL: release %0d: div_phase %b after edge %0d of the release, expected %0d",
+                   round, div_phase, edge_count, expected);
+          failures++;
+        end
       end
-      $display("RESET release %0d after %0d cycles: resets leave at %.3f ns (datapath %.3f ns), first rises %.3f %.3f %.3f %.3f %.3f ns",
-               round, 16 + round, block_release, datapath_release,
-               first_rise[0], first_rise[1], first_rise[2], first_rise[3], first_rise[4]);
+      $display("RESET release %0d: div_phase after edges 1 to %0d: %s", round, EDGE_LIMIT, phases);
+
+      $display("RESET release %0d after %0d cycles: resets leave at %.3f ns (datapath %.3f ns), first rises %.3f %.3f %.3f ns",
+               round, 16 + round, block_release, datapath_release, first_rise[0], first_rise[1], first_rise[2]);
       if (block_release < 0 || datapath_release != block_release) begin
         $display("RESET FAIL: release %0d: block and datapath resets do not leave together within %0d cycles", round, EDGE_LIMIT);
         failures++;
