@@ -363,6 +363,17 @@ module cumbia_ofmt_tb;
     cfg_before = cfg_now;
   end
 
+  // PHASE HELD BETWEEN EDGES
+  // div_phase comes from a register on the rising edge, so it must not move in mid-cycle.
+  always begin
+    logic [1:0] held;
+    @(posedge clk_mem);
+    #(drive_ns);
+    held = div_phase;
+    #(period_ns / 2.0);
+    if (model_known && div_phase != held) fail($sformatf("div_phase moved from %0d to %0d between clk_mem rising edges", held, div_phase));
+  end
+
   // CASE FILES
   string        case_dir = "tests/cases";
   string        case_name = "";
