@@ -180,7 +180,8 @@ module cfg_driver (
         req_data = $urandom();
       end
     end
-    rsp_ready = $urandom_range(99) < rsp_ready_pct;
+    // Never ready in reset, so no response is taken before the reset has acted on the port.
+    rsp_ready = rst_n && $urandom_range(99) < rsp_ready_pct;
 
     seen_rst_n = rst_n;
     seen_req_valid = req_valid;
