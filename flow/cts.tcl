@@ -462,6 +462,70 @@ if {$step eq "tree"} {
   write_clock_report $flow_dir/reports/clock_tree_built_SS.txt
   report_slacks tree
 
+  # Leaf slew
+  # Every net that drives a register or SRAM clock pin, with the worst slew
+  # on its loads. The limit is 60 ps at TT on the routed wires. On full_1
+  # the routed slew at TT came up to 15% over the figure here, and one leaf
+  # read 66.9 ps here and 70.8 ps routed, so leaves over 45 ps are flagged.
+  proc leaf_nets {net} {
+    set found {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found {*}[leaf_nets $output]
+        }
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend found {*}[leaf_nets [[$inst findITerm GCLK] getNet]]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend found $net
+    }
+    return $found
+  }
+  set leaves {}
+  foreach domain {clk_mem clk_d2 clk_d4} {
+    foreach net [leaf_nets [root_net $domain]] {
+      set worst 0.0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+          incr loads
+        }
+      }
+      set driver [[$net getFirstOutput] getInst]
+      lappend leaves [list $worst $domain $loads [[$driver getMaster] getName] [$driver getName]]
+    }
+  }
+  set leaves [lsort -real -decreasing -index 0 $leaves]
+  set over 0
+  foreach leaf $leaves {
+    if {[lindex $leaf 0] > 45.0} {
+      incr over
+    }
+  }
+  set out [open $flow_dir/reports/clock_tree_built_SS.txt a]
+  puts $out ""
+  puts $out "Leaf slew at SS on the placement estimate, worst load of each leaf net in ps, $over of [llength $leaves] over 45 ps"
+  puts $out ""
+  puts $out [format "%8s %-8s %6s %-22s %s" slew domain loads driver instance]
+  foreach leaf $leaves {
+    puts $out [format "%8.1f %-8s %6d %-22s %s" {*}$leaf]
+  }
+  close $out
+  puts "CTS leaf slew: [llength $leaves] leaves, worst [format %.1f [lindex $leaves 0 0]] ps, $over over 45 ps"
+
   # Scan clock branches
   # In shift mode scan_clk enters each tree at its mux, behind no divider,
   # and the clk_d2 and clk_d4 registers came about 80 ps before the clk_mem
