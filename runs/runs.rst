@@ -167,3 +167,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run; IR 0.58% / 0.57% placed, 1.26% / 1.22% with the tree
      - full_1's cells
      - grid_1.rst
+   * - cts_3
+     - 15aacf4
+     - Tree step on full_1's placement: scan clock branches, divider lockups, leaf slew listing
+     - not judged (tree step only)
+     -
+     - shift mode, FF, placement parasitics: clk_d4 to clk_mem -24.9 (145 endpoints), was -65.6 (151)
+     - not run
+     - not run
+     - shift means 414.9 / 410.1 / 410.6 ps (clk_mem / clk_d2 / clk_d4, SS)
+     - cts_3.rst
