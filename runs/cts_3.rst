@@ -181,5 +181,5 @@ Unchecked
 The cts_3 tree was not taken through repair, routing or sign-off, so the shift-mode figures after routing are not
 known. The clock-tree check was run on the cts_3 tree with the placement estimate only. It listed the two latches
 with the divider flops, but it read every tree about 130 ps earlier than the tree step does on the same database and
-failed the windows. The cause of that difference was not looked into. The tree step now takes 417 to 490 s against 315 s,
-for its three extra timing updates.
+failed the windows. The cause of that difference was not looked into. The tree step now takes 417 to 490 s against
+315 s, for its three extra timing updates.
