@@ -253,10 +253,11 @@ load_stage 6_scan_stitch
 buffer_ports
 estimate_parasitics -placement
 
-# The bit readers' shifter selects fan out to 100 to 157 mux inputs. One
-# buffer on each gave 0.43 ns of slew on its routed net in full_1, so the
-# fan-out is bounded and the slew target kept below the Liberty limit.
-set_max_fanout 40 [current_design]
+# The bit readers' shifter selects fan out to 100 to 157 mux inputs, and
+# one buffer on each gave 0.43 ns of slew on its routed net in full_1. The
+# slew target is kept 20% below the Liberty limit here, and the ECO rounds
+# repair what the routed wires still miss. A fan-out bound of 40 strung the
+# selects through chains of BUFx2 and took clk_mem from +94.6 to -1.5 ps.
 repair_design -slew_margin 20 -cap_margin 20
 
 # Setup repair with placement wires and ideal clocks. The tree and its own
