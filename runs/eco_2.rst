@@ -21,11 +21,11 @@ route that followed eco_1 (log ``11_4_eco_route``) it found no pin without an ac
 For 850 of the 1,012 cells another net's M2 wire crosses the box of at least one pin. In eco_1 those nets kept their
 wires and lost their guides.
 
-The failing pin is not one of these. It belongs to an SDFHx1 that did not move, and its scan-enable net is unchanged.
-The pin contains an M2 bar from x = 208.597 to 209.615 um. The routed wire of the net comes down on M3 at the west edge
-of the cell and runs on M2 into the pin, and its centre line ends at x = 208.620 um (y = 84.285 um). Neither the cell,
-the pin nor the wire lies under a power strap (only the M1 and M2 rails run along the cell's edges), and within 3 um the
-only new buffer (``hold11374``) is in the row above, west of the cell.
+The failing pin belongs to none of these cells. It is on an SDFHx1 that did not move, and its scan-enable net is
+unchanged. The pin contains an M2 bar from x = 208.597 to 209.615 um. The routed wire of the net comes down on M3 at the
+west edge of the cell and runs on M2 into the pin, and its centre line ends at x = 208.620 um (y = 84.285 um). Neither
+the cell, the pin nor the wire lies under a power strap (only the M1 and M2 rails run along the cell's edges), and
+within 3 um the only new buffer (``hold11374``) is in the row above, west of the cell.
 
 Window trials
 -------------
@@ -61,14 +61,23 @@ wires, then ``detailed_route`` on 6 threads.
      - changed nets only
      - 478 cut and the changed ones, 2,458 kept
      - 1,236, 89, 66, 6
-     - stopped after pass 3 as set
+     - stopped after pass 3 as set, and run again without a limit: 2 left after pass 15, stopped by hand
 
-No window reproduced DRT-1231. The router kept the wires of the nets without guides. After the FIXED trial in the first
-window and after the second window's trial, the wire lengths equal those before for 2,085 of 2,086 kept nets and for
-2,457 of 2,458, and one net in each changed its length. check_antennas found no violation in the three trials that ran
-to their end. The six markers left in the second window lie between routed and kept nets (an M2 short, three end-of-line
-keep-outs) and between a kept clock net and the M2 rails. The trials took 7 to 10 minutes for three or four passes with
-a peak of 2.9 to 3.2 GB.
+No window reproduced DRT-1231. The wire lengths show that the router left the nets without guides alone. After the FIXED
+trial in the first window and after the second window's trial, the wire lengths equal those before for 2,085 of 2,086
+kept nets and for 2,457 of 2,458, and one net in each changed its length. check_antennas found no violation in the three
+trials that ran to their end. The six markers left in the second window lie between routed and kept nets (an M2 short,
+three end-of-line keep-outs) and between a kept clock net and the M2 rails. The clock net's wire length did not change.
+The trials took 7 to 10 minutes for three or four passes with a peak of 2.9 to 3.2 GB.
+
+A scratch check (not in the repository) joins each net's wire shapes, via boxes and pin shapes where they touch, and
+reports a net whose pins fall in more than one group or a net without wires. It finds all 2,979 signal nets of the
+second window connected after four passes, and all 2,551 of the first window after three. It fails on the window before
+routing (521 nets without wires) and on a copy with one hold buffer moved by 2.16 um::
+
+    OPENS checked 2979 routed nets, 0 open, 0 without wires
+    OPENS checked 2458 routed nets, 1 open, 521 without wires
+    OPEN _010787_
 
 The second window was routed once more with ``-verbose 2``, which logs every worker's box. The workers are 3.99 um
 square (seven gcells of 0.57 um) and start on the window's corner, which lies on the block's worker grid. The second
@@ -89,7 +98,7 @@ Not done
 
 * No route of the changed nets on the whole block. Every pass of the router walks the whole block, and in eco_1 a pass
   took 22 to 23 minutes on 12 threads with a peak of 32.9 GB, which does not fit 6 threads and 16 GB in this run.
-* No connectivity check, since no window route was finished without markers.
+* No window route ended without markers, so a clean route of the changed nets has not been shown even on a window.
 * The cause above is a reading of the evidence, not a proof. A whole-block route of the changed nets with the worker
   boxes logged (``-verbose 2``) would settle it.
 * No change to ``flow/eco.tcl`` follows from these trials. Marking the kept wires FIXED does nothing, and stripping
