@@ -61,19 +61,36 @@ wires, then ``detailed_route`` on 6 threads.
      - changed nets only
      - 478 cut and the changed ones, 2,458 kept
      - 1,236, 89, 66, 6
-     - stopped after pass 3 as set, and run again without a limit: 2 left after pass 15, stopped by hand
+     - stopped after pass 3 as set
+   * - same
+     - changed nets only, no pass limit
+     - same
+     - 1,236, 89, 66, 6
+     - 0 after pass 27, no antenna violation, no open net
 
-No window reproduced DRT-1231. The wire lengths show that the router left the nets without guides alone. After the FIXED
-trial in the first window and after the second window's trial, the wire lengths equal those before for 2,085 of 2,086
-kept nets and for 2,457 of 2,458, and one net in each changed its length. check_antennas found no violation in the three
-trials that ran to their end. The six markers left in the second window lie between routed and kept nets (an M2 short,
-three end-of-line keep-outs) and between a kept clock net and the M2 rails. The clock net's wire length did not change.
-The trials took 7 to 10 minutes for three or four passes with a peak of 2.9 to 3.2 GB.
+No window reproduced DRT-1231. In the first three or four passes the router left the nets without guides alone. After
+the FIXED trial in the first window and after the second window's trial, the wire lengths equal those before for 2,085
+of 2,086 kept nets and for 2,457 of 2,458, and one net in each changed its length. check_antennas found no violation in
+the three trials that ran to their end. The six markers left in the second window after four passes lie between routed
+and kept nets (an M2 short, three end-of-line keep-outs) and between a kept clock net and the M2 rails. At that point
+the clock net's wire length had not changed. The trials took 7 to 10 minutes for three or four passes with a peak of 2.9
+to 3.2 GB.
+
+Without a pass limit the second window ended clean. The count stayed at one or two markers from pass 5 to pass 24 and
+reached 0 in pass 27. The router took 23 minutes 24 seconds on 6 threads, and the session peaked at 4.5 GB::
+
+    [INFO DRT-0195] Start 27th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+In that run the router ripped up and routed again 35 of the 2,458 nets without guides, among them five clock nets and
+two scan-enable nets, and none of them met DRT-1231.
 
 A scratch check (not in the repository) joins each net's wire shapes, via boxes and pin shapes where they touch, and
 reports a net whose pins fall in more than one group or a net without wires. It finds all 2,979 signal nets of the
-second window connected after four passes, and all 2,551 of the first window after three. It fails on the window before
-routing (521 nets without wires) and on a copy with one hold buffer moved by 2.16 um::
+second window connected after the clean route (and after four passes), and all 2,551 of the first window after three. It
+fails on the window before routing (521 nets without wires) and on a copy with one hold buffer moved by 2.16 um::
 
     OPENS checked 2979 routed nets, 0 open, 0 without wires
     OPENS checked 2458 routed nets, 1 open, 521 without wires
@@ -98,8 +115,11 @@ Not done
 
 * No route of the changed nets on the whole block. Every pass of the router walks the whole block, and in eco_1 a pass
   took 22 to 23 minutes on 12 threads with a peak of 32.9 GB, which does not fit 6 threads and 16 GB in this run.
-* No window route ended without markers, so a clean route of the changed nets has not been shown even on a window.
+* The clean route is of one window, 40 um by 32 um, about 3% of the block. It took 28 passes, and the block may need
+  as many.
+* The clock nets ripped up without guides may have left the clock layers (M4 to M7), and their timing was not checked.
 * The cause above is a reading of the evidence, not a proof. A whole-block route of the changed nets with the worker
   boxes logged (``-verbose 2``) would settle it.
-* No change to ``flow/eco.tcl`` follows from these trials. Marking the kept wires FIXED does nothing, and stripping
-  the nets over the new cells made the first window worse. The round that routes the whole block stays.
+* ``flow/eco.tcl`` is unchanged. The window shows that a route of the changed nets can end clean, but DRT-1231 on the
+  whole block is not settled, and neither FIXED wires nor stripping the nets over the new cells helped. The round
+  that routes the whole block stays until a whole-block route of the changed nets has run.

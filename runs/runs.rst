@@ -181,5 +181,6 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - shift means 414.9 / 410.1 / 410.6 ps (clk_mem / clk_d2 / clk_d4, SS)
      - cts_3.rst
      - DRT-1231 not reproduced; 6 markers left after four passes in the second window
+     - DRT-1231 not reproduced; second window 0 after 28 passes, no antenna violation, no open net
      -
      - eco_2.rst
