@@ -150,9 +150,6 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
    * - synth_names_1
      - 15aacf4
      - Synthesis with array flops named after their elements; rtl check on the netlist
-   * - eco_2
-     - 15aacf4
-     - Router trials on two windows of eco_1's ECO database, changed nets only; no whole-block route
      -
      -
      -
@@ -180,7 +177,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run
      - shift means 414.9 / 410.1 / 410.6 ps (clk_mem / clk_d2 / clk_d4, SS)
      - cts_3.rst
-     - DRT-1231 not reproduced; 6 markers left after four passes in the second window
+   * - eco_2
+     - 15aacf4
+     - Router trials on two windows of eco_1's ECO database, changed nets only; no whole-block route
+     -
+     -
+     -
+     -
      - DRT-1231 not reproduced; second window 0 after 28 passes, no antenna violation, no open net
      -
      - eco_2.rst
