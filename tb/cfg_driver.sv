@@ -19,6 +19,7 @@ module cfg_driver (
   // SETTINGS
   real drive_ns = 0.2;
   int  rsp_ready_pct = 100;
+  bit  hold_responses = 0;                           // cfg_rsp_ready low while set
   int  req_gap_pct = 0;
   bit  junk_header = 0;                              // fill the header bits that the block ignores
   int  ready_wait_limit = 0;                         // cycles a presented word may wait, 0 for no limit
@@ -181,7 +182,7 @@ module cfg_driver (
       end
     end
     // Never ready in reset, so no response is taken before the reset has acted on the port.
-    rsp_ready = rst_n && $urandom_range(99) < rsp_ready_pct;
+    rsp_ready = rst_n && !hold_responses && $urandom_range(99) < rsp_ready_pct;
 
     seen_rst_n = rst_n;
     seen_req_valid = req_valid;

@@ -804,8 +804,34 @@ module cumbia_ofmt_tb;
     expect_read(CROP_Y, 32'h3FFF_3FFF, "CROP_Y fields");
     reg_write(STATUS, 32'hFFFF_FFFF);
     expect_read(STATUS, 32'h0, "STATUS after a write of ones");
+    check_reads_in_flight();
     for (int address = 'h08; address <= 'h24; address += 4) u_cfg.post_write(12'(address), 32'h0);
     u_cfg.wait_idle();
+  endtask
+
+  // Reads are posted back to back while cfg_rsp_ready is held low, so the response path fills
+  // up before the port pushes back. Neighbouring reads name registers of different values.
+  task automatic check_reads_in_flight();
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    int numbers [$];
+    logic [31:0] value;
+    addresses = '{ID, FRAME_SIZE, FORMAT, HDR_BASE_LO, HDR_BASE_HI, CROP_X, ID, CROP_Y, CTRL, PAY_BASE_LO};
+    values = '{ID_VALUE, 32'h3FFF_3FFF, 32'h03FF_07F3, 32'hFFFF_FFE0, 32'h0000_00FF, 32'h3FF8_3FF8, ID_VALUE,
+               32'h3FFF_3FFF, 32'h0, 32'hFFFF_FFE0};
+    u_cfg.hold_responses = 1;
+    foreach (addresses[i]) numbers.push_back(u_cfg.post_read(addresses[i]));
+    repeat (24) @(posedge clk_d4);
+    if (u_cfg.words.size() == 0) fail("every read was taken while cfg_rsp_ready was low");
+    if (u_cfg.responses() > numbers[0]) fail("a response was taken while cfg_rsp_ready was low");
+    u_cfg.hold_responses = 0;
+    foreach (numbers[i]) begin
+      u_cfg.wait_response(numbers[i], value);
+      if (value !== values[i]) begin
+        fail($sformatf("read %0d of %0d in flight: register %03h reads %08h, expected %08h", i + 1,
+                       numbers.size(), addresses[i], value, values[i]));
+      end
+    end
   endtask
 
   string name_list [$];
