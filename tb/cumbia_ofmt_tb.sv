@@ -1097,6 +1097,88 @@ module cumbia_ofmt_tb;
     queue_frame();
   endtask
 
+  // TEST: FOUR STRIPES
+  // A 4096x4 frame of raw 8-bit tiles built here, so that the walk crosses three stripe boundaries.
+  // Chroma is flat within each tile and differs between tiles four apart, which share a header beat
+  // position, so a header read from the wrong beat shows in the pixels.
+  localparam int WIDE_TILES = 256;
+  localparam logic [39:0] WIDE_HEADERS = {TYPED_WINDOW, 22'h004000};
+  localparam logic [39:0] WIDE_PAYLOAD = {TYPED_WINDOW, 22'h010000};
+  localparam logic [7:0] WIDE_ALPHA = 8'h55;
+
+  function automatic logic [7:0] wide_cb(int tile);
+    return 8'(tile);
+  endfunction
+
+  function automatic logic [7:0] wide_cr(int tile);
+    return 8'(3 * tile + 17);
+  endfunction
+
+  function automatic logic [7:0] wide_luma(int tile, int line, int column);
+    return 8'(tile + 5 * line + 7 * column);
+  endfunction
+
+  task automatic build_wide_frame();
+    logic [767:0] bits;
+    logic [63:0] header;
+    int sample;
+    u_memory.clear();
+    u_memory.window = TYPED_WINDOW;
+    for (int tile = 0; tile < WIDE_TILES; tile++) begin
+      bits = '0;
+      sample = 0;
+      repeat (16) bits[8*sample++ +: 8] = wide_cb(tile);
+      repeat (16) bits[8*sample++ +: 8] = wide_cr(tile);
+      for (int line = 0; line < 4; line++) for (int x = 0; x < 16; x++) bits[8*sample++ +: 8] = wide_luma(tile, line, x);
+      for (int beat = 0; beat < 3; beat++) begin
+        u_memory.mem[17'(int'(WIDE_PAYLOAD[21:5]) + 3 * tile + beat)] = bits[256*beat +: 256];
+      end
+      header = '0;
+      header[31:0] = 32'(3 * tile);
+      header[33:32] = 2'd2;
+      u_memory.mem[17'(int'(WIDE_HEADERS[21:5]) + tile / 4)][64*(tile % 4) +: 64] = header;
+    end
+  endtask
+
+  task automatic queue_wide_frame();
+    logic [255:0] data;
+    int x;
+    frame_beats.delete();
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      for (int line = 0; line < 4; line++) begin
+        for (int beat = 0; beat < 128; beat++) begin
+          for (int i = 0; i < 8; i++) begin
+            x = 1024 * stripe + 8 * beat + i;
+            data[32*i +: 32] = {WIDE_ALPHA, wide_cr(x / 16), wide_luma(x / 16, line, x % 16), wide_cb(x / 16)};
+          end
+          frame_beats.push_back({line == 0 && beat == 0, stripe == 0 && line == 0 && beat == 0, beat == 127, data});
+        end
+      end
+    end
+    queue_frame();
+  endtask
+
+  task automatic run_wide_frame(int frames);
+    logic [31:0] format;
+    build_wide_frame();
+    format = {6'd0, WIDE_ALPHA, 2'd0, 16'h0000};
+    u_cfg.post_write(FRAME_SIZE, {16'd4, 16'd4096});
+    u_cfg.post_write(FORMAT, format);
+    u_cfg.post_write(HDR_BASE_LO, WIDE_HEADERS[31:0]);
+    u_cfg.post_write(HDR_BASE_HI, {24'h0, WIDE_HEADERS[39:32]});
+    u_cfg.post_write(PAY_BASE_LO, WIDE_PAYLOAD[31:0]);
+    u_cfg.post_write(PAY_BASE_HI, {24'h0, WIDE_PAYLOAD[39:32]});
+    u_cfg.post_write(CROP_X, {16'd4096, 16'd0});
+    u_cfg.post_write(CROP_Y, {16'd4, 16'd0});
+    queue_wide_frame();
+    expect_attributes(format);
+    start_frame();
+    wait_frames(frames);
+    case_name = "four-stripe frame";
+    check_status_after(4'h0);
+    check_frame_count(frames);
+  endtask
+
   task automatic test_fullscale(string name);
     logic [31:0] format;
     build_typed_frame();
@@ -1116,6 +1198,7 @@ module cumbia_ofmt_tb;
     case_name = "typed full-scale frame";
     check_status_after(4'h0);
     check_frame_count(1);
+    run_wide_frame(2);
     test_cases(name);
   endtask
 
