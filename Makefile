@@ -8,7 +8,7 @@ export FLOW_HOME
 
 FLOW_BUILD := $(CURDIR)/build/flow
 
-.PHONY: all cases model-test lint bench function early check ci signoff clean
+.PHONY: all cases model-test lint bench function mutant-survivors early check ci signoff clean
 
 all: detail_place
 
@@ -41,6 +41,12 @@ bench:
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+# Survivors of the mutants check that are argued equivalent: each is simulated in every run and
+# its block outputs compared with the RTL's on every clk_mem edge.
+mutant-survivors:
+	NUM_CORES=4 tests/mutants/compare.sh barrier_bank3
+	NUM_CORES=4 tests/mutants/compare.sh formatter_quiet
 
 early: detail_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_detail_place.odb --out build/signoff/early -j $(JOBS)
