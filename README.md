@@ -90,11 +90,11 @@ Open:
 - The divider flops' scan links miss hold by 170 to 235 ps in any order and are mended by buffers, not lockup latches.
 - The exported clocks m_axis_aclk and cfg_clk leave the receivers no tree delay of their own (design review R2-1). The
   integration notes state the condition the receivers must meet. The interface change is not made.
-- Mutant survivors that the bench does not catch: a barrier request on bank 3 (a closed barrier only meets a tile's
-  first word, which is always for bank 0), the configuration response skid buffer's capture condition (one read is in
-  flight at a time), an inverted clk_mem at its mux (no timing in simulation), the arbiter's fairness pointer, the
-  formatter's idle flag for the abort drain, and a stripe-start constant that only matters for widths the format does
-  not allow.
+- Mutant survivors that the bench does not catch (runs/mutants_2.rst): a barrier request on bank 3 (a closed barrier
+  only meets a tile's first word, which is always for bank 0) and the formatter's idle flag (a beat in its FIFO always
+  holds a row-buffer credit) are argued equivalent, and `make mutant-survivors` finds every block output unchanged
+  in all twelve runs. The bank-1 arbiter's fairness pointer changes only the output timing, which no specification
+  bounds. The response skid buffer's capture and the stripe-start constant are now caught.
 
 The block is one flat level, so the timing of `signoff run` is the flat timing and no script of our own is needed
 for it. Figures above come from the runs and commits that the table names. This README is at the commit that last
