@@ -9,7 +9,14 @@ set db [ord::get_db]
 # CLOCK TREES
 if {$step eq "tree"} {
   load_stage 7_detail_place
-  set_wire_rc -clock -layer M5
+
+  # Clock wire model
+  # Measured on full_1's routed SPEF against its tree database with M5 wire.
+  # The routed length of each clock net came within 2% of the estimate, and
+  # the branch nets (M4 to M6) had the estimate's resistance but 0.13 fF/um
+  # against 0.17. With M5 the sinks came 35 ps later than routed at SS, and
+  # with the values below the domain means are within 1 ps (clk_d4 10 ps).
+  set_wire_rc -clock -resistance 0.0193 -capacitance 0.126
   set block [ord::get_db_block]
 
   # Scan enable tree
@@ -316,6 +323,218 @@ if {$step eq "tree"} {
     $iterm connect $macro_net([$inst getName])
   }
 
+  # Long leaf wires
+  # The router takes every net with register clock pins on M2 and M3, so a
+  # long leaf wire gives a slow edge there. On full_1 six registers 78 um
+  # from their leaf buffer had 70.8 ps at TT, and a level-2 branch with one
+  # register on it had 61.7 ps and clocked that register 28 ps before the
+  # mean. A register on a branch net therefore moves to the nearest leaf
+  # below it, and the branch keeps the trunk layers. On a leaf whose edge is
+  # over the limit below, the registers farther than 25 um from the buffer
+  # get a buffer of their own beside them, driven from the parent net, and a
+  # leaf buffer left with no register goes with its dummy loads.
+  proc load_kind {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {[string match ICG* $name]} {
+      return tree
+    } elseif {[regexp {^(BUF|INV|CKINV)} $name]} {
+      return [expr {[[[$iterm getInst] findITerm Y] getNet] eq "NULL" ? "dummy" : "tree"}]
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      return register
+    }
+    return other
+  }
+
+  proc leaf_nets {net} {
+    set found {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found {*}[leaf_nets $output]
+        }
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend found {*}[leaf_nets [[$inst findITerm GCLK] getNet]]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend found $net
+    }
+    return $found
+  }
+
+  proc branch_nets {net} {
+    set found {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found {*}[branch_nets $output]
+        }
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend found {*}[branch_nets [[$inst findITerm GCLK] getNet]]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      lappend found $net
+    }
+    return $found
+  }
+  proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    return $worst
+  }
+
+  proc split_span {items span} {
+    set by_x [lsort -integer -index 1 $items]
+    set by_y [lsort -integer -index 2 $items]
+    set spread_x [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+    set spread_y [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    if {[llength $items] < 2 || max($spread_x, $spread_y) <= $span} {
+      return [list $items]
+    }
+    set sorted [expr {$spread_x >= $spread_y ? $by_x : $by_y}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [split_span [lrange $sorted $half end] $span]]
+  }
+
+  set moved 0
+  foreach domain {clk_mem clk_d2 clk_d4} {
+    foreach net [leaf_nets [root_net $domain]] {
+      set registers {}
+      set branch 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        switch [load_kind $iterm] {
+          register { lappend registers $iterm }
+          tree { set branch 1 }
+        }
+      }
+      set below [leaf_buffers $net]
+      if {!$branch || [llength $below] == 0} {
+        continue
+      }
+      foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set leaf [nearest $below $x $y]
+        $iterm disconnect
+        $iterm connect [[$leaf findITerm Y] getNet]
+        incr moved
+      }
+    }
+  }
+  puts "CTS registers moved from branch nets to leaves: $moved"
+
+  set slew_limit 45.0
+  set far_distance [um 25]
+  estimate_parasitics -placement
+  set split 0
+  set removed 0
+  foreach domain {clk_mem clk_d2 clk_d4} {
+    foreach net [leaf_nets [root_net $domain]] {
+      set worst [net_slew $net]
+      if {$worst <= $slew_limit} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      set parent [[$driver findITerm A] getNet]
+      lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+      set far {}
+      set near 0
+      set dummies {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        switch [load_kind $iterm] {
+          register {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+              lappend far [list $iterm $x $y]
+            } else {
+              incr near
+            }
+          }
+          dummy { lappend dummies [$iterm getInst] }
+          default { incr near }
+        }
+      }
+      puts "CTS leaf [$net getName]: [format %.1f $worst] ps, [llength $far] registers far, $near near"
+      if {[llength $far] == 0} {
+        continue
+      }
+      foreach group [split_span $far $far_distance] {
+        set sum_x 0
+        set sum_y 0
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_far_$split]
+        set branch [odb::dbNet_create $block clknet_far_$split]
+        $branch setSigType CLOCK
+        foreach item $group {
+          lassign $item iterm x y
+          $iterm disconnect
+          $iterm connect $branch
+          incr sum_x $x
+          incr sum_y $y
+        }
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+      }
+      if {$near == 0} {
+        foreach inst [concat $dummies [list $driver]] {
+          odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+  puts "CTS long leaf wires: $split buffers added, $removed leaf buffers removed"
+
+  # Slow branch nets
+  # A branch net over the limit, some of them made so by the buffers above,
+  # gets a BUFx24 driver. The chains below centre the domains again.
+  estimate_parasitics -placement
+  set upsized 0
+  foreach domain {clk_mem clk_d2 clk_d4} {
+    foreach net [branch_nets [root_net $domain]] {
+      set driver [[$net getFirstOutput] getInst]
+      if {[regexp {^BUFx(4|6f|8|10|12)_} [[$driver getMaster] getName]] && [net_slew $net] > $slew_limit} {
+        $driver swapMaster [$db findMaster BUFx24_ASAP7_75t_SL]
+        incr upsized
+      }
+    }
+  }
+  puts "CTS slow branch nets: $upsized drivers made BUFx24"
+  detailed_placement
   estimate_parasitics -placement
 
   # Insertion delay
@@ -331,8 +550,14 @@ if {$step eq "tree"} {
   proc pad_root {domain target} {
     global pad_master
     set root [root_net $domain]
-    set mean [domain_mean $domain]
-    puts "CTS $domain mean [format %.1f $mean] ps before padding, target $target ps"
+    estimate_parasitics -placement
+    lassign [clock_figures [clock_sinks] $domain] count low mean high
+    # The chain moves every sink alike, so it is aimed at the middle of the
+    # earliest and the latest sink, which leaves the same margin at both
+    # ends of the window. The mean is given the same offset from the target.
+    set target [expr {$target + $mean - ($low + $high) / 2}]
+    puts "CTS $domain [format %.1f $low] / [format %.1f $mean] / [format %.1f $high] ps before padding,\
+ mean target [format %.1f $target] ps"
     if {$mean > $target} {
       puts "CTS $domain is [format %.1f [expr {$mean - $target}]] ps over its target"
       return
@@ -354,7 +579,10 @@ if {$step eq "tree"} {
       foreach iterm $front {
         lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
-      insert_buffer -buffer_cell $pad_master -load_pins $pins -location [list [dbu $x] [dbu $y]] \
+      # The first buffer drives the trunk, 136 um of wire to the clk_d4
+      # tree, where a BUFx4 gave a 107 ps edge.
+      set master [expr {$index == 0 ? "BUFx12_ASAP7_75t_SL" : $pad_master}]
+      insert_buffer -buffer_cell $master -load_pins $pins -location [list [dbu $x] [dbu $y]] \
         -buffer_name ${domain}_delay_$index -net_name ${domain}_delay_net_$index
       set front [list [[[[[lindex $front 0] getNet] getFirstOutput] getInst] findITerm A]]
 
@@ -464,67 +692,55 @@ if {$step eq "tree"} {
 
   # Leaf slew
   # Every net that drives a register or SRAM clock pin, with the worst slew
-  # on its loads. The limit is 60 ps at TT on the routed wires. On full_1
-  # the routed slew at TT came up to 15% over the figure here, and one leaf
-  # read 66.9 ps here and 70.8 ps routed, so leaves over 45 ps are flagged.
-  proc leaf_nets {net} {
-    set found {}
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[regexp {^(BUF|INV)} [$master getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend found {*}[leaf_nets $output]
-        }
-      } elseif {[string match ICG* [$master getName]]} {
-        lappend found {*}[leaf_nets [[$inst findITerm GCLK] getNet]]
-      } elseif {[$master isSequential] || [$master isBlock]} {
-        incr registers
-      }
-    }
-    if {$registers > 0} {
-      lappend found $net
-    }
-    return $found
+  # on its loads, and the branch nets over the limit. The limit is 60 ps at
+  # TT on the routed wires. On full_1, for leaves over 35 ps here, the
+  # routed slew at TT came 0.54 to 1.16 times the figure here with the wire
+  # model above, so leaves over 45 ps are flagged and split above.
+  foreach kind {leaf branch} {
+    set nets($kind) {}
+    set over($kind) 0
   }
-  set leaves {}
   foreach domain {clk_mem clk_d2 clk_d4} {
-    foreach net [leaf_nets [root_net $domain]] {
-      set worst 0.0
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-          set worst [expr {max($worst, [get_property $pin slew_max])}]
-          incr loads
+    foreach kind {leaf branch} {
+      foreach net [${kind}_nets [root_net $domain]] {
+        set worst [net_slew $net]
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            incr loads
+          }
+        }
+        set driver [[$net getFirstOutput] getInst]
+        lappend nets($kind) [list $worst $domain $loads [[$driver getMaster] getName] [$driver getName]]
+        if {$worst > $slew_limit} {
+          incr over($kind)
         }
       }
-      set driver [[$net getFirstOutput] getInst]
-      lappend leaves [list $worst $domain $loads [[$driver getMaster] getName] [$driver getName]]
-    }
-  }
-  set leaves [lsort -real -decreasing -index 0 $leaves]
-  set over 0
-  foreach leaf $leaves {
-    if {[lindex $leaf 0] > 45.0} {
-      incr over
     }
   }
   set out [open $flow_dir/reports/clock_tree_built_SS.txt a]
   puts $out ""
-  puts $out "Leaf slew at SS on the placement estimate, worst load of each leaf net in ps, $over of [llength $leaves] over 45 ps"
-  puts $out ""
-  puts $out [format "%8s %-8s %6s %-22s %s" slew domain loads driver instance]
-  foreach leaf $leaves {
-    puts $out [format "%8.1f %-8s %6d %-22s %s" {*}$leaf]
+  puts $out "Branch slew at SS on the placement estimate, $over(branch) of [llength $nets(branch)] branch nets over\
+ $slew_limit ps"
+  foreach kind {branch leaf} {
+    set nets($kind) [lsort -real -decreasing -index 0 $nets($kind)]
+    if {$kind eq "leaf"} {
+      puts $out ""
+      puts $out "Leaf slew at SS on the placement estimate, worst load of each leaf net in ps, $over(leaf) of\
+ [llength $nets(leaf)] over $slew_limit ps"
+    }
+    puts $out ""
+    puts $out [format "%8s %-8s %6s %-22s %s" slew domain loads driver instance]
+    foreach item $nets($kind) {
+      if {$kind eq "leaf" || [lindex $item 0] > $slew_limit} {
+        puts $out [format "%8.1f %-8s %6d %-22s %s" {*}$item]
+      }
+    }
   }
   close $out
-  puts "CTS leaf slew: [llength $leaves] leaves, worst [format %.1f [lindex $leaves 0 0]] ps, $over over 45 ps"
+  puts "CTS leaf slew: [llength $nets(leaf)] leaves, worst [format %.1f [lindex $nets(leaf) 0 0]] ps,\
+ $over(leaf) over $slew_limit ps; branch nets worst [format %.1f [lindex $nets(branch) 0 0]] ps,\
+ $over(branch) over $slew_limit ps"
 
   # Scan clock branches
   # In shift mode scan_clk enters each tree at its mux, behind no divider,
