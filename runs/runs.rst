@@ -187,3 +187,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - DRT-1231 not reproduced; second window 0 after 28 passes, no antenna violation, no open net
      -
      - eco_2.rst
+   * - cts_4
+     - 15aacf4
+     - Tree step on full_1's placement: clock wire model from full_1's routed SPEF, long leaf wires split
+     - not judged (tree step only)
+     -
+     - not judged
+     - not run
+     - not run
+     - clk_mem 322.4 / 336.8 / 370.4 ps, skew 48.0 (SS, new wire model); leaves up to 47.7 ps at SS
+     - cts_4.rst
