@@ -142,6 +142,9 @@ Unchecked
   and a clk_d4 trunk edge of 107.3 ps.
 - The setup, hold and report steps and the clock-tree check still estimate clock wires as M5, so they read this
   tree about 30 ps later than the tree step does.
-- Shift-mode arrivals and the scan clock branches were not re-measured.
+- The step's shift-mode part (scan clock branches, from ``delete_generated_clock`` on) ran for more than 12 minutes
+  after the functional reports without printing its first mean and was stopped, so ``8_1_cts_tree`` was not written
+  and the run time of the whole step is not known. cts_3's step took 417 to 490 s in all. Whether the rebuilt leaves
+  slow that part down or it was the load on the machine was not found.
 - Sign-off's count of clk_mem sinks under 310 ps on full_1's routed SPEF was not reproduced. The tree step's
   measure gives a minimum of 289.6 ps and a skew of 81.4 ps.
