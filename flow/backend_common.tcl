@@ -37,7 +37,8 @@ proc load_backend {name parasitics {sdc ""}} {
   read_corner_libraries $corner
   read_db $flow_dir/$name.odb
   set_parasitic_rc
-  set_wire_rc -clock -layer M5
+  # The tree step's clock wire model, measured on full_1's routed clock nets
+  set_wire_rc -clock -resistance 0.0193 -capacitance 0.126
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
   switch -glob $parasitics {
     placement { estimate_parasitics -placement }

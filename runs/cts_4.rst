@@ -140,11 +140,28 @@ Unchecked
   minutes in full_1).
 - A first run of the step without the BUFx24 pass and the BUFx12 chain head gave clk_mem 324.1 / 340.6 / 375.7 ps
   and a clk_d4 trunk edge of 107.3 ps.
-- The setup, hold and report steps and the clock-tree check still estimate clock wires as M5, so they read this
-  tree about 30 ps later than the tree step does.
+- The clock-tree check and the model check still estimate clock wires as M5 when they are run without a SPEF.
 - The step's shift-mode part (scan clock branches, from ``delete_generated_clock`` on) ran for more than 12 minutes
-  after the functional reports without printing its first mean and was stopped, so ``8_1_cts_tree`` was not written
-  and the run time of the whole step is not known. cts_3's step took 417 to 490 s in all. Whether the rebuilt leaves
-  slow that part down or it was the load on the machine was not found.
+  on full_1's database without printing its first mean and was stopped, so ``8_1_cts_tree`` was not written there.
+  A stack sample of a second attempt showed the timer searching for the master of a generated clock: full_1's SDC
+  still defines m_axis_aclk and cfg_clk on the clock mux outputs, and they stay behind when the step deletes clk_d2
+  and clk_d4. The present design has neither.
 - Sign-off's count of clk_mem sinks under 310 ps on full_1's routed SPEF was not reproduced. The tree step's
   measure gives a minimum of 289.6 ps and a skew of 81.4 ps.
+
+On the present design
+---------------------
+
+The same step then ran on full_2's detailed placement (the design with div_phase), with the present SDC, on two
+threads beside full_2's detailed route. It finished in 724 s and saved its database::
+
+    CLOCK SS clk_mem sinks 16966 min 318.2 mean 343.3 max 374.6 skew 56.4 outside 0
+    CLOCK SS clk_d2 sinks 1322 min 397.5 mean 404.0 max 434.7 skew 37.2 outside 0
+    CLOCK SS clk_d4 sinks 318 min 419.1 mean 420.6 max 456.6 skew 37.5 outside 0
+    CTS leaf slew: 1193 leaves, worst 49.0 ps, 4 over 45.0 ps; branch nets worst 72.6 ps, 10 over 45.0 ps
+    CTS scan_clk clk_d2 shift mean 394.5 ps after
+    CTS scan_clk clk_d4 shift mean 411.2 ps after
+    CTS scan_clk clk_mem shift mean 399.2 ps after
+
+full_2 itself was built with the M5 model. The setup, hold and report steps now take the measured model from
+``load_backend`` too, so they read the tree as the tree step does. This tree was not routed.
