@@ -53,6 +53,17 @@ Rates and latency). Synthesis of the same RTL gave 74,186 cells at 7 lanes, 80,1
 (runs/synth_lanes.rst). Every count is above 50,000, so we took the lowest, 7. Seven lanes still carry 8K120, as the
 next section shows.
 
+The block is therefore about 82,000 cells, not 50,000. full_1's final database holds 81,920 standard cells for
+73,402 after synthesis. The difference from the estimate has three parts:
+
+- Flops. Synthesis keeps 18,596, where the plan allowed about 16,000 (see Floorplan, Size).
+- Inverters beside the flops. ASAP7's DFFHQN has only an inverted output, and DFFHQx4 has no scan twin, so synthesis
+  puts an INVx1 beside most flops, 13,855 at the sizing run (runs/synth_lanes.rst).
+- The back end. Port buffers, the clock and scan-enable trees, lockup latches, and the setup, slew and hold repair
+  add 8,518 cells between synthesis and full_1's final database.
+
+Neither the RTL nor the flow is padded or cut for the estimate.
+
 A lane decodes a whole tile. It decodes the 32 chroma samples first and holds them, then the 64 luma samples, and
 emits a row word as soon as its 8 luma samples are known. The decoder takes one residual per clk_mem cycle, and the
 add and clamp of each sample take one clk_mem cycle.
