@@ -76,6 +76,44 @@ compositor that built a tree of, say, 200 ps on that clock clocked its registers
 sign-off saw it. With the phase exported instead, each side builds its divided trees from its own clk_mem, and the
 only signal that crosses for the clocks is div_phase, which is timed on clk_mem like any other output.
 
+Clock-tree reports
+~~~~~~~~~~~~~~~~~~
+
+``make clock-tree`` writes the built figures of the trees on the sign-off database, with the SPEF of each corner, to
+build/checks/clock_tree/integration_SS.txt and integration_FF.txt. Each report covers both modes. In func mode every
+time counts from the clk_mem pin. In shift mode scan_mode is 1, scan_clk reaches all three trees through the clock
+muxes, and the times count from the scan_clk pin. The sinks are the flop and SRAM clock pins, and in both modes each
+is counted in the domain of its functional clock. The two divider flops and their lockup latches are left out. Times
+are in ps with the OCV derates of the constraints taken off.
+
+============= ======================================================================================================
+Column        Meaning
+============= ======================================================================================================
+mode          func or shift
+domain        clk_mem, clk_d2 or clk_d4, the functional clock of the sinks
+sinks         Number of sinks in the domain
+min           Earliest rising-edge arrival at a sink (insertion delay)
+mean          Mean insertion delay over the sinks
+max           Latest insertion delay
+skew          max less min
+leaf_slew     Worst slew at a sink clock pin of the domain. The sink is named under the table
+gates         Buffers, inverters, clock gates and clock muxes between the pin and the sinks, each counted once
+buffers       Buffers among the gates
+inverters     Inverters among the gates
+clock_gates   Clock gates among the gates
+muxes         Clock muxes among the gates
+============= ======================================================================================================
+
+A gate that drives sinks of more than one domain, such as the clk_mem mux, is counted in each. In func mode the
+clk_d2 and clk_d4 counts include the clk_mem branch up to their divider flop and the gates after it, and the flop
+itself is not counted. The dummy loads that the tree builder hangs on clock nets drive no sink and are not counted
+either.
+
+A second table gives the data arrival of div_phase[1:0] at its port, the latest (max) and the earliest (min), from the
+clk_mem pin in func mode and from the scan_clk pin in shift mode. A figure that could not be measured stands as none,
+with its reason at the end of the report, and the check then fails. The windows of the specification are judged by
+the same target at SS and are not repeated in these reports.
+
 
 Edges and pins
 --------------
@@ -161,9 +199,9 @@ final stage's own files, and ``make views`` builds them with the rest. A single 
 stage, for example ``make build/flow/final.gds``. The netlist and the SS SPEF come with build/flow/final.odb, and the
 FF SPEF with build/flow/final_FF.lib.
 
-The clock-tree reports of the hand-off give the insertion delay and skew of clk_mem, clk_d2 and clk_d4 at SS and
-FF. They come from ``make clock-tree`` (scripts/clock_tree.tcl), and the arrival of div_phase at its port is in the
-flow's clock report.
+The clock-tree reports of the hand-off give the insertion delay, skew, leaf slew and gate count of clk_mem, clk_d2
+and clk_d4 at SS and FF in both modes, and the arrival of div_phase at its port. They come from ``make clock-tree``
+(scripts/clock_tree.tcl) and are described under Clocks and reset, Clock-tree reports.
 
 ``make check-model`` times the block as one cell of its Liberty model, in a top level with the block's port budgets,
 drive, loads, uncertainty and global derates. Each port's slack is compared with the flat timing of the final
