@@ -197,3 +197,14 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - not run
      - clk_mem 322.4 / 336.8 / 370.4 ps, skew 48.0 (SS, new wire model); leaves up to 47.7 ps at SS
      - cts_4.rst
+   * - clock_report_1
+     - 15aacf4
+     - Clock-tree check with the integration reports on full_1's final database and SPEFs, both modes; the windows
+       fail at SS (200 clk_mem sinks, 1 clk_d2) as before
+     -
+     -
+     -
+     -
+     -
+     - func means 324.5 / 399.3 / 395.4 ps, shift 375.0 / 305.6 / 301.9 (clk_mem / clk_d2 / clk_d4, SS)
+     - clock_report_1.rst
