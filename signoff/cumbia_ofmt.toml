@@ -77,3 +77,48 @@ built = "build/$flow/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/$flow/views/*.sdc"
+
+# FAULTS
+# One fault for each own check, planted in a built file. The clock-tree check has no entry
+# while it fails on the final database, and check-model none while it fails on the clean model.
+
+# A scan flop with its SI left open breaks its chain in the trace.
+[[fault]]
+name = "scan_link_cut"
+build = "env FAULT_DB=build/flow/final.odb openroad -no_splash -exit tests/faults/cut_scan_link.tcl"
+command = "scripts/scan_shift.sh build/flow/final.odb"
+says = "SCAN FAIL: chain"
+needs = ["build/flow/final.odb"]
+
+# A divider without its park at phase 3 never leaves X in the four-state simulation.
+[[fault]]
+name = "reset_park_dropped"
+build = "python3 tests/faults/drop_reset_park.py build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"
+command = "scripts/reset_four_state.sh build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"
+says = "RESET FAIL: release 0: div_phase xx"
+needs = ["build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"]
+
+# SLVT one point over the 35% bar.
+[[fault]]
+name = "slvt_share_raised"
+build = "env FAULT_DB=build/flow/final.odb openroad -no_splash -exit tests/faults/raise_slvt_share.tcl"
+command = "env FIGURES_DB=build/flow/final.odb openroad -no_splash -exit scripts/design_figures.tcl"
+says = "FAIL slvt_share"
+needs = ["build/flow/final.odb"]
+
+# rst_n on the north edge instead of the south.
+[[fault]]
+name = "pin_wrong_edge"
+build = "env FAULT_DB=build/flow/final.odb openroad -no_splash -exit tests/faults/move_pin.tcl"
+command = "env CHECK_DB=build/flow/final.odb openroad -no_splash -exit scripts/check_floorplan.tcl"
+says = "rst_n (north"
+needs = ["build/flow/final.odb"]
+
+# The placed grid without its westmost VDD strap on M7. The power table is the instances.tsv
+# of full_1's sign-off power check, which must be copied to build/power/full_1.tsv.
+[[fault]]
+name = "m7_strap_removed"
+build = "env FAULT_DB=build/flow/7_detail_place.odb openroad -no_splash -exit tests/faults/remove_m7_strap.tcl"
+command = "env NUM_CORES=1 IR_DB=build/flow/7_detail_place.odb IR_POWER=build/power/full_1.tsv IR_OUT=build/checks/ir_placed openroad -no_splash -exit scripts/ir_placed.tcl"
+says = "IR FAIL VDD"
+needs = ["build/flow/7_detail_place.odb", "build/power/full_1.tsv"]
