@@ -208,3 +208,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      -
      - func means 324.5 / 399.3 / 395.4 ps, shift 375.0 / 305.6 / 301.9 (clk_mem / clk_d2 / clk_d4, SS)
      - clock_report_1.rst
+   * - faults_1
+     - 15aacf4 (full_1) and the present build
+     - Sign-off faults check of the own checks on full_1's final files and the present placement
+     -
+     -
+     -
+     -
+     -
+     - 3 of 5 faults judged on flow5 (the benches need div_phase), 5 of 5 on the present pieces
+     - faults_1.rst
