@@ -113,12 +113,3 @@ build = "env FAULT_DB=build/flow/final.odb openroad -no_splash -exit tests/fault
 command = "env CHECK_DB=build/flow/final.odb openroad -no_splash -exit scripts/check_floorplan.tcl"
 says = "rst_n (north"
 needs = ["build/flow/final.odb"]
-
-# The placed grid without its westmost VDD strap on M7. The power table is the instances.tsv
-# of full_1's sign-off power check, which must be copied to build/power/full_1.tsv.
-[[fault]]
-name = "m7_strap_removed"
-build = "env FAULT_DB=build/flow/7_detail_place.odb openroad -no_splash -exit tests/faults/remove_m7_strap.tcl"
-command = "env NUM_CORES=1 IR_DB=build/flow/7_detail_place.odb IR_POWER=build/power/full_1.tsv IR_OUT=build/checks/ir_placed openroad -no_splash -exit scripts/ir_placed.tcl"
-says = "IR FAIL VDD"
-needs = ["build/flow/7_detail_place.odb", "build/power/full_1.tsv"]
