@@ -42,7 +42,8 @@ The latest complete final build is flow5 (full_1, RTL 15aacf4), of the older des
 m_axis_aclk and cfg_clk and no div_phase. Its final.odb, final.v and both SPEFs were copied to ``build/flow`` with
 full_1's synthesized netlist. flow5 has no placed database with the present grid, so the present build's
 ``7_detail_place.odb`` was copied beside them for ir-placed, and the instances.tsv of full_1's sign-off power check to
-``build/power/full_1.tsv``. A fresh build folder needs that table too, or the ir-placed entry cannot run.
+``build/power/full_1.tsv``. A fresh build folder has no such table, so the ir-placed entry was taken out of the
+sign-off configuration after this run. Its fault script stays in ``tests/faults``.
 
 By hand
 -------
