@@ -12,6 +12,8 @@ SCAN_DB    ?= $(FLOW_BUILD)/7_detail_place.odb
 CLOCK_DB   ?= $(FLOW_BUILD)/8_cts.odb
 CLOCK_SPEF_SS ?=
 CLOCK_SPEF_FF ?=
+CLOCK_SHIFT_SDC ?= $(CHECKS_ROOT)/constraints/cumbia_ofmt_shift.sdc
+CLOCK_CORES ?= 4
 FIGURES_DB ?= $(FLOW_BUILD)/7_detail_place.odb
 IR_DB      ?= $(FLOW_BUILD)/7_detail_place.odb
 IR_POWER   ?=
@@ -26,21 +28,31 @@ scan-shift: $(SCAN_DB)
 reset-four-state: $(FLOW_NETLIST)
 	RESET_OUT=$(CHECKS_BUILD)/reset_four_state $(CHECKS_ROOT)/scripts/reset_four_state.sh $(FLOW_NETLIST)
 
-# $(call clock_tree_corner,corner,SPEF or empty)
+# $(call clock_tree_corner,corner,SPEF or empty,mode,log name)
 define clock_tree_corner
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(2) CLOCK_CORNER=$(1) CLOCK_OUT=$(CHECKS_BUILD)/clock_tree \
-	  FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) NUM_CORES=4 \
-	  $(OPENROAD) -no_splash -exit $(CHECKS_ROOT)/scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_tree/$(1).log 2>&1; \
-	  status=$$?; grep -E '^(CLOCK|FIGURE|PASS|FAIL|Error)|^  ' $(CHECKS_BUILD)/clock_tree/$(1).log; exit $$status
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(2) CLOCK_CORNER=$(1) CLOCK_MODE=$(3) CLOCK_OUT=$(CHECKS_BUILD)/clock_tree \
+	  FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) CLOCK_SHIFT_SDC=$(CLOCK_SHIFT_SDC) NUM_CORES=$(CLOCK_CORES) \
+	  $(OPENROAD) -no_splash -exit $(CHECKS_ROOT)/scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_tree/$(4).log 2>&1; \
+	  status=$$?; grep -E '^(CLOCK|FIGURE|PASS|FAIL|REPORT|Error)|^  ' $(CHECKS_BUILD)/clock_tree/$(4).log; exit $$status
 endef
 
-# One corner a session, so that the generated clocks' latencies are not mixed.
-# The windows are bars at SS only, and FF is reported even when SS fails.
+# One corner and one mode a session, so that the generated clocks' latencies
+# are not mixed and the shift constraints do not stack on the func ones. The
+# shift session of a corner reads the func session's sinks and writes the
+# integration report. The windows are bars at SS only, and every session runs
+# even when an earlier one fails.
 clock-tree: $(CLOCK_DB)
 	@mkdir -p $(CHECKS_BUILD)/clock_tree
-	-$(call clock_tree_corner,ss,$(CLOCK_SPEF_SS))
-	$(call clock_tree_corner,ff,$(CLOCK_SPEF_FF))
-	@grep -q '^CLOCK PASS at SS' $(CHECKS_BUILD)/clock_tree/ss.log || { echo "clock-tree: failed at SS"; exit 1; }
+	-$(call clock_tree_corner,ss,$(CLOCK_SPEF_SS),func,ss)
+	-$(call clock_tree_corner,ss,$(CLOCK_SPEF_SS),shift,ss_shift)
+	-$(call clock_tree_corner,ff,$(CLOCK_SPEF_FF),func,ff)
+	-$(call clock_tree_corner,ff,$(CLOCK_SPEF_FF),shift,ff_shift)
+	@status=0; cd $(CHECKS_BUILD)/clock_tree; \
+	  grep -q '^CLOCK PASS at SS' ss.log || { echo "clock-tree: failed at SS"; status=1; }; \
+	  grep -q '^CLOCK FF reported' ff.log || { echo "clock-tree: failed at FF"; status=1; }; \
+	  grep -q '^REPORT PASS at SS' ss_shift.log || { echo "clock-tree: no integration report at SS"; status=1; }; \
+	  grep -q '^REPORT PASS at FF' ff_shift.log || { echo "clock-tree: no integration report at FF"; status=1; }; \
+	  exit $$status
 
 design-figures: $(FIGURES_DB)
 	@mkdir -p $(CHECKS_BUILD)
