@@ -199,7 +199,9 @@ Review table
      - The bench checks div_phase against its own model of the divider on every clk_mem edge, through rst_n in
        mid-traffic and through CTRL.ABORT, and runs the stream and configuration ports on clocks it divides in that
        phase. ``make reset-four-state`` requires div_phase known and right after each release. The clock report
-       gives the arrival of div_phase at its port.
+       gives the arrival of div_phase at its port. In full_2 (runs/full_2.rst) the bench runs pass on the RTL and
+       both netlists, and div_phase leaves at 573.3 and 607.7 ps at SS with +408.6 and +374.1 ps of slack against
+       its 281 ps budget.
    * - R2-2
      - ABORT closed the configuration port until the datapath left reset. The output waits for the compositor to take
        the rest of its line, so while the compositor stalls, software can neither read STATUS nor act, and the two

@@ -159,9 +159,10 @@ is also the top signal layer. The chip grid must connect to them on M7 or above.
 
 The block's static IR drop share is 2% of the supply per rail, 12.6 mV on VDD and 12.6 mV on VSS, counted from the
 block's M7 pins. The chip grid's drop down to those pins adds to it and must fit in what the chip budget leaves after
-the block's share. For the chip's current estimate, the ten macros are counted at 27.0 mW in all (the estimates given
-with the drop target, not figures from the typical-only macro Liberty). The standard-cell power will come from the
-sign-off power check on the workload run, which has not been run yet.
+the block's share. On the bench workload at SS the block draws about 71.5 mW (full_2, our own power table): 26.4 mW
+of standard cells and 45.1 mW of macros, each macro counted at its Liberty power plus the locked addition, so that no
+macro counts less than the requirements' 4.0, 2.5, 2.5 and 1.5 mW. The drop at that power is 1.11% on each rail
+(runs/full_2.rst).
 
 
 Views

@@ -218,3 +218,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      -
      - 3 of 5 faults judged on flow5 (the benches need div_phase), 5 of 5 on the present pieces
      - faults_1.rst
+   * - full_2
+     - efd6619
+     - make signoff from an empty build folder to the ECO repair rounds; final views and sign-off from the routed database
+     - +33.4 (clk_mem, SS)
+     - 0
+     - -19.4 (FF, 118 func and 294 shift endpoints)
+     - 0
+     - 0 after eight passes; DRC and LVS pass
+     - 82,059 cells
+     - full_2.rst
