@@ -595,8 +595,10 @@ feed.
 ``make ir-placed`` measures the drop of a placed database with OpenROAD's analyze_power_grid, at the layer
 resistances and per-instance power of the sign-off IR check, and fails above 2% on a rail. On full_1's placement the
 grid gives 3.67 mV (0.58%) on VDD and 3.61 mV (0.57%) on VSS, and on full_1's clock-tree database 7.91 mV (1.26%) and
-7.71 mV (1.22%), worst beside fetch FIFO slice 0 (runs/grid_1.rst). The sign-off IR check on a routed run is still to
-come.
+7.71 mV (1.22%), worst beside fetch FIFO slice 0 (runs/grid_1.rst). On the routed full_2, with the power of its own
+workload run (26.4 mW of cells, 45.1 mW of macros), it gives 6.99 mV (1.11%) on VDD and 7.00 mV (1.11%) on VSS, again
+at the top edge beside fetch FIFO slice 0 (runs/full_2.rst). Sign-off's own IR check did not run on full_2, because it
+stops on the locked macro additions of 0.0 mW.
 
 
 Flow
