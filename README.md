@@ -29,8 +29,8 @@ b7ceab2. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertai
 | Reset phase and div_phase | first clk_d2 and clk_d4 rises on one clk_mem edge, div_phase known and right, no unknown control output | pass in Icarus on the synthesized netlist; div_phase reads 3 3 3 3, then 0 1 2 3, after each release | full_2 (`make reset-four-state`) | b7ceab2 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | mutants_2 (`make function`) | c445fe9 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make function` | c445fe9 |
-| Insertion delay at SS, routed | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 310.3-376.6, clk_d2 377.0-433.7 (1 sink outside), clk_d4 393.6-421.4 (our extraction) | full_2 | b7ceab2 |
-| Skew, routed | 80 ps | 66.3 / 56.7 / 27.7 ps | full_2 | b7ceab2 |
+| Insertion delay at SS, routed | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 316.1-383.1, clk_d2 386.4-431.0, clk_d4 402.3-405.5, none outside (derates off); the flow's report, midway between early and late, has one clk_d2 sink at 377.0 | full_2 (`make clock-tree`) | b7ceab2 |
+| Skew, routed | 80 ps | 67.0 / 44.6 / 3.2 ps | full_2 (`make clock-tree`) | b7ceab2 |
 | Global routing | no overflow | 0 | full_2 | b7ceab2 |
 | Detailed routing | no violation | 0 after eight passes, no antenna violation, filled (2 h 9 min on 12 threads) | full_2 | b7ceab2 |
 | Routed timing, sign-off extraction | 0 or better in both modes at SS, TT and FF | setup met (clk_mem +33.4 ps at SS); hold -19.4 ps at FF (118 endpoints) and -5.3 ps at TT (9) in func, -19.4 ps at FF (294) in shift, all before any ECO round | full_2 (no ECO round) | b7ceab2 |
