@@ -156,9 +156,23 @@ trees away: the worst shift-mode paths are now scan links inside the clk_mem tre
 slew is less than half of full_1's. The clock slew is worse, on a leaf that the tree step now splits (cts_4), which
 came after full_2's tree.
 
-The rtl check partners far more registers than in full_1 now that the array flops keep their names, but it reports
-more registers as differing, div_phase among the outputs. Its points list has not been read yet, so we cannot say
-whether any of them differ for real. equiv (final against synthesized netlist) and gatesim pass.
+The rtl check partners far more registers than in full_1 now that the array flops keep their names. Its points list
+(2,139 lines) reads as follows:
+
+- 62 registers differ, the same 62 that synth_names_1 found on the synthesized netlist: the two row walkers
+  (``u_order.u_walk`` and ``u_buffer.u_walk``: row, tiles, beat and line flags, stripe, state) and
+  ``u_distributor.queue_read``. The two walkers are the same module on the same inputs, and 38 of ``u_order.u_walk``'s
+  registers have no partner in the netlist, so synthesis appears to have merged the copies. The RTL's copies agree
+  only in reachable states, and the check starts from states that are otherwise free, which would explain the
+  difference. This reading was not proved.
+- 1,503 registers and 88 outputs are left unproved rather than shown to differ, most of them downstream of the
+  walkers (the output formatter's data and m_axis_tdata).
+- div_phase is unmatched because its two flops have generated names in the netlist (``_117755_`` to ``_117764_`` are
+  such flops): each drives the port through an inverter and an output buffer, and the renaming in synthesis names
+  only flops whose output net keeps a wire name. 10 netlist flops have such names.
+
+So no register is yet shown to differ for real, and gatesim and equiv pass. Naming the port-driving flops and
+listing the merged walker registers for the check are the next steps.
 
 Static IR drop, our own check
 -----------------------------
@@ -228,5 +242,5 @@ Not checked
 - The ECO route and everything after it. The repair rounds' databases exist, and the whole-block route was started
   after sign-off, but its result is not part of this record.
 - Sign-off's power and IR checks, which did not run (see above).
-- The points of the rtl check, and so whether any register differs for real.
+- Whether the walkers' 62 registers differ for real: the merge is a reading of the points list, not proved.
 - ``make check-model`` on full_2's model.
