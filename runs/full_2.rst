@@ -167,12 +167,13 @@ The rtl check partners far more registers than in full_1 now that the array flop
   difference. This reading was not proved.
 - 1,503 registers and 88 outputs are left unproved rather than shown to differ, most of them downstream of the
   walkers (the output formatter's data and m_axis_tdata).
-- div_phase is unmatched because its two flops have generated names in the netlist (``_117755_`` to ``_117764_`` are
-  such flops): each drives the port through an inverter and an output buffer, and the renaming in synthesis names
-  only flops whose output net keeps a wire name. 10 netlist flops have such names.
+- div_phase is unmatched because synthesis merged its two flops with the divider's, which load the same next state:
+  ``div_phase[0]`` is driven from ``u_clock_reset.divider[0]`` through an inverter and the output buffer. The RTL's
+  separate port register is therefore not in the netlist. 10 other netlist flops have generated names
+  (``_117755_`` to ``_117764_``) and no partner.
 
-So no register is yet shown to differ for real, and gatesim and equiv pass. Naming the port-driving flops and
-listing the merged walker registers for the check are the next steps.
+So no register is yet shown to differ for real, and gatesim and equiv pass. Keeping the div_phase register apart
+from the divider in synthesis, and listing the merged walker registers for the check, are the next steps.
 
 Static IR drop, our own check
 -----------------------------
