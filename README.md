@@ -86,9 +86,13 @@ Open:
 - Power and IR in sign-off: signoff 1.6d stops with "fakeram_256x64 must be a macro of the layout, with a power above
   zero" on the locked macro additions of 0.0 mW, so both rows are 'tool:' rows and `scripts/power_table.tcl` with
   `scripts/ir_placed.tcl` stand in.
-- RTL match: with the array flops named, 252 RTL registers have no partner (1,669 in full_1), but the check reports
-  1,565 registers and 88 outputs, div_phase among them, as not shown equal. Its points list has not been read, so we
-  cannot yet say whether any differ for real. equiv and gatesim pass.
+- RTL match: with the array flops named, 252 RTL registers have no partner (1,669 in full_1). The check reports 62
+  registers as differing, those of the two row walkers, which synthesis appears to have merged, and queue_read, and
+  leaves 1,503 registers and 88 outputs downstream unproved. This reading of its points list is not proved. equiv and
+  gatesim pass.
+- Synthesis merged the div_phase register with the divider, so in the netlist div_phase is driven from the divider
+  flop itself through an inverter and the output buffer, and the RTL's separate port register is not built. Timing
+  is met (+374.1 ps), but the RTL needs its register kept apart.
 - The Liberty model has no arcs for the stream, configuration and shift-mode scan ports, and its arcs carry no derate
   (`make check-model`, views_1). Integrators time those ports from the port budgets.
 - The block is about 82,000 cells against the planned 50,000; the specification gives the parts of the difference.
