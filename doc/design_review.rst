@@ -201,7 +201,8 @@ Review table
        phase. ``make reset-four-state`` requires div_phase known and right after each release. The clock report
        gives the arrival of div_phase at its port. In full_2 (runs/full_2.rst) the bench runs pass on the RTL and
        both netlists, and div_phase leaves at 573.3 and 607.7 ps at SS with +408.6 and +374.1 ps of slack against
-       its 281 ps budget.
+       its 281 ps budget. Synthesis merged the copy register with the divider in full_2, so the port is driven from
+       the divider flop. Keeping the register apart is open.
    * - R2-2
      - ABORT closed the configuration port until the datapath left reset. The output waits for the compositor to take
        the rest of its line, so while the compositor stalls, software can neither read STATUS nor act, and the two
