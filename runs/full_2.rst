@@ -245,3 +245,34 @@ Not checked
 - Sign-off's power and IR checks, which did not run (see above).
 - Whether the walkers' 62 registers differ for real: the merge is a reading of the points list, not proved.
 - ``make check-model`` on full_2's model.
+
+Addendum: the ECO route
+-----------------------
+
+After sign-off, ``make eco`` in the same build folder ran the ECO stage's route round on the three repair rounds'
+database: the whole block routed again in 2 h 28 min on 12 threads (peak 34.5 GB), with 19,144, 3,003, 1,805, 67,
+5, 4, 4, then 0 violations, no antenna violation, 601,232 um of wire and 879,608 vias. So the flow reached a routed
+ECO database by itself, over two make invocations and without a hand step, in about 6 h 10 min of stage time in all.
+Its final database, views and models were then written by ``flow/final.tcl`` (views at SS, models at SS and FF) in a
+build folder of their own, and our own timing with its extracted SPEF reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Before the ECO (full_2)
+     - After the ECO route
+   * - SS
+     - clk_mem setup +33.4 ps, hold +9.9
+     - clk_mem setup +25.3 ps, hold +10.2; clk_d2 hold +12.1
+   * - FF
+     - clk_mem hold -19.4 ps (116 endpoints), clk_d2 -1.8 (2)
+     - clk_mem hold -13.4 ps (7 endpoints), clk_d2 -1.1 (1)
+   * - FF, shift mode
+     - -19.4 ps (294 endpoints, sign-off)
+     - -13.4 ps (8 endpoints); 55 pins over the slew limit
+
+The hold round repaired on the SPEF of the first route, and the whole-block route then moved the wires, so seven
+endpoints miss again by up to 13.4 ps, and the slew repairs of the setup round did not hold either. A route of the
+changed nets alone would keep the repaired parasitics; that is
+what eco_2 points at. No sign-off run was made on this database.

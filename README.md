@@ -39,7 +39,7 @@ b7ceab2. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertai
 | RTL match (`rtl`) | every register proved | 88 outputs, 1,565 registers and 203 macro inputs unproved; 252 RTL and 31 netlist registers without a partner (full_1: 1,669 and 1,448) | full_2 | b7ceab2 |
 | GDS, DRC, LVS | `signoff run` passes | GDS written; routing, DRC and LVS pass | full_2 | b7ceab2 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: power and ir cannot run (tool), slack fails; rtl, clocks and electrical open; 23 checks pass | full_2 | b7ceab2 |
-| ECO on the routed database | hold and slew repaired, changed nets routed | repair rounds ran (20, 786 and 779 nets changed); the whole-block route after them did not fit the session | full_2, eco_2 | b7ceab2 |
+| ECO on the routed database | hold and slew repaired, changed nets routed | repair rounds ran (20, 786 and 779 nets changed); the whole-block route after them took 2 h 28 min, 0 violations; FF hold then -13.4 ps on 7 func and 8 shift endpoints, not signed off | full_2 (addendum), eco_2 | b7ceab2 |
 
 ## Status
 
