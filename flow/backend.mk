@@ -48,8 +48,8 @@ $(FLOW_BUILD)/10_route.odb: $(call signature,route) $(FLOW_BUILD)/9_groute.odb
 
 # ECO on the routed database: setup and hold at SS, hold at FF and hold in
 # shift mode at FF, each repairing slew and capacitance first, on the routed
-# wires' SPEF. The block is then routed again (about 30 GB and 1.5 hours on
-# 12 threads, so it runs alone).
+# wires' SPEF. The changed nets are then routed (about 30 GB on 12 threads,
+# so it runs alone).
 $(FLOW_BUILD)/10_route.spef: $(call signature,extract) $(FLOW_BUILD)/10_route.odb
 	$(call run_backend,extract.tcl,10_route_extract,EXTRACT_STAGE=10_route)
 
@@ -63,8 +63,24 @@ $(FLOW_BUILD)/11_3_eco_shift.odb: $(call signature,eco) $(FLOW_BUILD)/11_2_eco_h
 	$(call run_backend,eco.tcl,11_3_eco_shift,ECO_STEP=shift FLOW_CORNER=FF \
 	  FLOW_SDC=$(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc)
 
+# The route of the changed nets runs again when the router stops on a pin
+# without an access point (DRT-1231), with that pin's net routed too; each
+# attempt keeps its log (11_4_eco_route.log, then _2, _3).
+ECO_ROUTE_ATTEMPTS = 3
 $(FLOW_BUILD)/11_eco.odb: $(call signature,eco) $(FLOW_BUILD)/11_3_eco_shift.odb
-	$(call run_backend,eco.tcl,11_4_eco_route,ECO_STEP=route NUM_CORES=12)
+	@mkdir -p $(FLOW_BUILD)/logs
+	@rm -f $(FLOW_BUILD)/11_eco_unaccessed.txt
+	@cd $(FLOW_BUILD) && for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(FLOW_BUILD)/logs/11_4_eco_route$$([ $$attempt = 1 ] || echo _$$attempt).log; \
+	  echo "ECO route, attempt $$attempt: $$log"; \
+	  env $(STAGE_ENV) ECO_STEP=route NUM_CORES=12 /usr/bin/time -f "STAGE 11_4_eco_route: %e s, peak memory %M kB" \
+	    $(OPENROAD) -no_splash -exit $(STAGES_ROOT)/flow/eco.tcl > $$log 2>&1 && exit 0; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+	  if [ -z "$$pins" ]; then tail -40 $$log; exit 1; fi; \
+	  echo "ECO route, attempt $$attempt: DRT-1231 on $$pins"; \
+	  printf '%s\n' "$$pins" >> $(FLOW_BUILD)/11_eco_unaccessed.txt; \
+	done; \
+	echo "ECO route: DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 # Final views
 $(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/11_eco.odb

@@ -9,12 +9,43 @@ array set stage_in {setup 10_route hold 11_1_eco_setup shift 11_2_eco_hold route
 array set stage_out {setup 11_1_eco_setup hold 11_2_eco_hold shift 11_3_eco_shift route 11_eco}
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ROUTE AFTER REPAIR
-# The repair rounds leave their new and changed nets without wires, and the
-# block is then routed again as in the route stage. Routing only the changed
-# nets, with guides on them alone, stopped in its third pass on a pin of an
-# unguided net that the router had ripped up (eco_1, DRT-1231), and every pass
-# cost as much as a full one.
+# ROUTE OF THE CHANGED NETS
+# The repair rounds leave their new and changed nets without wires, and only
+# those are routed: every other net keeps its wires and loses its guides, so
+# that the wires the repair rounds were sized against stay where they were.
+# Routing the whole block again took 2 h 28 min in full_2 and left FF hold
+# at -13.4 ps on moved wires. In eco_1 such a route stopped with DRT-1231 (a
+# pin without an access point) on a net that no round had touched. The make
+# rule then runs the stage again, and every net named in
+# 11_eco_unaccessed.txt (one pin a line, from the earlier attempts' logs)
+# loses its wires as well and is routed with the changed nets.
+# detailed_route runs its own pin access, so none is run ahead of it.
+proc unaccessed_nets {file} {
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
+  }
+  set block [ord::get_db_block]
+  set in [open $file]
+  while {[gets $in pin] >= 0} {
+    set pin [string trim $pin]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {"\\" ""} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      close $in
+      error "ECO route: pin $pin of $file is not in the design"
+    }
+    lappend nets [$iterm getNet]
+  }
+  close $in
+  return $nets
+}
+
 if {$step eq "route"} {
   load_backend $stage_in($step) none
   set block [ord::get_db_block]
@@ -30,15 +61,31 @@ if {$step eq "route"} {
     save_stage $stage_out($step)
     exit
   }
-  remove_fillers
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  set stripped 0
+  foreach net [unaccessed_nets $flow_dir/11_eco_unaccessed.txt] {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      puts "ECO route: [$net getName] routed again (DRT-1231 on an earlier attempt)"
+      incr stripped
     }
   }
+  remove_fillers
   set_global_routing_layer_adjustment M2-M7 0.25
-  pin_access
   global_route -congestion_iterations 10 -congestion_report_file $report/11_eco_congestion.rpt
+  set kept 0
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr routed
+    }
+  }
+  puts "ECO route: $routed nets to route ($stripped after DRT-1231), guides cleared on $kept routed nets"
   detailed_route \
     -output_drc $report/11_eco_drc.rpt \
     -output_maze $flow_dir/11_eco_maze.log \
