@@ -1,6 +1,6 @@
-# The procs json and splitnets below stand in for the Yosys commands inside
-# the stock script. They must exist before that script imports the commands,
-# because the import skips a name that is already taken.
+# The procs synth, json and splitnets below stand in for the Yosys commands
+# inside the stock script. They must exist before that script imports the
+# commands, because the import skips a name that is already taken.
 yosys -import
 
 proc glob_pattern { name } {
@@ -132,6 +132,61 @@ proc splitnets { args } {
   }
   yosys cd ..
   puts "Array flops and nets renamed to their elements: [expr { [llength $renames] / 2 }]"
+}
+
+# KEEP APART
+# opt_merge joins flops that load the same next state, and the rtl check of
+# sign-off then finds no partner for the register that goes. A flop with keep
+# is merged only into a twin without it, so both registers of a pair are
+# listed. Only live registers may be listed, since keep also holds a flop that
+# nothing reads.
+set keep_apart {
+  u_clock_reset.div_phase u_clock_reset.divider
+  u_front_end.u_distributor.read_valid u_front_end.u_tile_fetcher.popped_late
+}
+foreach walker {u_back_end.u_order.u_walk u_back_end.u_buffer.u_walk} {
+  foreach register {stripe_start stripe_end row_start row_end frame_tiles} {
+    lappend keep_apart $walker.$register
+  }
+}
+
+# The walkers keep the binary state code of the RTL. Recoded to one-hot, the
+# LOAD flop of each walker loads the same as the tile fetcher's header state
+# bit for a new frame, and the three are merged.
+set binary_state {u_back_end.u_order.u_walk.state u_back_end.u_buffer.u_walk.state}
+set flops_marked 0
+
+proc register_wire { name } {
+  set top $::env(DESIGN_NAME)
+  set split [string last "." $name]
+  set wire "w:[glob_pattern [string range $name [expr { $split + 1 }] end]]"
+  if { $split < 0 } {
+    return "$top/$wire"
+  }
+  return "*\$$top.[glob_pattern [string range $name 0 [expr { $split - 1 }]]]/$wire"
+}
+
+proc synth { args } {
+  if { !$::flops_marked } {
+    set ::flops_marked 1
+    foreach name $::keep_apart {
+      set wire [register_wire $name]
+      set flops [split [string trim [tee -q -s result.string select -list $wire %ci1:+\[Q\] $wire %d]] "\n"]
+      if { [llength $flops] != 1 } {
+        error "register $name: [llength $flops] flops found"
+      }
+      yosys setattr -set keep 1 [glob_pattern [lindex $flops 0]]
+    }
+    foreach name $::binary_state {
+      set wire [select_list [register_wire $name]]
+      if { [llength $wire] != 1 } {
+        error "state register $name not found"
+      }
+      yosys setattr -set fsm_encoding {"none"} [glob_pattern [lindex $wire 0]]
+    }
+    puts "Flops kept apart: [llength $::keep_apart], state registers left binary: [llength $::binary_state]"
+  }
+  yosys synth {*}$args
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl
