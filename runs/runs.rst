@@ -228,3 +228,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0 after eight passes; DRC and LVS pass
      - 82,059 cells
      - full_2.rst
+   * - synth_apart_1
+     - efd6619
+     - Synthesis with the merged twins of div_phase, read_valid and the walkers kept apart; rtl and gatesim checks on the netlist
+     -
+     -
+     -
+     -
+     -
+     - 73,291 cells, 41 flops more than full_2
+     - synth_apart_1.rst
