@@ -627,7 +627,9 @@ threads.
 9. Global and detailed route.
 10. ECO on the routed database (``flow/eco.tcl``). Extraction runs in a session of its own (``flow/extract.tcl``),
     because it drops the router's patches, and its SPEF is read back into the timer. Four rounds then repair slew and
-    capacitance, setup and hold at SS, hold at FF and hold in shift mode at FF, and the block is routed again.
+    capacitance, setup and hold at SS, hold at FF and hold in shift mode at FF. Only the nets that the rounds changed
+    are then routed, and every other net keeps its wires. When the router stops on a pin without an access point
+    (DRT-1231), the stage is run again with that pin's net routed as well.
 11. Final views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode.
 
 The run records and their table are in ``runs/``.
