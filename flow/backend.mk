@@ -7,8 +7,8 @@ SIGNATURE_FILES_eco   = $(STAGES_ROOT)/flow/eco.tcl $(STAGES_ROOT)/flow/extract.
                         $(STAGES_ROOT)/flow/parasitics.tcl $(BACKEND_DEPS) \
                         $(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc
 SIGNATURE_FILES_extract = $(STAGES_ROOT)/flow/extract.tcl $(STAGES_ROOT)/flow/parasitics.tcl $(BACKEND_DEPS)
-SIGNATURE_FILES_final = $(STAGES_ROOT)/flow/final.tcl $(STAGES_ROOT)/flow/parasitics.tcl $(BACKEND_DEPS) \
-                        $(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc
+SIGNATURE_FILES_final = $(STAGES_ROOT)/flow/final.tcl $(STAGES_ROOT)/flow/model_arcs.tcl $(STAGES_ROOT)/flow/parasitics.tcl \
+                        $(BACKEND_DEPS) $(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc
 
 # Each stage log ends with its run time and peak memory.
 # $(call run_backend,script,log name,extra environment)
@@ -70,8 +70,18 @@ $(FLOW_BUILD)/11_eco.odb: $(call signature,eco) $(FLOW_BUILD)/11_3_eco_shift.odb
 $(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/11_eco.odb
 	$(call run_backend,final.tcl,11_final,FINAL_STEP=views FLOW_CORNER=SS)
 
+# Liberty models, a late and an early library from each session
 $(FLOW_BUILD)/final_%.lib: $(call signature,final) $(FLOW_BUILD)/final.odb
 	$(call run_backend,final.tcl,11_final_model_$*,FINAL_STEP=model FLOW_CORNER=$*)
+
+$(FLOW_BUILD)/final_%_early.lib: $(FLOW_BUILD)/final_%.lib ;
+
+# The shift sessions read the SPEF of the func session at their corner.
+$(FLOW_BUILD)/final_shift_SS.lib: $(call signature,final) $(FLOW_BUILD)/final.odb
+	$(call run_backend,final.tcl,11_final_model_shift_SS,FINAL_STEP=model MODEL_MODE=shift FLOW_CORNER=SS)
+
+$(FLOW_BUILD)/final_shift_FF.lib: $(call signature,final) $(FLOW_BUILD)/final_FF.lib
+	$(call run_backend,final.tcl,11_final_model_shift_FF,FINAL_STEP=model MODEL_MODE=shift FLOW_CORNER=FF)
 
 $(FLOW_BUILD)/final_shift.sdc: $(call signature,final) $(FLOW_BUILD)/final.odb
 	$(call run_backend,final.tcl,11_final_shift,FINAL_STEP=shift FLOW_CORNER=SS)
@@ -85,6 +95,7 @@ clock_tree_reports: $(FLOW_BUILD)/reports/clock_tree_SS.txt $(FLOW_BUILD)/report
 route: $(FLOW_BUILD)/10_route.odb
 eco: $(FLOW_BUILD)/11_eco.odb
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_SS.lib $(FLOW_BUILD)/final_FF.lib \
+       $(FLOW_BUILD)/final_shift_SS.lib $(FLOW_BUILD)/final_shift_FF.lib \
        $(FLOW_BUILD)/final_shift.sdc clock_tree_reports
 
 clean_backend:

@@ -7,23 +7,6 @@ if {[info exists ::env(FINAL_STEP)]} {
 }
 set report $flow_dir/reports
 
-# The block's Liberty is written from the SDC without set_driving_cell,
-# because write_timing_model counts the clock port's driving cell into
-# every arc.
-proc model_sdc {} {
-  global sdc_file flow_dir
-  set in [open $sdc_file]
-  set out [open $flow_dir/final_model.sdc w]
-  while {[gets $in line] >= 0} {
-    if {![string match set_driving_cell* [string trim $line]]} {
-      puts $out $line
-    }
-  }
-  close $in
-  close $out
-  return $flow_dir/final_model.sdc
-}
-
 # DATABASE, NETLIST AND TIMING AT SS
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
@@ -61,23 +44,44 @@ if {$step eq "views"} {
   exit
 }
 
-# LIBERTY, ONE CORNER A SESSION
+# LIBERTY, ONE CORNER AND MODE A SESSION
 # With several corners loaded, the fast view took the slow clock to
-# output, which hides hold at the next level.
+# output, which hides hold at the next level. The func session extracts the
+# corner's SPEF and the shift session reads it back.
 if {$step eq "model"} {
-  load_backend final none [model_sdc]
-  extract_routed $flow_dir/final_$corner.spef
-  write_timing_model -library_name cumbia_ofmt_$corner -cell_name cumbia_ofmt $flow_dir/final_$corner.lib
-
-  # Timing at this corner with the full constraints
-  read_sdc $sdc_file
-  set_propagated_clock [all_clocks]
-  write_clock_report $report/clock_tree_final_$corner.txt
-  set out [open $report/final_timing_$corner.txt w]
-  foreach line [report_slacks final] {
-    puts $out $line
+  set mode func
+  if {[info exists ::env(MODEL_MODE)]} {
+    set mode $::env(MODEL_MODE)
   }
-  close $out
+  if {$mode eq "func"} {
+    set name final_$corner
+    load_backend final none
+    extract_routed $flow_dir/final_$corner.spef
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+
+    # Timing at this corner with the full constraints
+    write_clock_report $report/clock_tree_final_$corner.txt
+    set out [open $report/final_timing_$corner.txt w]
+    foreach line [report_slacks final] {
+      puts $out $line
+    }
+    close $out
+    set model_clock clk_mem
+  } else {
+    set name final_${mode}_$corner
+    load_backend final spef:$flow_dir/final_$corner.spef $project_dir/constraints/cumbia_ofmt_$mode.sdc
+    set model_clock scan_clk
+  }
+
+  write_timing_model -library_name $name -cell_name cumbia_ofmt $flow_dir/${name}_etm.lib
+  set model_spef $flow_dir/final_$corner.spef
+  set model_skeleton $flow_dir/${name}_etm.lib
+  set model_late $flow_dir/$name.lib
+  set model_early $flow_dir/${name}_early.lib
+  set model_comment "cumbia_ofmt in $mode mode at $corner. Pins and clock tree arcs by write_timing_model,\
+data arcs from the routed block's own timing by flow/model_arcs.tcl"
+  source [file join [file dirname [info script]] model_arcs.tcl]
   exit
 }
 
