@@ -4,7 +4,9 @@ FLOW_BUILD  ?= $(VIEWS_ROOT)/build/flow
 VIEWS_BUILD  = $(FLOW_BUILD)/views
 MODEL_OUT   ?= $(VIEWS_ROOT)/build/checks/model
 
-VIEWS_COMMITTED = cumbia_ofmt.lef cumbia_ofmt_SS.lib cumbia_ofmt_FF.lib cumbia_ofmt_func.sdc cumbia_ofmt_shift.sdc
+VIEWS_MODELS    = cumbia_ofmt_SS.lib cumbia_ofmt_SS_early.lib cumbia_ofmt_FF.lib cumbia_ofmt_FF_early.lib \
+                  cumbia_ofmt_shift_SS.lib cumbia_ofmt_shift_SS_early.lib cumbia_ofmt_shift_FF.lib cumbia_ofmt_shift_FF_early.lib
+VIEWS_COMMITTED = cumbia_ofmt.lef $(VIEWS_MODELS) cumbia_ofmt_func.sdc cumbia_ofmt_shift.sdc
 VIEWS_LINKED    = cumbia_ofmt.gds cumbia_ofmt.v cumbia_ofmt_SS.spef cumbia_ofmt_FF.spef
 
 .PHONY: views check-model
