@@ -50,21 +50,52 @@ foreach clock [all_clocks] {
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
-  puts $out [list port $name $direction]
+  lappend ports $name $direction
   foreach side {max min} {
     set end [port_end $port $side]
     if {$end eq ""} {
       continue
     }
-    puts $out [list slack $name $side [ps [$end slack]]]
+    set slack($name,$side) [$end slack]
     if {$direction eq "input"} {
       set start [lindex [get_property $end points] 0]
-      puts $out [list input $name $side [get_name [get_property $end startpoint_clock]] [get_property $start arrival]]
+      set budget($name,$side) [list input [get_name [get_property $end startpoint_clock]] [get_property $start arrival]]
     } else {
       set margin [ps [$end margin]]
       set delay [expr {$side eq "max" ? $margin : -$margin}]
-      puts $out [list output $name $side [get_name [get_property $end endpoint_clock]] \
+      set budget($name,$side) [list output [get_name [get_property $end endpoint_clock]] \
         [expr {$delay - [ps [$end target_clk_delay]]}]]
+    }
+  }
+}
+
+# Common clock path credit
+# The block takes back the pessimism of the clock path that a port register
+# shares with the reference register of its budget, the divider and clock
+# mux of clk_d2 and clk_d4. A top level with an ideal clock has no such
+# path, so the credit goes into the budget, and the top level asks for what
+# the block asked for.
+set sta_crpr_enabled 0
+foreach {name direction} $ports {
+  foreach side {max min} {
+    if {![info exists slack($name,$side)]} {
+      continue
+    }
+    set credit [ps [expr {$slack($name,$side) - [[port_end [get_ports $name] $side] slack]}]]
+    lassign $budget($name,$side) kind clock value
+    set value [expr {$side eq "max" ? $value - $credit : $value + $credit}]
+    set budget($name,$side) [list $kind $clock $value]
+  }
+}
+set sta_crpr_enabled 1
+
+foreach {name direction} $ports {
+  puts $out [list port $name $direction]
+  foreach side {max min} {
+    if {[info exists slack($name,$side)]} {
+      puts $out [list slack $name $side [ps $slack($name,$side)]]
+      lassign $budget($name,$side) kind clock value
+      puts $out [list $kind $name $side $clock $value]
     }
   }
 }
