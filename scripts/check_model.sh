@@ -45,9 +45,11 @@ for corner in $corners; do
         { tail -5 "$out_dir/${mode}_$corner.block.log"; echo "MODEL FAIL: block timing at $corner in $mode mode"; exit 1; }
     fi
 
-    # Top level with the model
+    # Top level with the model of the mode
+    model=$models/cumbia_ofmt_$corner
+    [ $mode = func ] || model=$models/cumbia_ofmt_${mode}_$corner
     MODEL_CORNER=$corner MODEL_MODE=$mode MODEL_OUT=$out_dir MODEL_SDC=$sdc \
-      MODEL_LIB=$models/cumbia_ofmt_$corner.lib MODEL_INTERFACES="${interfaces[$mode]}" \
+      MODEL_LIB=$model.lib MODEL_LIB_EARLY=${model}_early.lib MODEL_INTERFACES="${interfaces[$mode]}" \
       sta -no_splash -exit "$root/scripts/check_model.tcl" >"$out_dir/${mode}_$corner.log" 2>&1
     result=$?
     grep -E '^(interface|MODEL|Error)|^[a-z_]+ +(SS|FF) ' "$out_dir/${mode}_$corner.log"

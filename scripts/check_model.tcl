@@ -24,11 +24,11 @@ proc port_end {port side} {
 }
 
 # TOP LEVEL
-# The block is one cell of its Liberty model, each pin wired to a top-level
-# port of the same name. The SDC has the block's clocks, uncertainty, drive,
-# loads and port budgets, and its global derates as a chip level would set
-# them. A divided clock is virtual here, since the model has no pin for it.
-foreach file [list $::env(MODEL_LIB) $::env(MODEL_SDC) $base.block] {
+# The block is one cell of its Liberty model, the late library for max paths
+# and the early one for min paths, each pin wired to a top-level port of the
+# same name. The SDC has the block's clocks, uncertainty, drive, loads and
+# port budgets, and its global derates as a chip level would set them.
+foreach file [list $::env(MODEL_LIB) $::env(MODEL_LIB_EARLY) $::env(MODEL_SDC) $base.block] {
   if {![file exists $file]} {
     fail "no $file"
   }
@@ -76,11 +76,23 @@ puts $out "  cumbia_ofmt block ([join $pins {, }]);"
 puts $out "endmodule"
 close $out
 
+foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_*.lib*] {
+  read_liberty $file
+}
+read_liberty -max $::env(MODEL_LIB)
+read_liberty -min $::env(MODEL_LIB_EARLY)
+read_verilog $base.top.v
+link_design cumbia_ofmt_top
+
 # Constraints
 set out [open $base.top.sdc w]
+set period_of {}
+set pins_of {}
 foreach clock $clocks {
   lassign $clock name period sources
+  dict set period_of $name $period
   if {[llength $sources]} {
+    dict set pins_of $name $sources
     puts $out "create_clock -name $name -period $period \[get_ports {$sources}\]"
     puts $out "set_propagated_clock \[get_clocks $name\]"
   } else {
@@ -93,20 +105,77 @@ while {[gets $in line] >= 0} {
       [regexp {^\s*set_timing_derate\s+-(early|late)\s+[0-9.]+\s*$} $line]} {
     puts $out $line
   }
+  if {[regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)\s+\[get_clocks\s+\{?([^\]\}]+)\}?\]} $line -> \
+        check value names]} {
+    foreach name $names {
+      set uncertainty($name,$check) $value
+    }
+  }
 }
 close $in
+
+# The model's arcs carry the block's derates.
+foreach type {cell_delay cell_check} {
+  foreach side {early late} {
+    puts $out "set_timing_derate -$type -$side 1.0 \[get_cells block\]"
+  }
+}
+
 foreach budget $budgets {
   lassign $budget kind name side clock delay
   puts $out "set_${kind}_delay -$side $delay -clock $clock -add_delay \[get_ports {$name}\]"
 }
-close $out
 
-foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_*.lib*] {
-  read_liberty $file
+# Divided clocks
+# A divided clock is virtual here, as a neighbour's own divided clock would
+# be. The model relates its ports to the clock pin it is divided from, so
+# these paths take the division as a setup multicycle, one less for hold,
+# and the divided clock's uncertainty.
+set crossings {}
+foreach budget $budgets {
+  lassign $budget kind name side clock delay
+  if {[dict exists $pins_of $clock] || $side ne "max"} {
+    continue
+  }
+  set related ""
+  dict for {pin_clock pins} $pins_of {
+    foreach pin $pins {
+      set from [get_pins -quiet block/$pin]
+      set to [get_pins -quiet "block/$name"]
+      if {$from ne "" && $to ne "" && [llength [get_timing_edges -from $from -to $to]]} {
+        set related $pin_clock
+      }
+    }
+  }
+  if {$related eq ""} {
+    continue
+  }
+  set cycles [expr {[dict get $period_of $clock] / [dict get $period_of $related]}]
+  if {abs($cycles - round($cycles)) > 1e-6} {
+    fail "$name is timed on $clock, which is no multiple of $related at its pin in the model"
+  }
+  set cycles [expr {round($cycles)}]
+  if {$kind eq "input"} {
+    puts $out "set_multicycle_path -setup -end $cycles -from \[get_ports {$name}\]"
+    puts $out "set_multicycle_path -hold -end [expr {$cycles - 1}] -from \[get_ports {$name}\]"
+  } else {
+    puts $out "set_multicycle_path -setup -start $cycles -to \[get_ports {$name}\]"
+    puts $out "set_multicycle_path -hold -start [expr {$cycles - 1}] -to \[get_ports {$name}\]"
+  }
+  dict set crossings "$clock $related" 1
 }
-read_liberty $::env(MODEL_LIB)
-read_verilog $base.top.v
-link_design cumbia_ofmt_top
+foreach pair [dict keys $crossings] {
+  lassign $pair clock related
+  foreach check {setup hold} {
+    if {![info exists uncertainty($clock,$check)]} {
+      fail "no $check uncertainty for $clock in $::env(MODEL_SDC)"
+    }
+    foreach {from to} [list $clock $related $related $clock] {
+      puts $out "set_clock_uncertainty -$check $uncertainty($clock,$check) -from \[get_clocks $from\] -to \[get_clocks $to\]"
+    }
+  }
+}
+close $out
 read_sdc $base.top.sdc
 
 # COMPARISON
