@@ -67,10 +67,12 @@ if {$step eq "model"} {
       puts $out $line
     }
     close $out
+    set model_sdc $sdc_file
     set model_clock clk_mem
   } else {
     set name final_${mode}_$corner
-    load_backend final spef:$flow_dir/final_$corner.spef $project_dir/constraints/cumbia_ofmt_$mode.sdc
+    set model_sdc $project_dir/constraints/cumbia_ofmt_$mode.sdc
+    load_backend final spef:$flow_dir/final_$corner.spef $model_sdc
     set model_clock scan_clk
   }
 

@@ -23,30 +23,6 @@ proc model_path_clock {path} {
   return [list $clock [expr {$mark eq "^" ? "rise" : "fall"}]]
 }
 
-# Arrival of the clock at the single pin behind its port, so that every arc
-# counts from the model's clock pin and the top level's own driver takes the
-# place of the block's.
-proc model_clock_drive {port_name side} {
-  set loads [get_pins -quiet -of_objects [get_nets $port_name]]
-  if {[llength $loads] != 1} {
-    model_fail "$port_name must drive exactly one pin, it drives [llength $loads]"
-  }
-  set vertex [lindex [[lindex $loads 0] vertices] 0]
-  set found {}
-  set paths [$vertex path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [model_path_clock $path] 0] eq $port_name} {
-      lappend found [$path arrival]
-    }
-  }
-  $paths finish
-  if {![llength $found]} {
-    model_fail "no clock arrival behind $port_name"
-  }
-  return [tcl::mathfunc::$side {*}$found]
-}
-
 # Every launching or capturing clock must be the mode's clock or divided
 # from it inside the block.
 proc model_check_clock {clock port_name} {
@@ -60,11 +36,6 @@ proc model_check_clock {clock port_name} {
   }
 }
 
-# write_timing_model leaves the arrivals to be found again.
-sta::worst_slack_cmd max
-set clock_early [model_clock_drive $model_clock min]
-set clock_late [model_clock_drive $model_clock max]
-
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -74,16 +45,9 @@ foreach clock [all_clocks] {
   }
 }
 
-# SETUP AND HOLD OF THE INPUTS
-# Data delay from the first pin behind the port, for the same reason as the
-# clock. Setup takes the late data and early clock, hold the reverse.
 set inputs {}
 set outputs {}
 foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports} {
-    continue
-  }
   if {[get_property $port direction] eq "input"} {
     lappend inputs $port
   } elseif {[get_property $port direction] eq "output"} {
@@ -91,8 +55,96 @@ foreach port [get_ports *] {
   }
 }
 
+# DRIVE AT THE TOP LEVEL
+# The timer keeps a port's driver and the wire behind it in one delay. Each
+# arc therefore counts from the arrival that a top level gets at the pin
+# with the constraints' driver and the pin's capacitance, found in an sta
+# session of its own on the skeleton, so that the wire stays inside the arc.
+set probe [file rootname $model_skeleton]_drive
+set buses {}
 foreach port $inputs {
   set name [get_full_name $port]
+  if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+    dict lappend buses $bus $bit
+  } else {
+    dict set buses $name {}
+  }
+}
+set out [open $probe.v w]
+puts $out "module drive_probe ([join [dict keys $buses] {, }]);"
+dict for {bus bits} $buses {
+  set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+  puts $out "  input $range$bus;"
+}
+puts $out "  cumbia_ofmt block ([join [lmap bus [dict keys $buses] {format .%s(%s) $bus $bus}] {, }]);"
+puts $out "endmodule"
+close $out
+
+set out [open $probe.tcl w]
+foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_*VT_${corner}_*.lib*] {
+  puts $out [list read_liberty $file]
+}
+puts $out [list read_liberty $model_skeleton]
+puts $out [list read_verilog $probe.v]
+puts $out "link_design drive_probe"
+puts $out "create_clock -name probe -period 10000"
+puts $out "set_input_delay 0 -clock probe \[all_inputs\]"
+set in [open $model_sdc]
+while {[gets $in line] >= 0} {
+  if {[regexp {^\s*set_driving_cell\s} $line] || [regexp {^\s*set_timing_derate\s+-(early|late)\s+[0-9.]+\s*$} $line]} {
+    puts $out $line
+  }
+}
+close $in
+puts $out {
+sta::worst_slack_cmd max
+foreach port [all_inputs] {
+  set vertex [lindex [[get_pins block/[get_full_name $port]] vertices] 0]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 3] eq "probe"} {
+          puts [list DRIVE [get_full_name $port] $edge $side [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+  }
+}
+}
+close $out
+if {[catch {exec sta -no_splash -exit $probe.tcl 2>@1} log]} {
+  model_fail "drive session: [lindex [split $log \n] end]"
+}
+foreach line [split $log "\n"] {
+  if {[lindex $line 0] eq "DRIVE"} {
+    lassign $line - name edge side seconds
+    set drive($name,$edge,$side) $seconds
+  }
+}
+foreach port $inputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      if {![info exists drive($name,$edge,$side)]} {
+        model_fail "no drive of $name in the drive session"
+      }
+    }
+  }
+}
+set clock_early $drive($model_clock,rise,min)
+set clock_late $drive($model_clock,rise,max)
+
+# SETUP AND HOLD OF THE INPUTS
+# Setup takes the late data and early clock, hold the reverse.
+sta::worst_slack_cmd max
+foreach port $inputs {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
   foreach side {max min} {
     foreach edge {rise fall} {
       set worst {}
@@ -102,8 +154,8 @@ foreach port $inputs {
           model_fail "$name reaches [get_full_name [$end pin]], which is no register"
         }
         model_check_clock [get_name [$end target_clk]] $name
-        set points [get_property $end points]
-        set data [expr {[$end data_arrival_time] - [[lindex $points 1] arrival]}]
+        set start [lindex [get_property $end points] 0]
+        set data [expr {[$end data_arrival_time] - [$start arrival] - $drive($name,$edge,$side)}]
         set clock [$end target_clk_delay]
         if {$side eq "max"} {
           set value [expr {$data + [$end margin] - ($clock - $clock_early)}]
@@ -148,8 +200,8 @@ foreach load $model_loads {
           }
         }
         if {$extreme ne ""} {
-          set drive [expr {$side eq "max" ? $clock_late : $clock_early}]
-          lappend delay($name,$side,$edge) [model_ps [expr {$extreme - $drive}]]
+          set clock_arrival [expr {$side eq "max" ? $clock_late : $clock_early}]
+          lappend delay($name,$side,$edge) [model_ps [expr {$extreme - $clock_arrival}]]
           lappend slew($name,$side,$edge) [get_property $pin slew_${side}_$edge]
         }
       }
