@@ -11,10 +11,12 @@ modes=${MODEL_MODES:-func shift}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # INTERFACES
-# Name, then port patterns with an optional direction
+# Name, then port patterns with an optional direction. Shift mode times
+# every port on scan_clk.
+functional="axi_in m_axi_*:input axi_out m_axi_*:output stream m_axis_* config cfg_* reset rst_n div_phase div_phase*"
 declare -A interfaces=(
-  [func]="axi_in m_axi_*:input axi_out m_axi_*:output stream m_axis_* config cfg_* reset rst_n div_phase div_phase*"
-  [shift]="scan scan_*"
+  [func]="$functional"
+  [shift]="scan scan_* $functional"
 )
 if [ -n "${MODEL_INTERFACES:-}" ]; then
   for mode in $modes; do
