@@ -1,4 +1,4 @@
-# Written by make views from design commit b7ceab24bd10f61c424a6ade45983a7d06a10e8d
+# Written by make views from design commit 3cb896a334441306582837cca20abc9503a68b69
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
