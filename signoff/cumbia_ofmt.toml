@@ -80,7 +80,7 @@ built = "build/$flow/views/*.sdc"
 
 # FAULTS
 # One fault for each own check, planted in a built file. The clock-tree check has no entry
-# while it fails on the final database, and check-model none while it fails on the clean model.
+# while it fails on the final database.
 
 # A scan flop with its SI left open breaks its chain in the trace.
 [[fault]]
@@ -113,3 +113,13 @@ build = "env FAULT_DB=build/flow/final.odb openroad -no_splash -exit tests/fault
 command = "env CHECK_DB=build/flow/final.odb openroad -no_splash -exit scripts/check_floorplan.tcl"
 says = "rst_n (north"
 needs = ["build/flow/final.odb"]
+
+# The rising delay table of m_axi_arvalid in the late SS model, 20% longer. One corner and
+# mode keep it to a single flat session of the block.
+[[fault]]
+name = "model_arc_scaled"
+build = "python3 tests/faults/scale_arc.py build/flow/views/cumbia_ofmt_SS.lib m_axi_arvalid"
+command = "env MODEL_CORNERS=SS MODEL_MODES=func make check-model"
+says = "MODEL FAIL at SS in func mode: axi_out setup: model and block differ by"
+needs = ["build/flow/final.odb", "build/flow/final_SS.spef", "build/flow/views/cumbia_ofmt_SS.lib",
+         "build/flow/views/cumbia_ofmt_SS_early.lib"]
