@@ -172,22 +172,27 @@ Views
 so it runs whatever part of the flow is out of date first. The text views are then copied into views/ and committed.
 If the design is not signed off, the README says so and the views come from the best routed database.
 
-============================= =========================== ========= ===================================================
-View                          File                        Committed Contents
-============================= =========================== ========= ===================================================
-LEF                           cumbia_ofmt.lef             yes       Abstract with signal pins on M4 and M5, supply
-                                                                    straps on M7, obstructions
-Liberty, SS                   cumbia_ofmt_SS.lib          yes       Timing model of the block at SS. Arcs through the
-                                                                    macros are estimates
-Liberty, FF                   cumbia_ofmt_FF.lib          yes       The same at FF
-SDC, func mode                cumbia_ofmt_func.sdc        yes       The block's func constraints as the final session
-                                                                    applied them
-SDC, shift mode               cumbia_ofmt_shift.sdc       yes       The same for shift mode
-GDS                           cumbia_ofmt.gds             no        Final layout of the routed database
-Netlist                       cumbia_ofmt.v               no        Final gate-level netlist with the scan chains,
-                                                                    without fill, tap and decap cells
-SPEF, SS and FF               cumbia_ofmt_SS.spef and _FF no        Parasitics extracted from the final layout
-============================= =========================== ========= ===================================================
+============================= ================================ ========= ===================================================
+View                          File                             Committed Contents
+============================= ================================ ========= ===================================================
+LEF                           cumbia_ofmt.lef                  yes       Abstract with signal pins on M4 and M5, supply
+                                                                         straps on M7, obstructions
+Liberty, func mode            cumbia_ofmt_SS.lib and _FF       yes       Timing model of the block, late library. Arcs
+                                                                         through the macros are estimates
+Liberty, func mode, early     cumbia_ofmt_SS_early.lib,        yes       Early library of the same model
+                              cumbia_ofmt_FF_early.lib
+Liberty, shift mode           cumbia_ofmt_shift_SS.lib,        yes       Timing model in shift mode, late library
+                              cumbia_ofmt_shift_FF.lib
+Liberty, shift mode, early    cumbia_ofmt_shift_SS_early.lib,  yes       Early library of the shift-mode model
+                              cumbia_ofmt_shift_FF_early.lib
+SDC, func mode                cumbia_ofmt_func.sdc             yes       The block's func constraints as the final session
+                                                                         applied them
+SDC, shift mode               cumbia_ofmt_shift.sdc            yes       The same for shift mode
+GDS                           cumbia_ofmt.gds                  no        Final layout of the routed database
+Netlist                       cumbia_ofmt.v                    no        Final gate-level netlist with the scan chains,
+                                                                         without fill, tap and decap cells
+SPEF, SS and FF               cumbia_ofmt_SS.spef and _FF      no        Parasitics extracted from the final layout
+============================= ================================ ========= ===================================================
 
 Every committed view starts with a comment that names the make target and the design commit it was built from. The
 design commit is the last commit that changed rtl/, constraints/ or flow/, so a commit of documents alone does not
@@ -204,13 +209,60 @@ The clock-tree reports of the hand-off give the insertion delay, skew, leaf slew
 and clk_d4 at SS and FF in both modes, and the arrival of div_phase at its port. They come from ``make clock-tree``
 (scripts/clock_tree.tcl) and are described under Clocks and reset, Clock-tree reports.
 
-``make check-model`` times the block as one cell of its Liberty model, in a top level with the block's port budgets,
-drive, loads, uncertainty and global derates. Each port's slack is compared with the flat timing of the final
-database and its SPEF, at SS and FF, in func mode and for the scan ports in shift mode. Every port must agree within
-1 ps or 1% of its slack. On the flow5 set the check failed (run record, Hand-off views and the Liberty model check on
-the flow5 set). The model's arcs carried no derate, and the ports timed on clk_d2 and clk_d4 and the scan ports in
-shift mode had no arcs at all. Until the check passes, the chip level must time these ports, and the setup and hold
-of every input, from the port budgets and not from the model.
+Timing models
+~~~~~~~~~~~~~
+
+Each corner and mode has a late and an early Liberty library of the cell cumbia_ofmt. The late library is read for
+max paths and the early one for min paths, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``. Both have
+the same pins and the same setup and hold arcs. They differ in the clock-to-output delays and slews, which are the
+latest and the earliest of the block's own timing.
+
+Every arc counts from the block's pins and is related to one clock pin, clk_mem in func mode and scan_clk in shift
+mode. The chip level times its own drivers and wires up to the pins. The setup and hold arcs were measured with the
+BUFx4_ASAP7_75t_L drive of the port budgets, and the budgets' loads are points of the output tables.
+
+The arcs carry the block's derates, those of the SRAMs included. The chip level must therefore set a derate of 1.0 on
+the block's instance, for cell delays and for checks, and derate its own cells and nets as usual:
+
+.. code-block:: tcl
+
+   foreach type {cell_delay cell_check} {
+     foreach side {early late} {
+       set_timing_derate -$type -$side 1.0 [get_cells $ofmt_instance]
+     }
+   }
+
+The stream and configuration ports are related to clk_mem too. At the chip level their far side is the neighbour's own
+clk_d2 or clk_d4, divided in the exported phase, and the paths through these pins are timed from clk_mem at the
+block's pin with the division as multicycle. Both divided clocks rise on the clk_mem edge into phase 0, so the
+multicycle moves the timed clk_mem edge to the one that launches or captures. These crossings take the divided
+clock's uncertainty from the block's constraints, in both directions.
+
+========== ========= ================================== ==================================
+Pins       Far side  Inputs, toward the block           Outputs, from the block
+========== ========= ================================== ==================================
+m_axis_*   clk_d2    -setup -end 2, -hold -end 1        -setup -start 2, -hold -start 1
+cfg_*      clk_d4    -setup -end 4, -hold -end 3        -setup -start 4, -hold -start 3
+========== ========= ================================== ==================================
+
+In its own timing the block takes back the pessimism of the divider and clock mux that a port register shares with
+the register its budget counts from, 29.9 ps on clk_d2 and 27.8 ps on clk_d4 at SS (run record, Liberty models from
+the block's own timing on full_2). The model keeps that path at its full derate, because a neighbour's tree shares
+only the chip's clk_mem with it. A chip level therefore reads up to that much less slack on these ports than the
+block's own timing does.
+
+The shift-mode libraries relate every port to scan_clk, as the shift constraints time them, with no multicycle.
+
+``make check-model`` times the block as one cell of its model, late and early library, in a top level with the
+block's port budgets, drive, loads, uncertainty and global derates and the rules above. A budget that counts from a
+register of the block goes in as a plain number with the common-path credit of that register, so that the top level
+asks for what the block asked for. Each port's setup and hold slack is compared with the flat timing of the final
+database and its SPEF, at SS and FF, in func mode and, with the shift libraries, in shift mode, where every port is
+timed on scan_clk. Every port must agree within 1 ps or 1% of its slack.
+
+On full_2 every port agrees to 0.0 ps at SS and FF in both modes (run record, Liberty models from the block's own
+timing on full_2). The check's flat sessions of the block take about 6 minutes each on 3 threads and are kept while
+their inputs are older.
 
 
 Software notes
