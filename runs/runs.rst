@@ -228,3 +228,14 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0 after eight passes; DRC and LVS pass
      - 82,059 cells
      - full_2.rst
+   * - views_2
+     - efd6619 (full_2)
+     - Liberty models from the block's own timing on full_2's final database, late and early, func and shift mode at
+       SS and FF; make check-model with the divided clocks' multicycles
+     -
+     -
+     -
+     -
+     -
+     - every port of every interface within 0.0 ps of the block (SS, FF, both modes)
+     - views_2.rst
