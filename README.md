@@ -37,6 +37,7 @@ b7ceab2. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertai
 | Slew and capacitance | Liberty limits; clock slew 60 ps at TT | 53 / 54 / 69 data pins over 0.32 ns at SS / TT / FF (worst 0.403 ns), 31 clock pins at 90.9 ps (TT); capacitance met | full_2 | b7ceab2 |
 | Static IR drop | 2% per rail | VDD 1.11%, VSS 1.11% (7.0 mV) at 71.5 mW by our own check; sign-off's power and IR checks stop on the locked 0.0 mW macro additions | full_2 | b7ceab2 |
 | RTL match (`rtl`) | every register proved | 88 outputs, 1,565 registers and 203 macro inputs unproved; 252 RTL and 31 netlist registers without a partner (full_1: 1,669 and 1,448) | full_2 | b7ceab2 |
+| Liberty models against the block (`make check-model`) | every port within 1 ps or 1% of its slack | every port of every interface at 0.0 ps, SS and FF, func and shift mode | views_2 (full_2's database) | 3cb896a |
 | GDS, DRC, LVS | `signoff run` passes | GDS written; routing, DRC and LVS pass | full_2 | b7ceab2 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: power and ir cannot run (tool), slack fails; rtl, clocks and electrical open; 23 checks pass | full_2 | b7ceab2 |
 | ECO on the routed database | hold and slew repaired, changed nets routed | repair rounds ran (20, 786 and 779 nets changed); the whole-block route after them took 2 h 28 min, 0 violations; FF hold then -13.4 ps on 7 func and 8 shift endpoints, not signed off | full_2 (addendum), eco_2 | b7ceab2 |
@@ -73,6 +74,9 @@ Closed:
   constraint checks, gatesim (24 of 24) and the views' rebuilt check passing (full_2).
 - On full_2's final database the scan shift (16 chains, 1,355 shifts), four-state reset, design-figure and
   floorplan checks pass.
+- The Liberty models have arcs for every port, the block's derates and an early library, in func and shift mode at
+  SS and FF. `make check-model` finds every port within 0.0 ps of the block's own slack on full_2 (views_2). The
+  stream and configuration ports are related to clk_mem, and the integration notes give the multicycles.
 
 Open:
 - `make signoff` does not yet reach GDS by itself inside a session. Detailed routing took 2 h 9 min in full_2, and
@@ -93,8 +97,6 @@ Open:
 - Synthesis merged the div_phase register with the divider, so in the netlist div_phase is driven from the divider
   flop itself through an inverter and the output buffer, and the RTL's separate port register is not built. Timing
   is met (+374.1 ps), but the RTL needs its register kept apart.
-- The Liberty model has no arcs for the stream, configuration and shift-mode scan ports, and its arcs carry no derate
-  (`make check-model`, views_1). Integrators time those ports from the port budgets.
 - The block is about 82,000 cells against the planned 50,000; the specification gives the parts of the difference.
 - Mutant survivors that the bench does not catch (runs/mutants_2.rst): a barrier request on bank 3 and the formatter's
   idle flag are argued equivalent, and `make mutant-survivors` finds every block output unchanged in all twelve runs.
@@ -115,11 +117,11 @@ The specification is in `doc/`: `specification.rst` (units, rates, clocking, flo
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | The testbench, coverage and mutants through `signoff` |
 | `make detail_place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitch and detailed placement, each saving a database in `build/flow/` |
-| `make cts`, `make route`, `make eco`, `make final` | Clock trees with setup and hold repair, global and detailed route, the ECO rounds on the routed database, then the final database, GDS, netlist, SPEF, Liberty at SS and FF, abstract LEF and the SDC of each mode |
-| `make views` | The hand-off views from the final database into `build/flow/views/`: GDS, netlist, SPEF at SS and FF (built only), abstract LEF, Liberty at SS and FF and the SDC of each mode (also copied to `views/` and committed) |
+| `make cts`, `make route`, `make eco`, `make final` | Clock trees with setup and hold repair, global and detailed route, the ECO rounds on the routed database, then the final database, GDS, netlist, SPEF, late and early Liberty at SS and FF in both modes, abstract LEF and the SDC of each mode |
+| `make views` | The hand-off views from the final database into `build/flow/views/`: GDS, netlist, SPEF at SS and FF (built only), abstract LEF, late and early Liberty at SS and FF in both modes and the SDC of each mode (also copied to `views/` and committed) |
 | `make signoff` | Everything above from a clean checkout, then `signoff run` in full and the project's own checks on the final database |
 | `make checks` | The project's own checks: scan shift, four-state reset, clock tree (with the integration reports at SS and FF), design figures |
-| `make check-model` | The Liberty model against the block's flat timing, port by port (run by hand, 23 minutes) |
+| `make check-model` | The Liberty models against the block's flat timing, port by port, in both modes (run by hand, about 25 minutes with NUM_CORES=3) |
 | `make ir-placed IR_POWER=...` | Static drop of a placed database at a sign-off power table |
 | `make mutant-survivors` | The mutants argued equivalent, simulated beside the RTL in every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
