@@ -11,10 +11,12 @@ modes=${MODEL_MODES:-func shift}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # INTERFACES
-# Name, then port patterns with an optional direction
+# Name, then port patterns with an optional direction. Shift mode times
+# every port on scan_clk.
+functional="axi_in m_axi_*:input axi_out m_axi_*:output stream m_axis_* config cfg_* reset rst_n div_phase div_phase*"
 declare -A interfaces=(
-  [func]="axi_in m_axi_*:input axi_out m_axi_*:output stream m_axis_* config cfg_* reset rst_n div_phase div_phase*"
-  [shift]="scan scan_*"
+  [func]="$functional"
+  [shift]="scan scan_* $functional"
 )
 if [ -n "${MODEL_INTERFACES:-}" ]; then
   for mode in $modes; do
@@ -45,9 +47,11 @@ for corner in $corners; do
         { tail -5 "$out_dir/${mode}_$corner.block.log"; echo "MODEL FAIL: block timing at $corner in $mode mode"; exit 1; }
     fi
 
-    # Top level with the model
+    # Top level with the model of the mode
+    model=$models/cumbia_ofmt_$corner
+    [ $mode = func ] || model=$models/cumbia_ofmt_${mode}_$corner
     MODEL_CORNER=$corner MODEL_MODE=$mode MODEL_OUT=$out_dir MODEL_SDC=$sdc \
-      MODEL_LIB=$models/cumbia_ofmt_$corner.lib MODEL_INTERFACES="${interfaces[$mode]}" \
+      MODEL_LIB=$model.lib MODEL_LIB_EARLY=${model}_early.lib MODEL_INTERFACES="${interfaces[$mode]}" \
       sta -no_splash -exit "$root/scripts/check_model.tcl" >"$out_dir/${mode}_$corner.log" 2>&1
     result=$?
     grep -E '^(interface|MODEL|Error)|^[a-z_]+ +(SS|FF) ' "$out_dir/${mode}_$corner.log"
