@@ -202,7 +202,8 @@ Review table
        gives the arrival of div_phase at its port. In full_2 (runs/full_2.rst) the bench runs pass on the RTL and
        both netlists, and div_phase leaves at 573.3 and 607.7 ps at SS with +408.6 and +374.1 ps of slack against
        its 281 ps budget. Synthesis merged the copy register with the divider in full_2, so the port is driven from
-       the divider flop. Keeping the register apart is open.
+       the divider flop. Synthesis now keeps the two apart (runs/synth_apart_1.rst), and div_phase is driven by its
+       own flop in the synthesized netlist. No layout has been built from that synthesis yet.
    * - R2-2
      - ABORT closed the configuration port until the datapath left reset. The output waits for the compositor to take
        the rest of its line, so while the compositor stalls, software can neither read STATUS nor act, and the two

@@ -249,3 +249,14 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      -
      - every port of every interface within 0.0 ps of the block (SS, FF, both modes)
      - views_2.rst
+   * - full_3
+     - efd6619
+     - make signoff from an empty build folder with the clock wire model (cts_4) and the route of the changed nets;
+       detailed route done, ECO route in its second attempt
+     - +15.8 (routed, before the ECO)
+     - 0
+     - -13.7 (FF, 43 func endpoints), -14.6 (FF, 127 shift endpoints), before the ECO
+     - 0
+     - 0 after seven passes
+     -
+     - full_3.rst

@@ -1,0 +1,128 @@
+Third full pass, with the clock wire model and a route of the changed nets (full_3)
+===================================================================================
+
+full_3 is the second run of ``make signoff`` from an empty build folder. Against full_2 it carries the tree step of
+cts_4 (measured clock wire model in every back-end session, long leaf wires split), and, from the ECO stage on, the
+route of only the changed nets (flow commit 358f055). Synthesis and everything before the tree are those of full_2.
+The make ran in a worktree of its own at eee1423, and the ECO change was taken into it while detailed routing ran.
+
+Stage times
+-----------
+
+Each stage ran on 4 threads, global route on 8 and the detailed and ECO routes on 12. A helper's synthesis and a CI
+run shared the machine during placement and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - Synthesis (ORFS, with the renaming wrapper)
+     - 2 min 13 s
+     - 0.5 GB
+   * - Floorplan, grid, scan swap
+     - 13 s, 1 min 57 s, 14 s
+     - 1.2 GB
+   * - Global placement
+     - 15 min 22 s
+     - 1.4 GB
+   * - Scan stitch, detailed placement
+     - 15 s, 2 min 28 s
+     - 1.1 GB
+   * - Tree step, scan reorder, setup, hold
+     - 10 min 48 s, 1 min 49 s, 3 min 48 s, 3 min 54 s
+     - 1.4 GB
+   * - Global route
+     - 19 min 26 s
+     - 2.2 GB
+   * - Detailed route
+     - 1 h 59 min 26 s
+     - 32.3 GB
+   * - Extraction, ECO setup, hold and shift rounds
+     - 2 min 25 s, 2 min 30 s, 2 min 5 s, 1 min 51 s
+     - 2.6 GB
+   * - ECO route, first attempt (stopped on DRT-1231)
+     - 1 h 3 min 22 s
+     - 33.5 GB
+
+The first attempt of the ECO route stopped in its third pass (DRT-1231, below). The second attempt, started by hand
+in the same way as the stage's new retry (the running make had read the rule before the retry was merged), was
+still routing when this record was written.
+
+Back end
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - full_2
+     - full_3
+   * - Clock trees (SS, tree step's own estimate)
+     - clk_mem 346.1 / 362.9 / 389.2 ps, clk_d2 394.3 / 422.2 / 453.2, clk_d4 427.8 / 429.5 / 455.4
+     - clk_mem 318.2 / 343.3 / 374.6 ps (skew 56.4), clk_d2 397.5 / 404.0 / 434.7, clk_d4 419.1 / 420.6 / 456.6
+   * - Worst leaf slew after the tree step
+     - 64.7 ps, 9 leaves over 45 ps
+     - 49.0 ps, 4 leaves over 45 ps (7 buffers added on long leaf wires); branch nets 72.6 ps, 10 over 45 ps
+   * - Scan clock branches, shift-mode means (clk_mem / clk_d2 / clk_d4)
+     - 424.3 / 430.7 / 413.5 ps
+     - 399.2 / 394.5 / 411.2 ps, 3 delay buffers at each divided mux
+   * - Setup after the tree (SS), hold buffers at FF
+     - +38.8 ps, 5,648
+     - +31.9 ps, 5,241
+   * - Global route
+     - no overflow, clk_mem setup -0.7 ps (2 endpoints)
+     - no overflow, 20.2% of the resources, clk_mem setup -17.7 ps (38 endpoints) with global-route parasitics
+   * - Detailed route, 12 threads
+     - 0 violations after eight passes, 2 h 9 min
+     - 29,600, 3,571, 2,132, 86, 11, 8, then 0 violations, 1 h 59 min, peak 32.3 GB; 590,504 um, 870,196 vias
+   * - Routed timing, our extraction
+     - SS setup +33.4 ps; FF hold -19.4 ps (116 endpoints)
+     - SS setup +15.8 ps, hold +2.3; FF hold -13.7 ps (43 endpoints, clk_mem) and -5.6 (1, clk_d2); shift mode at
+       FF -14.6 ps (127)
+   * - ECO repair rounds
+     - 20, 786 and 779 nets changed
+     - setup round: 18 slew violations, 6 buffers, 16 nets changed; hold round at FF: 206 hold buffers, 406 nets;
+       shift round at FF: 298 hold buffers, 594 nets
+
+The tree's estimated insertion now sits 20 ps lower than full_2's, nearer the middle of the 310 to 390 ps window,
+which is what the measured clock wire model was for. Setup after routing is 17.6 ps less than in full_2 and still met.
+The hold misses before the ECO are fewer and smaller than full_2's in both modes.
+
+ECO route
+---------
+
+The repair rounds left 1,007 nets without wires. The stage gave guides to those only and kept the wires of the other
+82,185 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Violations after each pass
+     - Result
+   * - 1
+     - 1,007
+     - 1,672, 367
+     - stopped in the third pass after 1 h 3 min, ``[ERROR DRT-1231] Pin u_back_end.u_formatter.fifo\[0\]\[94\]$_DFFE_PP_/SE
+       does not have access point``
+   * - 2
+     - 1,008 (the scan-enable net ``scan_enable_tree_net_0_728`` of that pin too)
+     - 1,420, about 1,070, 360, 328 ...
+     - passed the third pass; still routing at the time of writing
+
+As in eco_1, the pin is the scan-enable input of a flop that no round touched, and the router stopped in its third
+pass. With the net's wires removed it passed that point. Each pass still walks the whole block (24 minutes for the
+first, 28 for the second, on 12 threads with a peak of 33.5 GB), and after the third pass the count falls slowly,
+much as in eco_2's window, which needed 27 passes. Most remaining markers are expected to lie between the new wires and
+kept ones whose nets have no guides. This was not read from the router's reports, which are written at the fifth pass.
+
+Not done
+--------
+
+* The final views, the GDS and the sign-off run of full_3 wait for the ECO route. Hold, slew and the clock windows
+  after the ECO are therefore not yet measured at sign-off, and the figures above are our own timing of the routed
+  database.
+* full_3 has neither synth_apart_1 nor the Liberty models of views_2, which came to main while it ran.

@@ -14,7 +14,8 @@ in the middle with their registers in the channels, the chroma line buffer north
 
 Figures come from the runs named, each recorded under `runs/`. Runs up to full_1 are of the RTL frozen at commit
 15aacf4. full_2 is of that RTL with the interface change of design review R2-1 (efd6619), and its flow commit is
-b7ceab2. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertainty.
+b7ceab2. full_3 (flow 358f055) has reached the ECO route so far, and its figures are our own timing of the routed
+database. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertainty.
 
 | Target | Specification | Measured | Run | Flow commit |
 |---|---|---|---|---|
@@ -32,7 +33,7 @@ b7ceab2. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertai
 | Insertion delay at SS, routed | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 316.1-383.1, clk_d2 386.4-431.0, clk_d4 402.3-405.5, none outside (derates off); the flow's report, midway between early and late, has one clk_d2 sink at 377.0 | full_2 (`make clock-tree`) | b7ceab2 |
 | Skew, routed | 80 ps | 67.0 / 44.6 / 3.2 ps | full_2 (`make clock-tree`) | b7ceab2 |
 | Global routing | no overflow | 0 | full_2 | b7ceab2 |
-| Detailed routing | no violation | 0 after eight passes, no antenna violation, filled (2 h 9 min on 12 threads) | full_2 | b7ceab2 |
+| Detailed routing | no violation | 0 after eight passes, no antenna violation, filled (2 h 9 min on 12 threads); full_3: 0 after seven passes in 1 h 59 min | full_2, full_3 | b7ceab2, 358f055 |
 | Routed timing, sign-off extraction | 0 or better in both modes at SS, TT and FF | setup met (clk_mem +33.4 ps at SS); hold -19.4 ps at FF (118 endpoints) and -5.3 ps at TT (9) in func, -19.4 ps at FF (294) in shift, all before any ECO round | full_2 (no ECO round) | b7ceab2 |
 | Slew and capacitance | Liberty limits; clock slew 60 ps at TT | 53 / 54 / 69 data pins over 0.32 ns at SS / TT / FF (worst 0.403 ns), 31 clock pins at 90.9 ps (TT); capacitance met | full_2 | b7ceab2 |
 | Static IR drop | 2% per rail | VDD 1.11%, VSS 1.11% (7.0 mV) at 71.5 mW by our own check; sign-off's power and IR checks stop on the locked 0.0 mW macro additions | full_2 | b7ceab2 |
@@ -40,14 +41,15 @@ b7ceab2. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertai
 | Liberty models against the block (`make check-model`) | every port within 1 ps or 1% of its slack | every port of every interface at 0.0 ps, SS and FF, func and shift mode | views_2 (full_2's database) | 3cb896a |
 | GDS, DRC, LVS | `signoff run` passes | GDS written; routing, DRC and LVS pass | full_2 | b7ceab2 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: power and ir cannot run (tool), slack fails; rtl, clocks and electrical open; 23 checks pass | full_2 | b7ceab2 |
-| ECO on the routed database | hold and slew repaired, changed nets routed | repair rounds ran (20, 786 and 779 nets changed); the whole-block route after them took 2 h 28 min, 0 violations; FF hold then -13.4 ps on 7 func and 8 shift endpoints, not signed off | full_2 (addendum), eco_2 | b7ceab2 |
+| ECO on the routed database | hold and slew repaired, changed nets routed | full_3: before the ECO, FF hold -13.7 ps (43 func endpoints) and -14.6 ps (127 shift), 18 slew violations at SS; the rounds changed 1,007 nets, and their route (changed nets only) stopped on DRT-1231 in its first attempt and was still converging in its second (328 markers after the fourth pass) | full_3 | 358f055 |
 
 ## Status
 
 Signed off: nothing. The second whole `signoff run` (full_2, both modes at SS, TT and FF) gives SIGNOFF FAIL with 23
 checks passing. Its layout is the routed database without an ECO round: the ECO stage's repair rounds ran, but the
 whole-block route after them did not fit the session, so the final views and the sign-off run were made from the
-routed database, as in full_1 (runs/full_2.rst). Each miss stands in `signoff/pending` with its figure.
+routed database, as in full_1 (runs/full_2.rst). Each miss stands in `signoff/pending` with its figure. The third
+run (full_3, runs/full_3.rst) routes only the changed nets after the ECO rounds and has not yet been signed off.
 
 Closed:
 - Every unit and macro is in at full size, with LANES = 7 set from the synthesis count. The RTL is frozen at commit
@@ -79,24 +81,29 @@ Closed:
   stream and configuration ports are related to clk_mem, and the integration notes give the multicycles.
 
 Open:
-- `make signoff` does not yet reach GDS by itself inside a session. Detailed routing took 2 h 9 min in full_2, and
-  the ECO stage routes the whole block again after its repair rounds (about 1.5 hours). A route of only the changed
-  nets stopped on DRT-1231 in eco_1; the trials of eco_2 point at a router worker edge on an unguided net, not yet
-  proved, and one window of it routed clean in 28 passes.
-- Hold: -19.4 ps at FF on 118 functional and 294 shift-mode endpoints, -5.3 ps and -12.7 ps at TT, on scan links that
-  the ECO's hold rounds repair (786 and 779 nets) once they are routed.
-- Slew: 53 to 69 data pins over 0.32 ns, which the ECO's setup round repairs, and 31 clock pins at 90.9 ps on one
-  g_lane[4] leaf, which the tree step now splits (cts_4, after full_2).
+- `make signoff` does not yet reach GDS by itself inside a session. In full_3 detailed routing took 1 h 59 min, and
+  the ECO stage now routes only the nets that its rounds changed (1,007), so that every other wire stays where the
+  repair saw it. Each pass of that route still walks the whole block (24 and 28 minutes for the first two on 12
+  threads). Its first attempt stopped in the third pass on DRT-1231, on the scan-enable pin of a flop that no round
+  touched, as in eco_1. The stage now runs again with that pin's net routed too, and the second attempt passed that
+  point but was still converging when this README was written (runs/full_3.rst). The final stage also grew, by four
+  model sessions of about 15 minutes each.
+- Hold at sign-off (full_2): -19.4 ps at FF on 118 functional and 294 shift-mode endpoints, -5.3 ps and -12.7 ps at
+  TT. In full_3 our timing of the routed database before the ECO has -13.7 ps (43) and -14.6 ps (127) at FF, which
+  the ECO's rounds repair once their nets are routed.
+- Slew at sign-off (full_2): 53 to 69 data pins over 0.32 ns, which the ECO's setup round repairs, and 31 clock pins at
+  90.9 ps on one g_lane[4] leaf. The tree step now splits such leaves, and full_3's worst leaf after it is 49.0 ps
+  (estimate), not yet measured at sign-off.
 - Power and IR in sign-off: signoff 1.6d stops with "fakeram_256x64 must be a macro of the layout, with a power above
   zero" on the locked macro additions of 0.0 mW, so both rows are 'tool:' rows and `scripts/power_table.tcl` with
-  `scripts/ir_placed.tcl` stand in.
-- RTL match: with the array flops named, 252 RTL registers have no partner (1,669 in full_1). The check reports 62
-  registers as differing, those of the two row walkers, which synthesis appears to have merged, and queue_read, and
-  leaves 1,503 registers and 88 outputs downstream unproved. This reading of its points list is not proved. equiv and
-  gatesim pass.
-- Synthesis merged the div_phase register with the divider, so in the netlist div_phase is driven from the divider
-  flop itself through an inverter and the output buffer, and the RTL's separate port register is not built. Timing
-  is met (+374.1 ps), but the RTL needs its register kept apart.
+  `scripts/ir_placed.tcl` stand in. Tried again on full_2's final database (`--only power,ir`), with the same message.
+- RTL match: with the array flops named, 252 RTL registers have no partner in full_2 (1,669 in full_1). The 62
+  registers that it reports as differing were legal merges of equal registers by synthesis (synth_apart_1), which
+  left 1,503 registers and 88 outputs downstream unproved. equiv and gatesim pass.
+- Synthesis merged the div_phase register with the divider in full_2 and full_3, as it did the walkers' equal
+  registers. Synthesis now keeps both flops of each such pair (runs/synth_apart_1.rst), and on the synthesized
+  netlist the rtl check then proves every output and macro input and all but 39 registers (skid_data of the address
+  slice, undecided), after which its random runs still differ on merged port bits. No layout has been built from it.
 - The block is about 82,000 cells against the planned 50,000; the specification gives the parts of the difference.
 - Mutant survivors that the bench does not catch (runs/mutants_2.rst): a barrier request on bank 3 and the formatter's
   idle flag are argued equivalent, and `make mutant-survivors` finds every block output unchanged in all twelve runs.
@@ -105,6 +112,9 @@ Open:
 The block is one flat level, so the timing of `signoff run` is the flat timing and no script of our own is needed
 for it. Figures above come from the runs and commits that the table names. This README is at the commit that last
 changes it.
+
+`bash .ci/run` passed all ten steps in a fresh clone at e7529a4 (35 minutes, with the synthesis of synth_apart_1).
+The later commits change the models' step, the check-model scripts, documents and records, none of which CI runs.
 
 ## Using the repository
 
