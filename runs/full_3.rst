@@ -90,6 +90,46 @@ The tree's estimated insertion now sits 20 ps lower than full_2's, nearer the mi
 which is what the measured clock wire model was for. Setup after routing is 17.6 ps less than in full_2 and still met.
 The hold misses before the ECO are fewer and smaller than full_2's in both modes.
 
+Clock trees on the routed database
+----------------------------------
+
+``scripts/clock_tree.tcl`` (the check behind ``make clock-tree``) on ``10_route`` with the flow's SS extraction, OCV
+derates off, ran while the ECO route went on::
+
+    FIGURE insertion_ss_clk_mem_mean 354.8
+    FIGURE insertion_ss_clk_mem_max 392.1
+    FIGURE skew_ss_clk_mem 59.6
+    FAIL clk_mem: 6 of 16970 sinks outside 310..390 ps
+    PASS clk_d2: 1322 sinks within 380..460 ps
+    PASS clk_d4: 318 sinks within 380..460 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - full_2, routed (min / mean / max, skew)
+     - full_3, tree step's estimate
+     - full_3, routed
+   * - clk_mem
+     - 316.1 / 337.3 / 383.1 ps, 67.0
+     - 318.2 / 343.3 / 374.6 ps, 56.4
+     - 332.5 / 354.8 / 392.1 ps, 59.6
+   * - clk_d2
+     - 386.4 / 412.8 / 431.0 ps, 44.6
+     - 397.5 / 404.0 / 434.7 ps, 37.2
+     - 421.1 / 428.7 / 448.1 ps, 26.9
+   * - clk_d4
+     - 402.3 / 404.0 / 405.5 ps, 3.2
+     - 419.1 / 420.6 / 456.6 ps, 37.5
+     - 423.1 / 424.9 / 428.7 ps, 5.6
+
+With the measured wire model the tree's estimate now falls short of the routed insertion by about 11 ps (mean), where
+the platform's model overstated it by 26 ps in full_2. The clk_mem tree therefore moved up by 17 ps, and six sinks
+(two of the distributor's beat_data, two crossbar write addresses, a row-buffer read_side flop and one lane's
+word_data) lie 0.0 to 2.1 ps above the window at SS. The skew and the
+divided trees pass. The tree step's target for the leaves is the next thing to lower, by the 11 ps measured here.
+div_phase leaves at 570.9 / 541.8 ps (bit 1, max / min) and 603.7 / 581.0 ps (bit 0).
+
 ECO route
 ---------
 
