@@ -9,7 +9,7 @@ The make ran in a worktree of its own at eee1423, and the ECO change was taken i
 Stage times
 -----------
 
-Each stage ran on 4 threads, global route on 8 and the detailed and ECO routes on 12. A helper's synthesis and a CI
+Each stage ran on 4 threads, global route on 8 and the detailed and ECO routes on 12. A second synthesis and a CI
 run shared the machine during placement and detailed routing.
 
 .. list-table::

@@ -122,5 +122,5 @@ Not checked
   on the row buffer and two output formatters (the RTL's and the mutant) under the block's clock_reset, with the
   banks' read data left free. abc pdr reached frame 90 in 25 minutes without a result, and smtbmc k-induction at
   depth 40 failed in the induction step from a state that a reset cannot reach (credit out of step with the
-  pipeline). A proof needs the credit invariant stated as a helper, which we did not write. The files were not kept.
+  pipeline). A proof needs the credit invariant stated as an auxiliary invariant, which we did not write. The files were not kept.
 * No mutant of sign-off's draw was run on the netlists.
