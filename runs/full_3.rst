@@ -159,6 +159,16 @@ first, 28 for the second, on 12 threads with a peak of 33.5 GB), and after the t
 much as in eco_2's window, which needed 27 passes. Most remaining markers are expected to lie between the new wires and
 kept ones whose nets have no guides. This was not read from the router's reports, which are written at the fifth pass.
 
+The router's report after the fifth pass of the second attempt lists 317 markers: 275 metal spacing, 39 shorts and 3
+end-of-line keep-outs, 224 on M2, 91 on M1 and 2 on M3. Every one that we read pairs a new net of the repair rounds
+(``net11xxx`` to ``net12xxx``) with a net that kept its wires, a scan-enable or clock leaf net among them. Of the 196
+nets named, 155 kept their wires, so they have no guides and the router moves them rarely, which is why the count
+stays near 320. A scratch script (not in the repository) found 710 kept nets with an M1 or M2 wire or a V1 via over
+one of the 512 new or changed cells. Only 39 of the 155 are among them, so stripping the nets over the new cells
+beforehand would not have taken most of these markers away. The nets that the markers name, stripped after a few
+passes and routed with guides, are the more direct remedy, at the cost of a second route whose first pass again walks
+the whole block.
+
 Not done
 --------
 
