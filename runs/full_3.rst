@@ -127,7 +127,10 @@ With the measured wire model the tree's estimate now falls short of the routed i
 the platform's model overstated it by 26 ps in full_2. The clk_mem tree therefore moved up by 17 ps, and six sinks
 (two of the distributor's beat_data, two crossbar write addresses, a row-buffer read_side flop and one lane's
 word_data) lie 0.0 to 2.1 ps above the window at SS. The skew and the
-divided trees pass. The tree step's target for the leaves is the next thing to lower, by the 11 ps measured here.
+divided trees pass. Before padding, the tree step's estimate was 301.2 / 326.3 / 357.6 ps, and one delay buffer of
+about 15 ps brought the mean to 341.2 ps for a target of 346.9 (the window's middle, less the half-spread offset).
+Without that buffer the routed tree would have lain at about 318 to 377 ps. The padding has to aim with the offset
+measured here, and a step of 15 ps is coarse against margins of about 10 ps at each end of the window.
 div_phase leaves at 570.9 / 541.8 ps (bit 1, max / min) and 603.7 / 581.0 ps (bit 0).
 
 ECO route

@@ -95,8 +95,9 @@ Open:
   90.9 ps on one g_lane[4] leaf. The tree step now splits such leaves, and full_3's worst leaf after it is 49.0 ps
   (estimate), not yet measured at sign-off.
 - Clock windows: with the measured clock wire model, full_3's routed clk_mem tree lies 17 ps later than full_2's
-  (332.5 to 392.1 ps at SS), and six sinks are up to 2.1 ps over the 390 ps bound. The tree step's leaf target has to
-  come down by the 11 ps that its estimate now misses (runs/full_3.rst).
+  (332.5 to 392.1 ps at SS), and six sinks are up to 2.1 ps over the 390 ps bound. The tree step's padding added one
+  buffer of about 15 ps, and without it the tree would have fitted; it has to aim with the 11 ps that the estimate
+  now misses (runs/full_3.rst).
 - Power and IR in sign-off: signoff 1.6d stops with "fakeram_256x64 must be a macro of the layout, with a power above
   zero" on the locked macro additions of 0.0 mW, so both rows are 'tool:' rows and `scripts/power_table.tcl` with
   `scripts/ir_placed.tcl` stand in. Tried again on full_2's final database (`--only power,ir`), with the same message.
