@@ -52,7 +52,12 @@ early: detail_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_detail_place.odb --out build/signoff/early -j $(JOBS)
 
 # The whole sign-off: the command, then the project's own checks on the final database.
-signoff: final views
+# The stages up to the ECO route run one at a time. The final stage's sessions (GDS, shift
+# SDC and four model sessions of about 15 minutes) run four at once.
+signoff:
+	$(MAKE) $(FLOW_BUILD)/11_eco.odb
+	$(MAKE) -j 4 final
+	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \
 	$(MAKE) checks check_floorplan SCAN_DB=$(FLOW_BUILD)/final.odb CLOCK_DB=$(FLOW_BUILD)/final.odb \
 	  CLOCK_SPEF_SS=$(FLOW_BUILD)/final_SS.spef CLOCK_SPEF_FF=$(FLOW_BUILD)/final_FF.spef \

@@ -93,7 +93,7 @@ $(FLOW_BUILD)/final_%.lib: $(call signature,final) $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final_%_early.lib: $(FLOW_BUILD)/final_%.lib ;
 
 # The shift sessions read the SPEF of the func session at their corner.
-$(FLOW_BUILD)/final_shift_SS.lib: $(call signature,final) $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final_shift_SS.lib: $(call signature,final) $(FLOW_BUILD)/final_SS.lib
 	$(call run_backend,final.tcl,11_final_model_shift_SS,FINAL_STEP=model MODEL_MODE=shift FLOW_CORNER=SS)
 
 $(FLOW_BUILD)/final_shift_FF.lib: $(call signature,final) $(FLOW_BUILD)/final_FF.lib
