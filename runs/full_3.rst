@@ -47,8 +47,8 @@ run shared the machine during placement and detailed routing.
      - 33.5 GB
 
 The first attempt of the ECO route stopped in its third pass (DRT-1231, below). The second attempt, started by hand
-in the same way as the stage's new retry (the running make had read the rule before the retry was merged), was
-still routing when this record was written.
+in the same way as the stage's new retry (the running make had read the rule before the retry was merged), stalled at
+317 markers and was stopped after seven passes. full_3 therefore has no final database and no sign-off run.
 
 Back end
 --------
@@ -153,14 +153,12 @@ The repair rounds left 1,007 nets without wires. The stage gave guides to those 
        does not have access point``
    * - 2
      - 1,008 (the scan-enable net ``scan_enable_tree_net_0_728`` of that pin too)
-     - 1,420, about 1,070, 360, 328 ...
-     - passed the third pass; still routing at the time of writing
+     - 1,688, 363, 360, 328, 317, 317, 317
+     - passed the third pass, then stalled; stopped after seven passes (1 h 32 min)
 
 As in eco_1, the pin is the scan-enable input of a flop that no round touched, and the router stopped in its third
 pass. With the net's wires removed it passed that point. Each pass still walks the whole block (24 minutes for the
-first, 28 for the second, on 12 threads with a peak of 33.5 GB), and after the third pass the count falls slowly,
-much as in eco_2's window, which needed 27 passes. Most remaining markers are expected to lie between the new wires and
-kept ones whose nets have no guides. This was not read from the router's reports, which are written at the fifth pass.
+first, 28 for the second, on 12 threads with a peak of 33.5 GB), and after the fourth pass the count stayed at 317.
 
 The router's report after the fifth pass of the second attempt lists 317 markers: 275 metal spacing, 39 shorts and 3
 end-of-line keep-outs, 224 on M2, 91 on M1 and 2 on M3. Every one that we read pairs a new net of the repair rounds
@@ -175,7 +173,7 @@ the whole block.
 Not done
 --------
 
-* The final views, the GDS and the sign-off run of full_3 wait for the ECO route. Hold, slew and the clock windows
-  after the ECO are therefore not yet measured at sign-off, and the figures above are our own timing of the routed
-  database.
+* The final views, the GDS and the sign-off run of full_3 were not made, because the ECO route did not end. Hold,
+  slew and the clock windows after the ECO are therefore not measured at sign-off, and the figures above are our own
+  timing of the routed database.
 * full_3 has neither synth_apart_1 nor the Liberty models of views_2, which came to main while it ran.

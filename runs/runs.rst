@@ -252,7 +252,7 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
    * - full_3
      - efd6619
      - make signoff from an empty build folder with the clock wire model (cts_4) and the route of the changed nets;
-       detailed route done, ECO route in its second attempt
+       detailed route done, ECO route stalled and stopped
      - +15.8 (routed, before the ECO)
      - 0
      - -13.7 (FF, 43 func endpoints), -14.6 (FF, 127 shift endpoints), before the ECO

@@ -14,8 +14,7 @@ in the middle with their registers in the channels, the chroma line buffer north
 
 Figures come from the runs named, each recorded under `runs/`. Runs up to full_1 are of the RTL frozen at commit
 15aacf4. full_2 is of that RTL with the interface change of design review R2-1 (efd6619), and its flow commit is
-b7ceab2. full_3 (flow 358f055) has reached the ECO route so far, and its figures are our own timing of the routed
-database. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertainty.
+b7ceab2. full_3 (flow 358f055) stopped in the ECO route, and its figures are our own timing of the routed database. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncertainty.
 
 | Target | Specification | Measured | Run | Flow commit |
 |---|---|---|---|---|
@@ -41,7 +40,7 @@ database. Slack is at SS (0.63 V, 100 C) with 5% derates and the limits' uncerta
 | Liberty models against the block (`make check-model`) | every port within 1 ps or 1% of its slack | every port of every interface at 0.0 ps, SS and FF, func and shift mode | views_2 (full_2's database) | 3cb896a |
 | GDS, DRC, LVS | `signoff run` passes | GDS written; routing, DRC and LVS pass | full_2 | b7ceab2 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: power and ir cannot run (tool), slack fails; rtl, clocks and electrical open; 23 checks pass | full_2 | b7ceab2 |
-| ECO on the routed database | hold and slew repaired, changed nets routed | full_3: before the ECO, FF hold -13.7 ps (43 func endpoints) and -14.6 ps (127 shift), 18 slew violations at SS; the rounds changed 1,007 nets, and their route (changed nets only) stopped on DRT-1231 in its first attempt and was still converging in its second (328 markers after the fourth pass) | full_3 | 358f055 |
+| ECO on the routed database | hold and slew repaired, changed nets routed | full_3: before the ECO, FF hold -13.7 ps (43 func endpoints) and -14.6 ps (127 shift), 18 slew violations at SS; the rounds changed 1,007 nets, and their route (changed nets only) stopped on DRT-1231 in its first attempt and stalled at 317 markers in its second | full_3 | 358f055 |
 
 ## Status
 
@@ -49,7 +48,8 @@ Signed off: nothing. The second whole `signoff run` (full_2, both modes at SS, T
 checks passing. Its layout is the routed database without an ECO round: the ECO stage's repair rounds ran, but the
 whole-block route after them did not fit the session, so the final views and the sign-off run were made from the
 routed database, as in full_1 (runs/full_2.rst). Each miss stands in `signoff/pending` with its figure. The third
-run (full_3, runs/full_3.rst) routes only the changed nets after the ECO rounds and has not yet been signed off.
+run (full_3, runs/full_3.rst) routed only the changed nets after the ECO rounds; that route stalled, and full_3 has no
+sign-off run.
 
 Closed:
 - Every unit and macro is in at full size, with LANES = 7 set from the synthesis count. The RTL is frozen at commit
@@ -86,7 +86,8 @@ Open:
   repair saw it. Each pass of that route still walks the whole block (24 and 28 minutes for the first two on 12
   threads). Its first attempt stopped in the third pass on DRT-1231, on the scan-enable pin of a flop that no round
   touched, as in eco_1. The stage now runs again with that pin's net routed too, and the second attempt passed that
-  point but was still converging when this README was written (runs/full_3.rst). The final stage also grew, by four
+  point but stalled at 317 markers between new nets and kept nets without guides, and was stopped after seven passes
+  (runs/full_3.rst). The final stage also grew, by four
   model sessions of about 15 minutes each, which `make signoff` now runs four at once (not yet in a run).
 - Hold at sign-off (full_2): -19.4 ps at FF on 118 functional and 294 shift-mode endpoints, -5.3 ps and -12.7 ps at
   TT. In full_3 our timing of the routed database before the ECO has -13.7 ps (43) and -14.6 ps (127) at FF, which
