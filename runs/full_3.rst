@@ -170,6 +170,29 @@ beforehand would not have taken most of these markers away. The nets that the ma
 passes and routed with guides, are the more direct remedy, at the cost of a second route whose first pass again walks
 the whole block.
 
+A third route was then tried outside the flow, from the same ``11_3_eco_shift`` on 12 threads, with the 155 kept
+nets that those markers name, and the net of the DRT-1231 pin, stripped as well (1,163 nets routed, a scratch
+variable in a copy of ``flow/eco.tcl``, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Nets routed
+     - Violations after passes 0 to 4
+   * - Second attempt
+     - 1,008
+     - 1,688, 363, 360, 328, 317
+   * - Marker nets stripped too
+     - 1,163
+     - 2,978, 140, 54, 21, 21
+
+With the marker nets routed on guides, the count after the second pass is less than half, and after the fourth it is
+21 against 317. The first pass took 21 minutes and the second 25, as before, and the later passes 2 to 8 minutes. The
+route had not ended when this record was written, so whether it reaches 0 is not known. In the flow this would take a
+first route of a few passes to find the nets, and a second one, which together cost about as much as routing the
+whole block again, but every other wire stays where the repair saw it.
+
 Not done
 --------
 
