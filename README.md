@@ -88,7 +88,7 @@ Open:
   touched, as in eco_1. The stage now runs again with that pin's net routed too, and the second attempt passed that
   point but stalled at 317 markers between new nets and kept nets without guides, and was stopped after seven passes
   (runs/full_3.rst). A route that also stripped the 155 kept nets named by those markers fell to 21 markers after
-  four passes; it was not yet finished. The final stage also grew, by four
+  four passes and to one after six, where it stood when this README was written. The final stage also grew, by four
   model sessions of about 15 minutes each, which `make signoff` now runs four at once (not yet in a run).
 - Hold at sign-off (full_2): -19.4 ps at FF on 118 functional and 294 shift-mode endpoints, -5.3 ps and -12.7 ps at
   TT. In full_3 our timing of the routed database before the ECO has -13.7 ps (43) and -14.6 ps (127) at FF, which
