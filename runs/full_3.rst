@@ -188,8 +188,8 @@ variable in a copy of ``flow/eco.tcl``, not committed):
      - 2,978, 140, 54, 21, 21, 1, 1, 1, 1
 
 With the marker nets routed on guides, the count after the second pass is less than half, and after the fourth it is
-21 against 317. From the sixth pass on one marker is left, an M4 short between a lane's luma_line net and a clock net
-of the g_lane[4] data_clk tree, both of which kept their wires. The first pass took 21 minutes and the second 25, as
+21 against 317. From the sixth pass on one marker is left, an M4 short between a lane's luma_line net, which kept its
+wires, and a clock net of the g_lane[4] data_clk tree, which was among the stripped nets. The first pass took 21 minutes and the second 25, as
 before, and the later passes 2 to 8 minutes. The route had not ended after nine passes when this record was written,
 so whether it reaches 0 is not known (eco_2's window stood at one or two markers for 20 passes before it did). In the flow this would take a
 first route of a few passes to find the nets, and a second one, which together cost about as much as routing the
