@@ -186,6 +186,12 @@ proc clock_figures {sinks clock} {
 
 set clock_targets {clk_mem 350 clk_d2 420 clk_d4 420}
 set clock_window 40
+# The routed insertion delay exceeds the tree step's placement estimate. In
+# full_3 (runs/full_3.rst) the middle of the earliest and latest clk_mem sink
+# lay 15.9 ps later once routed (346.4 ps estimated, 362.3 ps routed), so the
+# padding aims that much below the target. The divided trees showed no steady
+# offset (clk_d2 +25 ps at the mean, clk_d4 +4) and keep their targets.
+set clock_routed_offset {clk_mem 16 clk_d2 0 clk_d4 0}
 
 proc write_clock_report {file} {
   global clock_targets clock_window corner

@@ -607,7 +607,7 @@ if {$step eq "tree"} {
     puts "CTS $domain: $count delay buffers, mean [format %.1f $now] ps"
   }
 
-  pad_root clk_mem [dict get $clock_targets clk_mem]
+  pad_root clk_mem [expr {[dict get $clock_targets clk_mem] - [dict get $clock_routed_offset clk_mem]}]
 
   # Divider branch
   # The divider flops hang on a short branch of their own straight after
@@ -680,8 +680,8 @@ if {$step eq "tree"} {
     incr lockup_index
   }
 
-  pad_root clk_d2 [dict get $clock_targets clk_d2]
-  pad_root clk_d4 [dict get $clock_targets clk_d4]
+  pad_root clk_d2 [expr {[dict get $clock_targets clk_d2] - [dict get $clock_routed_offset clk_d2]}]
+  pad_root clk_d4 [expr {[dict get $clock_targets clk_d4] - [dict get $clock_routed_offset clk_d4]}]
 
   global_connect
   detailed_placement
