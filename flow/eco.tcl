@@ -11,14 +11,20 @@ set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 
 # ROUTE OF THE CHANGED NETS
 # The repair rounds leave their new and changed nets without wires, and only
-# those are routed: every other net keeps its wires and loses its guides, so
-# that the wires the repair rounds were sized against stay where they were.
+# those are routed. Every net gets guides from a global route, and every
+# other net keeps its wires, so that the router keeps them where they were
+# unless a marker lies on them, and then moves them inside their guides.
 # Routing the whole block again took 2 h 28 min in full_2 and left FF hold
-# at -13.4 ps on moved wires. In eco_1 such a route stopped with DRT-1231 (a
-# pin without an access point) on a net that no round had touched. The make
-# rule then runs the stage again, and every net named in
-# 11_eco_unaccessed.txt (one pin a line, from the earlier attempts' logs)
-# loses its wires as well and is routed with the changed nets.
+# at -13.4 ps on moved wires. With the kept nets' guides cleared (full_3),
+# the router could not move them, and the markers between them and the new
+# nets stayed (317 after seven passes). On the flow's own gcd example
+# (tests/eco_route/, runs/eco_route_probe.rst) twelve buffers routed to 0
+# violations in four passes with guides kept, and 413 of the 419 kept nets
+# kept their wires; with guides cleared 18 violations were left after 20.
+# In eco_1 and full_3 the route stopped with DRT-1231 (a pin without an
+# access point) on a net that no round had touched. The make rule then runs
+# the stage again, and every net named in 11_eco_unaccessed.txt (one pin a
+# line, from the earlier attempts' logs) loses its wires as well.
 # detailed_route runs its own pin access, so none is run ahead of it.
 proc unaccessed_nets {file} {
   set nets {}
@@ -79,13 +85,12 @@ if {$step eq "route"} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
-      $net clearGuides
       incr kept
     } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr routed
     }
   }
-  puts "ECO route: $routed nets to route ($stripped after DRT-1231), guides cleared on $kept routed nets"
+  puts "ECO route: $routed nets to route ($stripped after DRT-1231), $kept nets keep their wires and guides"
   detailed_route \
     -output_drc $report/11_eco_drc.rpt \
     -output_maze $flow_dir/11_eco_maze.log \
