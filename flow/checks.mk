@@ -17,8 +17,12 @@ CLOCK_CORES ?= 4
 FIGURES_DB ?= $(FLOW_BUILD)/7_detail_place.odb
 IR_DB      ?= $(FLOW_BUILD)/7_detail_place.odb
 IR_POWER   ?=
+RISK_DB    ?= $(FLOW_BUILD)/final.odb
+RISK_SPEF_SS ?=
+RISK_SPEF_FF ?=
+RISK_CORES ?= 3
 
-.PHONY: checks scan-shift reset-four-state clock-tree design-figures ir-placed
+.PHONY: checks scan-shift reset-four-state clock-tree design-figures ir-placed risk-report
 
 checks: scan-shift reset-four-state clock-tree design-figures
 
@@ -66,3 +70,24 @@ ir-placed: $(IR_DB)
 	IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_OUT=$(CHECKS_BUILD)/ir_placed \
 	  $(OPENROAD) -no_splash -threads 4 -exit $(CHECKS_ROOT)/scripts/ir_placed.tcl > $(CHECKS_BUILD)/ir_placed.log 2>&1; \
 	  status=$$?; grep -E '^(IR|Error)' $(CHECKS_BUILD)/ir_placed.log; exit $$status
+
+# $(call risk_corner,corner,SPEF or empty)
+define risk_corner
+	RISK_DB=$(RISK_DB) RISK_SPEF=$(2) FLOW_CORNER=$(1) RISK_OUT=$(CHECKS_BUILD)/risk_report \
+	  FLOW_BUILD=$(dir $(abspath $(RISK_DB))) FLOW_SDC=$(FLOW_SDC) NUM_CORES=$(RISK_CORES) \
+	  $(OPENROAD) -no_splash -exit $(CHECKS_ROOT)/scripts/risk_report.tcl > $(CHECKS_BUILD)/risk_report/$(1).log 2>&1; \
+	  status=$$?; grep -E '^(RISK|Error)' $(CHECKS_BUILD)/risk_report/$(1).log; exit $$status
+endef
+
+# Figures of the known risks for chip integration, from the database that is
+# signed off: setup at SS, hold and the hold buffers of the row buffer read
+# at FF. Both sessions run even when the first fails.
+risk-report: $(RISK_DB)
+	@mkdir -p $(CHECKS_BUILD)/risk_report
+	-$(call risk_corner,SS,$(RISK_SPEF_SS))
+	-$(call risk_corner,FF,$(RISK_SPEF_FF))
+	@status=0; cd $(CHECKS_BUILD)/risk_report; \
+	  grep -q '^RISK PASS at SS' SS.log || { echo "risk-report: failed at SS"; status=1; }; \
+	  grep -q '^RISK PASS at FF' FF.log || { echo "risk-report: failed at FF"; status=1; }; \
+	  [ $$status -ne 0 ] || cat risks_SS.txt risks_FF.txt > risk_report.txt; \
+	  exit $$status
