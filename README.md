@@ -139,6 +139,7 @@ The specification is in `doc/`: `specification.rst` (units, rates, clocking, flo
 | `make checks` | The project's own checks: scan shift, four-state reset, clock tree (with the integration reports at SS and FF), design figures |
 | `make check-model` | The Liberty models against the block's flat timing, port by port, in both modes (run by hand, about 25 minutes with NUM_CORES=3) |
 | `make ir-placed IR_POWER=...` | Static drop of a placed database at a sign-off power table |
+| `make risk-report RISK_SPEF_SS=... RISK_SPEF_FF=...` | Figures of the known risks on the final database (row buffer read into clk_d2, crossbar and bank area congestion, configuration registers, add and clamp, bit reader loop) into `build/checks/risk_report/`, failing when a figure cannot be found |
 | `make mutant-survivors` | The mutants argued equivalent, simulated beside the RTL in every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 
