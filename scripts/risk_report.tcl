@@ -191,17 +191,19 @@ if {[llength $launch] > 0} {
 }
 
 # CROSSBAR
-# Paths into the crossbar registers carry the lane words across the
-# 8-to-1 selection, and paths out of them reach the banks.
+# Paths into the crossbar registers carry the lane words and the grants
+# across the selection, and paths out of them reach the banks.
 if {$corner eq "SS"} {
   set crossbar [cells_matching crossbar {^u_back_end\.u_crossbar\.}]
+  set bank_macros [cells_matching crossbar {^u_back_end\.u_buffer\.g_bank\[[0-9]+\]\.u_bank\.u_macro$}]
   note ""
   note "Crossbar u_back_end.u_crossbar, lanes to 4 banks"
-}
-if {$corner eq "SS" && [llength $crossbar] > 0} {
-  risk crossbar registers [llength $crossbar]
-  worst_path crossbar setup_into_ss_ps max [list -to [data_pins $crossbar]]
-  worst_path crossbar setup_out_of_ss_ps max [list -from $crossbar]
+  if {[llength $crossbar] > 0 && [llength $bank_macros] > 0} {
+    risk crossbar registers [llength $crossbar]
+    risk crossbar banks [llength $bank_macros]
+    worst_path crossbar setup_ss_ps max [list -to [data_pins $crossbar]]
+    worst_path crossbar setup_to_banks_ss_ps max [list -from $crossbar -to $bank_macros]
+  }
 }
 
 # Bank area congestion
