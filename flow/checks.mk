@@ -18,13 +18,13 @@ FIGURES_DB ?= $(FLOW_BUILD)/7_detail_place.odb
 IR_DB      ?= $(FLOW_BUILD)/7_detail_place.odb
 IR_POWER   ?=
 RISK_DB    ?= $(FLOW_BUILD)/final.odb
-RISK_SPEF_SS ?=
-RISK_SPEF_FF ?=
+RISK_SPEF_SS ?= $(CLOCK_SPEF_SS)
+RISK_SPEF_FF ?= $(CLOCK_SPEF_FF)
 RISK_CORES ?= 3
 
 .PHONY: checks scan-shift reset-four-state clock-tree design-figures ir-placed risk-report
 
-checks: scan-shift reset-four-state clock-tree design-figures
+checks: scan-shift reset-four-state clock-tree design-figures risk-report
 
 scan-shift: $(SCAN_DB)
 	SCAN_OUT=$(CHECKS_BUILD)/scan_shift $(CHECKS_ROOT)/scripts/scan_shift.sh $(SCAN_DB)
