@@ -260,3 +260,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0 after seven passes
      -
      - full_3.rst
+   * - synth_apart_2
+     - 266fb7c
+     - rtl check at detailed placement, and synthesis trials with the merged port bits kept apart; no flow change
+     -
+     -
+     -
+     -
+     -
+     - 73,291 cells as it is, 73,562 to 73,950 in the trials
+     - synth_apart_2.rst
