@@ -18,6 +18,7 @@ include flow/stages.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include tests/formal/formal.mk
 
 # MODEL AND CASES
 model-test:

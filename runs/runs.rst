@@ -270,3 +270,14 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      -
      - 73,291 cells as it is, 73,562 to 73,950 in the trials
      - synth_apart_2.rst
+   * - formal_skid_1
+     - efd6619
+     - SymbiYosys proof on the RTL front end that the read address slice never loads its skid register; a front end
+       with ar_ready no longer held by m_axi_arvalid fails it
+     -
+     -
+     -
+     -
+     -
+     - k-induction PASS, both covers reached; the changed front end FAIL at step 2
+     - formal_skid_1.rst
