@@ -157,6 +157,120 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK BRANCHES
+# The tree step balances its branches with delay buffers on placement
+# estimates. Where the routed sinks of a branch come within 5 ps of the
+# window's upper bound and a delay buffer drives that branch, the branch is
+# taken off the delay buffer and hung on its input net, if its sinks then
+# stay 5 ps inside both bounds. In full_4 the g_lane[1] recon gates hung
+# behind delaybuf_2_clk_mem, and their 520 sinks lay at 362.7 to 394.2 ps
+# against 390. Insertion is measured as the clock-tree check does (the
+# latest rising arrival, derates taken off), and the SDC's derates are then
+# set again.
+proc clock_out_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_in_iterm {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_branch_sinks {inst} {
+  set net [clock_out_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend sinks {*}[clock_branch_sinks $load]
+    } elseif {[$load isCore] || [$load isBlock]} {
+      lappend sinks [get_pins [string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc pin_arrival {object} {
+  return [get_property $object arrival_max_rise]
+}
+
+if {$step eq "setup"} {
+  unset_timing_derate
+  set sinks [clock_sinks]
+  set branches {}
+  foreach {clock target} $clock_targets {
+    set high [expr {$target + $clock_window - 5.0}]
+    foreach sink [dict get $sinks $clock] {
+      set pin [get_pins [lindex $sink 0]]
+      if {[pin_arrival $pin] <= $high} {
+        continue
+      }
+      # Walk up to the first gate that a delay buffer drives.
+      set gate [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      while {$gate ne "NULL"} {
+        set input [clock_in_iterm $gate]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+          set gate NULL
+          break
+        }
+        set parent [[[$input getNet] getFirstOutput] getInst]
+        if {[string match delaybuf_* [$parent getName]]} {
+          break
+        }
+        set gate $parent
+      }
+      if {$gate ne "NULL"} {
+        dict set branches [$gate getName] $clock
+      } else {
+        puts "ECO clock: [lindex $sink 0] at [format %.1f [pin_arrival $pin]] ps is behind no delay buffer"
+      }
+    }
+  }
+  dict for {name clock} $branches {
+    set gate [$block findInst $name]
+    set input [clock_in_iterm $gate]
+    set delay [[[$input getNet] getFirstOutput] getInst]
+    set delay_name [string map {\\ ""} [$delay getName]]
+    set gain [expr {[pin_arrival [get_pins $delay_name/Y]] - [pin_arrival [get_pins $delay_name/A]]}]
+    set times [lmap pin [clock_branch_sinks $gate] {pin_arrival $pin}]
+    set low [expr {[tcl::mathfunc::min {*}$times] - $gain}]
+    set high [expr {[tcl::mathfunc::max {*}$times] - $gain}]
+    set target [dict get $clock_targets $clock]
+    set range "[llength $times] sinks at [format %.1f [expr {$low + $gain}]] to [format %.1f [expr {$high + $gain}]] ps"
+    if {$low < $target - $clock_window + 5.0 || $high > $target + $clock_window - 5.0} {
+      puts "ECO clock: $name, $range, would lie at [format %.1f $low] to [format %.1f $high] ps without [$delay getName], left as it is"
+      continue
+    }
+    set upper [[clock_in_iterm $delay] getNet]
+    $input disconnect
+    $input connect $upper
+    puts "ECO clock: $name, $range, moved from [$delay getName] to its input net [$upper getName] (about [format %.1f $gain] ps earlier)"
+  }
+  set in [open $sdc_file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+      eval $line
+    }
+  }
+  close $in
+}
+
 # REPAIR
 # The repair works on the extracted parasitics. Estimating them again from
 # the global routes, as the first version of this stage did, hid the 27 hold
@@ -172,7 +286,7 @@ repair_timing -hold -hold_margin 5
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists was($name)] && [lindex $was($name) 0] eq [[$inst getMaster] getName] &&
+  if {[info exists was($name)] && [lrange $was($name) 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
