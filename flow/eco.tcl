@@ -67,6 +67,55 @@ if {$step eq "route"} {
     save_stage $stage_out($step)
     exit
   }
+  # Scan pins beside new cells
+  # In full_3 and full_4 every DRT-1231 named the SE or SI pin of a scan flop
+  # that no round had touched, with a new cell of the rounds abutting it or
+  # in the next row. The nets on those pins of every scan flop that touches
+  # a new cell lose their wires too, so that they are routed from the start
+  # rather than ripped up on the way.
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $flow_dir/10_route.odb
+  set routed_block [[$routed_db getChip] getBlock]
+  set rows {}
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![$inst isCore]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    if {[$routed_block findInst [$inst getName]] eq "NULL"} {
+      lappend new_cells $inst
+    }
+  }
+  odb::dbDatabase_destroy $routed_db
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set scan_nets {}
+  foreach cell $new_cells {
+    set box [$cell getBBox]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry x0 x1 neighbour
+        if {$x1 < [$box xMin] || $x0 > [$box xMax] || ![string match SDF* [[$neighbour getMaster] getName]]} {
+          continue
+        }
+        foreach pin {SE SI} {
+          set net [[$neighbour findITerm $pin] getNet]
+          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set scan_nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  foreach net [dict values $scan_nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO route: [llength $new_cells] new cells, [dict size $scan_nets] scan nets beside them routed again"
+
   set stripped 0
   foreach net [unaccessed_nets $flow_dir/11_eco_unaccessed.txt] {
     if {[$net getWire] ne "NULL"} {
