@@ -207,15 +207,16 @@ foreach net [$block getNets] {
 }
 
 # CLOCK BRANCHES
-# The tree step balances its branches with delay buffers on placement
-# estimates. Where the routed sinks of a branch come within 5 ps of the
-# window's upper bound and a delay buffer drives that branch, the branch is
-# taken off the delay buffer and hung on its input net, if its sinks then
-# stay 5 ps inside both bounds. In full_4 the g_lane[1] recon gates hung
-# behind delaybuf_2_clk_mem, and their 520 sinks lay at 362.7 to 394.2 ps
-# against 390. Insertion is measured as the clock-tree check does (the
-# latest rising arrival, derates taken off), and the SDC's derates are then
-# set again.
+# The tree step balances its branches on placement estimates. Where routed
+# sinks come within 5 ps of the window's upper bound, the buffers on their
+# clock path are swapped to a faster master, one at a time, the best first,
+# as long as no sink behind the buffer falls within 5 ps of the lower bound.
+# The nets stay as they are, so the routed SPEF still times them. In full_4
+# the g_lane[1] recon gates lay at 362.7 to 394.2 ps against 390 behind
+# delaybuf_2_clk_mem, and BUFx12f on that buffer and on
+# clkbuf_leaf_5_clk_mem_root took 14 ps off. Insertion is measured as the
+# clock-tree check does (the latest rising arrival, derates taken off), and
+# the SDC's derates are then set again.
 proc clock_out_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -259,57 +260,78 @@ proc pin_arrival {object} {
   return [get_property $object arrival_max_rise]
 }
 
+proc late_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
+}
+
 if {$step eq "setup"} {
   unset_timing_derate
+  set db [ord::get_db]
   set sinks [clock_sinks]
-  set branches {}
+  set faster {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   foreach {clock target} $clock_targets {
     set high [expr {$target + $clock_window - 5.0}]
+    set floor [expr {$target - $clock_window + 5.0}]
+    set late {}
     foreach sink [dict get $sinks $clock] {
       set pin [get_pins [lindex $sink 0]]
-      if {[pin_arrival $pin] <= $high} {
-        continue
-      }
-      # Walk up to the first gate that a delay buffer drives.
-      set gate [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-      while {$gate ne "NULL"} {
-        set input [clock_in_iterm $gate]
-        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
-          set gate NULL
-          break
-        }
-        set parent [[[$input getNet] getFirstOutput] getInst]
-        if {[string match delaybuf_* [$parent getName]]} {
-          break
-        }
-        set gate $parent
-      }
-      if {$gate ne "NULL"} {
-        dict set branches [$gate getName] $clock
-      } else {
-        puts "ECO clock: [lindex $sink 0] at [format %.1f [pin_arrival $pin]] ps is behind no delay buffer"
+      if {[pin_arrival $pin] > $high} {
+        lappend late $pin
       }
     }
-  }
-  dict for {name clock} $branches {
-    set gate [$block findInst $name]
-    set input [clock_in_iterm $gate]
-    set delay [[[$input getNet] getFirstOutput] getInst]
-    set delay_name [string map {\\ ""} [$delay getName]]
-    set gain [expr {[pin_arrival [get_pins $delay_name/Y]] - [pin_arrival [get_pins $delay_name/A]]}]
-    set times [lmap pin [clock_branch_sinks $gate] {pin_arrival $pin}]
-    set low [expr {[tcl::mathfunc::min {*}$times] - $gain}]
-    set high [expr {[tcl::mathfunc::max {*}$times] - $gain}]
-    set target [dict get $clock_targets $clock]
-    set range "[llength $times] sinks at [format %.1f [expr {$low + $gain}]] to [format %.1f [expr {$high + $gain}]] ps"
-    if {$low < $target - $clock_window + 5.0 || $high > $target + $clock_window - 5.0} {
-      puts "ECO clock: $name, $range, would lie at [format %.1f $low] to [format %.1f $high] ps without [$delay getName], left as it is"
+    if {$late eq ""} {
       continue
     }
-    set upper [[clock_in_iterm $delay] getNet]
-    $input disconnect
-    $input connect $upper
-    puts "ECO clock: $name, $range, moved from [$delay getName] to its input net [$upper getName] (about [format %.1f $gain] ps earlier)"
+    # Clock path buffers of the late sinks, up to the clock mux
+    set path {}
+    foreach pin $late {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set gate [[$net getFirstOutput] getInst]
+        set master [[$gate getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG)} $master]} {
+          break
+        }
+        if {[string match BUF* $master]} {
+          dict set path [$gate getName] $gate
+        }
+        set input [clock_in_iterm $gate]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      }
+    }
+    set worst [late_arrival $late]
+    puts "ECO clock: $clock, [llength $late] sinks over [format %.1f $high] ps (worst [format %.1f $worst]), [dict size $path] buffers on their paths"
+    while {$worst > $high} {
+      set best {}
+      set best_worst $worst
+      dict for {name gate} $path {
+        set was_master [$gate getMaster]
+        set behind [clock_branch_sinks $gate]
+        foreach candidate $faster {
+          if {$candidate eq [$was_master getName]} {
+            continue
+          }
+          $gate swapMaster [$db findMaster $candidate]
+          set now [late_arrival $late]
+          set early [tcl::mathfunc::min {*}[lmap pin $behind {pin_arrival $pin}]]
+          if {$now < $best_worst - 0.5 && $early >= $floor} {
+            set best [list $gate $candidate]
+            set best_worst $now
+          }
+          $gate swapMaster $was_master
+        }
+      }
+      if {$best eq ""} {
+        puts "ECO clock: $clock, no faster buffer brings the worst sink below [format %.1f $worst] ps"
+        break
+      }
+      lassign $best gate candidate
+      puts "ECO clock: [$gate getName] [[$gate getMaster] getName] -> $candidate, worst late sink\
+ [format %.1f $worst] -> [format %.1f $best_worst] ps"
+      $gate swapMaster [$db findMaster $candidate]
+      dict unset path [$gate getName]
+      set worst $best_worst
+    }
   }
   set in [open $sdc_file]
   while {[gets $in line] >= 0} {
