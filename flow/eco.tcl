@@ -67,6 +67,55 @@ if {$step eq "route"} {
     save_stage $stage_out($step)
     exit
   }
+  # Scan pins beside new cells
+  # In full_3 and full_4 every DRT-1231 named the SE or SI pin of a scan flop
+  # that no round had touched, with a new cell of the rounds abutting it or
+  # in the next row. The nets on those pins of every scan flop that touches
+  # a new cell lose their wires too, so that they are routed from the start
+  # rather than ripped up on the way.
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $flow_dir/10_route.odb
+  set routed_block [[$routed_db getChip] getBlock]
+  set rows {}
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![$inst isCore]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    if {[$routed_block findInst [$inst getName]] eq "NULL"} {
+      lappend new_cells $inst
+    }
+  }
+  odb::dbDatabase_destroy $routed_db
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set scan_nets {}
+  foreach cell $new_cells {
+    set box [$cell getBBox]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry x0 x1 neighbour
+        if {$x1 < [$box xMin] || $x0 > [$box xMax] || ![string match SDF* [[$neighbour getMaster] getName]]} {
+          continue
+        }
+        foreach pin {SE SI} {
+          set net [[$neighbour findITerm $pin] getNet]
+          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set scan_nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  foreach net [dict values $scan_nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO route: [llength $new_cells] new cells, [dict size $scan_nets] scan nets beside them routed again"
+
   set stripped 0
   foreach net [unaccessed_nets $flow_dir/11_eco_unaccessed.txt] {
     if {[$net getWire] ne "NULL"} {
@@ -157,6 +206,142 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK BRANCHES
+# The tree step balances its branches on placement estimates. Where routed
+# sinks come within 5 ps of the window's upper bound, the buffers on their
+# clock path are swapped to a faster master, one at a time, the best first,
+# as long as no sink behind the buffer falls within 5 ps of the lower bound.
+# The nets stay as they are, so the routed SPEF still times them. In full_4
+# the g_lane[1] recon gates lay at 362.7 to 394.2 ps against 390 behind
+# delaybuf_2_clk_mem, and BUFx12f on that buffer and on
+# clkbuf_leaf_5_clk_mem_root took 14 ps off. Insertion is measured as the
+# clock-tree check does (the latest rising arrival, derates taken off), and
+# the SDC's derates are then set again.
+proc clock_out_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_in_iterm {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_branch_sinks {inst} {
+  set net [clock_out_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend sinks {*}[clock_branch_sinks $load]
+    } elseif {[$load isCore] || [$load isBlock]} {
+      lappend sinks [get_pins [string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc pin_arrival {object} {
+  return [get_property $object arrival_max_rise]
+}
+
+proc late_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
+}
+
+if {$step eq "setup"} {
+  unset_timing_derate
+  set db [ord::get_db]
+  set sinks [clock_sinks]
+  set faster {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  foreach {clock target} $clock_targets {
+    set high [expr {$target + $clock_window - 5.0}]
+    set floor [expr {$target - $clock_window + 5.0}]
+    set late {}
+    foreach sink [dict get $sinks $clock] {
+      set pin [get_pins [lindex $sink 0]]
+      if {[pin_arrival $pin] > $high} {
+        lappend late $pin
+      }
+    }
+    if {$late eq ""} {
+      continue
+    }
+    # Clock path buffers of the late sinks, up to the clock mux
+    set path {}
+    foreach pin $late {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set gate [[$net getFirstOutput] getInst]
+        set master [[$gate getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG)} $master]} {
+          break
+        }
+        if {[string match BUF* $master]} {
+          dict set path [$gate getName] $gate
+        }
+        set input [clock_in_iterm $gate]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      }
+    }
+    set worst [late_arrival $late]
+    puts "ECO clock: $clock, [llength $late] sinks over [format %.1f $high] ps (worst [format %.1f $worst]), [dict size $path] buffers on their paths"
+    while {$worst > $high} {
+      set best {}
+      set best_worst $worst
+      dict for {name gate} $path {
+        set was_master [$gate getMaster]
+        set behind [clock_branch_sinks $gate]
+        foreach candidate $faster {
+          if {$candidate eq [$was_master getName]} {
+            continue
+          }
+          $gate swapMaster [$db findMaster $candidate]
+          set now [late_arrival $late]
+          set early [tcl::mathfunc::min {*}[lmap pin $behind {pin_arrival $pin}]]
+          if {$now < $best_worst - 0.5 && $early >= $floor} {
+            set best [list $gate $candidate]
+            set best_worst $now
+          }
+          $gate swapMaster $was_master
+        }
+      }
+      if {$best eq ""} {
+        puts "ECO clock: $clock, no faster buffer brings the worst sink below [format %.1f $worst] ps"
+        break
+      }
+      lassign $best gate candidate
+      puts "ECO clock: [$gate getName] [[$gate getMaster] getName] -> $candidate, worst late sink\
+ [format %.1f $worst] -> [format %.1f $best_worst] ps"
+      $gate swapMaster [$db findMaster $candidate]
+      dict unset path [$gate getName]
+      set worst $best_worst
+    }
+  }
+  set in [open $sdc_file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+      eval $line
+    }
+  }
+  close $in
+}
+
 # REPAIR
 # The repair works on the extracted parasitics. Estimating them again from
 # the global routes, as the first version of this stage did, hid the 27 hold
@@ -172,7 +357,7 @@ repair_timing -hold -hold_margin 5
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists was($name)] && [lindex $was($name) 0] eq [[$inst getMaster] getName] &&
+  if {[info exists was($name)] && [lrange $was($name) 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
