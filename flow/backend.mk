@@ -65,7 +65,8 @@ $(FLOW_BUILD)/11_3_eco_shift.odb: $(call signature,eco) $(FLOW_BUILD)/11_2_eco_h
 
 # The route of the changed nets runs again when the router stops on a pin
 # without an access point (DRT-1231), with that pin's net routed too; each
-# attempt keeps its log (11_4_eco_route.log, then _2, _3).
+# attempt keeps its log (11_4_eco_route.log, then _2 to _5). full_4 and
+# full_4b each stopped on the same two pins and converged in the third.
 ECO_ROUTE_ATTEMPTS = 5
 $(FLOW_BUILD)/11_eco.odb: $(call signature,eco) $(FLOW_BUILD)/11_3_eco_shift.odb
 	@mkdir -p $(FLOW_BUILD)/logs

@@ -21,10 +21,12 @@ set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 # (tests/eco_route/, runs/eco_route_probe.rst) twelve buffers routed to 0
 # violations in four passes with guides kept, and 413 of the 419 kept nets
 # kept their wires; with guides cleared 18 violations were left after 20.
-# In eco_1 and full_3 the route stopped with DRT-1231 (a pin without an
-# access point) on a net that no round had touched. The make rule then runs
-# the stage again, and every net named in 11_eco_unaccessed.txt (one pin a
-# line, from the earlier attempts' logs) loses its wires as well.
+# In eco_1, full_3, full_4 and full_4b the route stopped with DRT-1231 (a pin
+# without an access point) on the SE or SI pin of a scan flop that no round
+# had touched, although pin_access finds access points on them. The make
+# rule then runs the stage again, and every net named in
+# 11_eco_unaccessed.txt (one pin a line, from the earlier attempts' logs)
+# loses its wires as well.
 # detailed_route runs its own pin access, so none is run ahead of it.
 proc unaccessed_nets {file} {
   set nets {}
@@ -67,55 +69,6 @@ if {$step eq "route"} {
     save_stage $stage_out($step)
     exit
   }
-  # Scan pins beside new cells
-  # In full_3 and full_4 every DRT-1231 named the SE or SI pin of a scan flop
-  # that no round had touched, with a new cell of the rounds abutting it or
-  # in the next row. The nets on those pins of every scan flop that touches
-  # a new cell lose their wires too, so that they are routed from the start
-  # rather than ripped up on the way.
-  set routed_db [odb::dbDatabase_create]
-  odb::read_db $routed_db $flow_dir/10_route.odb
-  set routed_block [[$routed_db getChip] getBlock]
-  set rows {}
-  set new_cells {}
-  foreach inst [$block getInsts] {
-    if {![$inst isCore]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    if {[$routed_block findInst [$inst getName]] eq "NULL"} {
-      lappend new_cells $inst
-    }
-  }
-  odb::dbDatabase_destroy $routed_db
-  set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set scan_nets {}
-  foreach cell $new_cells {
-    set box [$cell getBBox]
-    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      foreach entry [dict get $rows $y] {
-        lassign $entry x0 x1 neighbour
-        if {$x1 < [$box xMin] || $x0 > [$box xMax] || ![string match SDF* [[$neighbour getMaster] getName]]} {
-          continue
-        }
-        foreach pin {SE SI} {
-          set net [[$neighbour findITerm $pin] getNet]
-          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            dict set scan_nets [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-  foreach net [dict values $scan_nets] {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "ECO route: [llength $new_cells] new cells, [dict size $scan_nets] scan nets beside them routed again"
-
   set stripped 0
   foreach net [unaccessed_nets $flow_dir/11_eco_unaccessed.txt] {
     if {[$net getWire] ne "NULL"} {
