@@ -222,7 +222,7 @@ Insertion delay is counted at SS from the clk_mem pin to every flop and macro cl
 divided clocks. With a skew limit of 80 ps within a domain, every sink must lie within 40 ps of its domain's target,
 which gives the windows in the table. clk_d2 and clk_d4 sinks are 420 - 350 = 70 ps later than clk_mem sinks.
 ``make clock-tree`` measures the windows with ``scripts/clock_tree.tcl`` on the clock-tree database, with the OCV
-derates taken off. The windows are bars at SS, and FF is reported only. No run record holds its result yet.
+derates taken off. The windows are bars at SS, and FF is reported only. full_4b meets them (runs/full_4.rst).
 
 Divider
 ~~~~~~~
@@ -626,10 +626,12 @@ threads.
 8. Timing repair for setup and hold.
 9. Global and detailed route.
 10. ECO on the routed database (``flow/eco.tcl``). Extraction runs in a session of its own (``flow/extract.tcl``),
-    because it drops the router's patches, and its SPEF is read back into the timer. Four rounds then repair slew and
-    capacitance, setup and hold at SS, hold at FF and hold in shift mode at FF. Only the nets that the rounds changed
-    are then routed, and every other net keeps its wires. When the router stops on a pin without an access point
-    (DRT-1231), the stage is run again with that pin's net routed as well.
+    because it drops the router's patches, and its SPEF is read back into the timer. The first round swaps the clock
+    buffers on the path of any sink that lies within 5 ps of its window's upper bound to faster masters. The rounds
+    then repair slew and capacitance, setup and hold at SS, hold at FF and hold in shift mode at FF. Only the nets
+    that the rounds changed are then routed; every other net keeps its wires and its guides, so the router can move
+    it out of a new net's way. When the router stops on a pin without an access point (DRT-1231), the stage is run
+    again with that pin's net routed as well, up to five times.
 11. Final views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode.
 
 The run records and their table are in ``runs/``.

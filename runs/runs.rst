@@ -281,3 +281,36 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      -
      - k-induction PASS, both covers reached; the changed front end FAIL at step 2
      - formal_skid_1.rst
+   * - eco_route_probe
+     - (flow example gcd)
+     - ECO route of twelve buffers on the flow's routed gcd, guides kept against guides cleared on the nets that
+       keep their wires
+     -
+     -
+     -
+     -
+     - 0 after four passes (kept); 18 after 20 passes (cleared)
+     -
+     - eco_route_probe.rst
+   * - full_4
+     - efd6619
+     - make signoff from an empty build folder (flow 266fb7c): final database and views; sign-off run stopped after
+       seven checks
+     - +20.9 (routed, before the ECO)
+     - 0
+     - -22.1 (FF, 205 endpoints) before the ECO; clock-tree check 46 clk_mem sinks over 390 ps on the final database
+     - 0
+     - 0 (detailed route and ECO route)
+     - 82,693 cells, 54.85% utilization
+     - full_4.rst
+   * - full_4b
+     - efd6619
+     - ECO stage again from full_4's routed database with the clock step (flow 4d97f38), final views and the whole
+       sign-off run: SIGNOFF FAIL, 24 checks passing, slack and record then mended in the pending list and record
+     - +7.3
+     - 0
+     - +2.5 (FF), every mode and corner met
+     - 0
+     - 0; DRC and LVS pass
+     - 82,406 cells, 12,589 um2, 54.80% utilization
+     - full_4.rst
