@@ -115,6 +115,26 @@ with its reason at the end of the report, and the check then fails. The windows 
 the same target at SS and are not repeated in these reports.
 
 
+Known risks
+~~~~~~~~~~~
+
+``make risk-report`` writes the figures of the requirements' known risks on the sign-off database at SS and FF to
+build/checks/risk_report/. On full_4b (runs/full_4.rst):
+
+=============================================== ============================================================
+Risk                                            full_4b
+=============================================== ============================================================
+Row-buffer read, clk_mem to clk_d2              setup +347.2 ps (SS), hold +892.3 ps (FF), no hold buffer
+Crossbar around the bank macros                 +173.8 ps into its registers, +525.8 ps on to the banks (SS)
+Bank area congestion at global route            M2 at 81.2%, no overflow
+Configuration registers to the lanes            +567.7 ps (SS), worst slew 108.3 ps
+Left-neighbour add and clamp                    +34.2 ps (SS)
+Bit-reader loop                                 +7.3 ps (SS)
+=============================================== ============================================================
+
+The row-buffer read has no hold buffer because its hold multicycle moves the check back one clk_mem period. The
+bit-reader loop is the block's worst setup path.
+
 Edges and pins
 --------------
 

@@ -226,6 +226,31 @@ Design figures on full_4b's final database: 82,406 standard cells (164.8% of the
 utilization, SLVT 5.40%, outline 1.5000, ten macros. Scan shift passes on 16 chains (1,357 shifts), four-state
 reset and the floorplan check pass, and ``make check-model`` passes at SS in func and shift mode (FF was not run).
 
+Clock-tree reports (full_4b)
+----------------------------
+
+From ``build/checks/clock_tree/integration_SS.txt`` and ``integration_FF.txt``, written by ``make clock-tree`` in
+``make signoff`` on full_4b's final database (ps, derates off; leaf_slew is the worst slew at a sink)::
+
+    SS  mode   domain    sinks     min    mean     max   skew leaf_slew  gates buffers inverters clock_gates muxes
+        func   clk_mem   17011   315.0   335.4   375.5   60.6      98.5   1454    1418         0          35     1
+        func   clk_d2     1322   427.6   435.3   450.8   23.1      33.3     88      85         1           0     2
+        func   clk_d4      318   426.7   428.9   431.7    5.0      24.2     29      26         1           0     2
+        shift  clk_mem   17011   365.3   385.7   425.8   60.6      98.5   1456    1420         0          35     1
+        shift  clk_d2     1322   379.4   387.1   402.5   23.1      33.3     89      88         0           0     1
+        shift  clk_d4      318   377.6   379.8   382.6    5.0      24.2     30      29         0           0     1
+    FF  func   clk_mem   17011   208.7   225.2   258.8   50.1      95.6   1454    1418         0          35     1
+        func   clk_d2     1322   269.6   276.4   293.1   23.5      26.9     88      85         1           0     2
+        func   clk_d4      318   254.2   256.3   258.8    4.6      17.8     29      26         1           0     2
+        shift  clk_mem   17011   240.5   257.0   290.6   50.1      95.6   1456    1420         0          35     1
+        shift  clk_d2     1322   250.3   257.1   273.8   23.5      26.9     89      88         0           0     1
+        shift  clk_d4      318   234.2   236.2   238.8    4.6      17.8     30      29         0           0     1
+
+    div_phase[1]   func   clk_mem   SS 444.2 / 423.8   FF 278.8 / 269.1   (max / min)
+    div_phase[0]   func   clk_mem   SS 450.1 / 429.0   FF 280.4 / 271.0
+
+The worst clk_mem leaf slew (98.5 ps at SS) is the g_lane[6] payload-buffer leaf of the clocks row above.
+
 Not done
 --------
 
