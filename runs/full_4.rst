@@ -224,7 +224,7 @@ The add and clamp and the bit-reader loop are the closest of the risks to their 
 
 Design figures on full_4b's final database: 82,406 standard cells (164.8% of the planned 50,000), 54.80%
 utilization, SLVT 5.40%, outline 1.5000, ten macros. Scan shift passes on 16 chains (1,357 shifts), four-state
-reset and the floorplan check pass, and ``make check-model`` passes at SS in func and shift mode (FF was not run).
+reset and the floorplan check pass, and ``make check-model`` passes at SS and FF in func and shift mode (run by hand after ``make signoff``).
 
 Clock-tree reports (full_4b)
 ----------------------------
@@ -257,7 +257,6 @@ Not done
 * full_4's sign-off run was stopped after its first seven checks (lock, rebuilt, size, design, structure, crossings
   passed; antenna N/A), so full_4 has no verdict. Its own checks ran by hand: the clock-tree check failed at SS (46
   clk_mem sinks outside, up to 394.9 ps), and design figures, floorplan and the risk report passed.
-* ``make check-model`` was not run at FF on full_4b.
 * full_4b's ECO route still carried the strip of scan nets (4e01359), which is taken out after the run.
 * full_4b is not a run from an empty build folder: it reused full_4's database up to the detailed route, whose inputs
   were unchanged by content.
