@@ -186,10 +186,13 @@ faults, rebuilt and goals pass.
 The remaining items:
 
 * Data slew: 87 pins over 0.32 ns at SS (worst 0.358 ns), 88 at TT, 96 at FF, every one a load of ``net11691``. That
-  net carries g_lane[0]'s bit-reader ``offset[3]`` through placement buffers ``place4696`` and ``wire11710`` (both
-  BUFx24) to 140 gates of its shifter over 17 by 7 um. The ECO's setup round counted 93 slew pins on the routed SPEF
-  and its repair_design inserted 11 buffers in 8 nets, none of them this one. The same net carries the worst setup
-  path. The fix is to bound the fanout of such a net before routing, and to repair what remains on the routed load.
+  net carries g_lane[0]'s bit-reader ``offset[3]`` to 140 gates of its shifter over 17 by 7 um. On the routed
+  database placement buffer ``place4696`` (BUFx24) drove all 140. The ECO's setup round counted 93 slew pins on the
+  routed SPEF, and its repair_design put one more BUFx24 (``wire11710``, net11691 is its output) in front of all 140
+  loads instead of splitting them. The rounds time a net that they create with no wire load (the routed SPEF has
+  none for it), so the repair looked done, and the route then gave it 0.358 ns. The same loop carries the worst setup
+  path (+7.3 ps). The next fix is for the rounds to estimate the wires of the nets they change, and for repair_design
+  to bound the fanout, so that such a net is split.
 * Clock slew: 95.5 ps at TT on 8 of 18,641 clock pins (at most 60 ps). Leaf ``clknet_leaf_49`` of g_lane[6]'s
   payload-buffer gate drives 16 registers within 12 um (30 to 55 ps at SS) and four more 18 um away (98 ps at SS).
   The tree step's estimate kept it under its limit. The ECO's clock step can split such a leaf on the routed SPEF,

@@ -75,8 +75,8 @@ Closed:
 
 Open:
 - Data slew: 87 to 96 pins over 0.32 ns, all loads of one 141-pin net that carries g_lane[0]'s bit-reader offset[3]
-  to its shifter through placement buffer wire11710. The ECO's setup round saw it on the routed SPEF and did not
-  split it. The same net sets the worst setup path (+7.3 ps).
+  to its shifter. The ECO's setup round put a buffer in front of all 140 loads rather than splitting them, and timed
+  the new net with no wire load, so the repair looked done. The same loop sets the worst setup path (+7.3 ps).
 - Clock slew: 8 clock pins at 95.5 ps (TT) on one g_lane[6] payload-buffer leaf whose four far registers lie 18 um
   from its driver. The tree step's estimate kept the leaf under its limit, and the ECO's clock step does not yet split
   leaves.
