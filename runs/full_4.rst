@@ -191,8 +191,12 @@ The remaining items:
   routed SPEF, and its repair_design put one more BUFx24 (``wire11710``, net11691 is its output) in front of all 140
   loads instead of splitting them. The rounds time a net that they create with no wire load (the routed SPEF has
   none for it), so the repair looked done, and the route then gave it 0.358 ns. The same loop carries the worst setup
-  path (+7.3 ps). The next fix is for the rounds to estimate the wires of the nets they change, and for repair_design
-  to bound the fanout, so that such a net is split.
+  path (+7.3 ps). Two trials in a scratch session on full_4's routed database (not in the flow): estimating every
+  wire from the placement and then reading the SPEF over it keeps the SPEF's timing (+20.9 ps setup, 93 slew pins,
+  as in the round) and times the new net at 168 ps instead of with no load, but repair_design again put one buffer
+  in front of all 140 loads. A fanout bound of 32 on the whole design split them (85 ps at the worst load), but
+  found 349 fanout violations, inserted 515 buffers on 355 nets and took setup to -37.0 ps. The fix therefore has
+  to bound the fanout of the slew-violating nets only, or split this net before routing.
 * Clock slew: 95.5 ps at TT on 8 of 18,641 clock pins (at most 60 ps). Leaf ``clknet_leaf_49`` of g_lane[6]'s
   payload-buffer gate drives 16 registers within 12 um (30 to 55 ps at SS) and four more 18 um away (98 ps at SS).
   The tree step's estimate kept it under its limit. The ECO's clock step can split such a leaf on the routed SPEF,
