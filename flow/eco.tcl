@@ -295,6 +295,59 @@ if {$step eq "setup"} {
   close $in
 }
 
+# WIDE SLEW NETS
+# A net with more than 32 loads and a load over the slew limit is split
+# into groups of at most 32 loads by position, each behind a BUFx8 at the
+# middle of its group. In full_4b repair_design instead put one BUFx24 in
+# front of all 140 loads of g_lane[0]'s bit-reader offset[3] and timed its
+# new net with no wire (the routed SPEF has none), and the route then gave
+# those loads 0.358 ns against 0.32.
+if {$step eq "setup"} {
+  set report_file $report/11_eco_slew_[pid].txt
+  report_check_types -max_slew -violators -format end > $report_file
+  set wide {}
+  set in [open $report_file]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^(\S+/\S+)\s} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 33} {
+      dict set wide [$net getName] $net
+    }
+  }
+  close $in
+  file delete $report_file
+  set groups 0
+  dict for {name net} $wide {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]]
+      }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set count [expr {([llength $loads] + 31) / 32}]
+    set size [expr {([llength $loads] + $count - 1) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+      set xs [lmap load $group {lindex $load 0}]
+      set ys [lmap load $group {lindex $load 1}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap load $group {lindex $load 2}] \
+        -location [list [dbu $x] [dbu $y]] -buffer_name eco_split_${groups} -net_name eco_split_net_${groups}
+      incr groups
+    }
+    puts "ECO slew: $name, [llength $loads] loads split into $count groups"
+  }
+}
+
 # REPAIR
 # The repair works on the extracted parasitics. Estimating them again from
 # the global routes, as the first version of this stage did, hid the 27 hold
