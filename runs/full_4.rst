@@ -196,7 +196,10 @@ The remaining items:
   as in the round) and times the new net at 168 ps instead of with no load, but repair_design again put one buffer
   in front of all 140 loads. A fanout bound of 32 on the whole design split them (85 ps at the worst load), but
   found 349 fanout violations, inserted 515 buffers on 355 nets and took setup to -37.0 ps. The fix therefore has
-  to bound the fanout of the slew-violating nets only, or split this net before routing.
+  to bound the fanout of the slew-violating nets only, or split this net before routing. The ECO's setup round now
+  splits a net with more than 32 loads and a slew violation into groups of at most 32 behind BUFx8s. In a scratch
+  setup round on full_4's routed database it split net4695 (place4696's 140 loads) into five groups, and
+  repair_design then found 7 slew nets where it had found 8. That round has not been routed or signed off.
 * Clock slew: 95.5 ps at TT on 8 of 18,641 clock pins (at most 60 ps). Leaf ``clknet_leaf_49`` of g_lane[6]'s
   payload-buffer gate drives 16 registers within 12 um (30 to 55 ps at SS) and four more 18 um away (98 ps at SS).
   The tree step's estimate kept it under its limit. The ECO's clock step can split such a leaf on the routed SPEF,

@@ -76,7 +76,9 @@ Closed:
 Open:
 - Data slew: 87 to 96 pins over 0.32 ns, all loads of one 141-pin net that carries g_lane[0]'s bit-reader offset[3]
   to its shifter. The ECO's setup round put a buffer in front of all 140 loads rather than splitting them, and timed
-  the new net with no wire load, so the repair looked done. The same loop sets the worst setup path (+7.3 ps).
+  the new net with no wire load, so the repair looked done. The same loop sets the worst setup path (+7.3 ps). The
+  setup round now splits such a net into groups of at most 32 loads; that has been tried on the round alone, not yet
+  routed.
 - Clock slew: 8 clock pins at 95.5 ps (TT) on one g_lane[6] payload-buffer leaf whose four far registers lie 18 um
   from its driver. The tree step's estimate kept the leaf under its limit, and the ECO's clock step does not yet split
   leaves.
