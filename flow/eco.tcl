@@ -286,6 +286,49 @@ if {$step eq "setup"} {
       set worst $best_worst
     }
   }
+
+  # Slow leaves
+  # Sinks of a leaf whose clock slew at SS comes within 3 ps of the 60 ps
+  # limit (TT) get a BUFx12 of their own at their middle, unless the whole
+  # leaf is slow. In full_4b the four registers 18 um from the driver of a
+  # g_lane[6] payload-buffer leaf had 98.5 ps at SS, its other 16 at most 55.
+  set slow_pins {}
+  set slow_nets {}
+  dict for {clock clock_pins} $sinks {
+    foreach sink $clock_pins {
+      set pin [get_pins [lindex $sink 0]]
+      if {[get_property $pin slew_max] > 57.0} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend slow_pins [$net getName] $pin
+        dict set slow_nets [$net getName] $net
+      }
+    }
+  }
+  set leaves 0
+  dict for {name net} $slow_nets {
+    set leaf_pins [dict get $slow_pins $name]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {[llength $leaf_pins] >= $loads} {
+      puts "ECO clock: leaf $name, all $loads sinks over 57 ps at SS, left as it is"
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin $leaf_pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set before [late_arrival $leaf_pins]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $leaf_pins -location [list [dbu $x] [dbu $y]] \
+      -buffer_name eco_leaf_$leaves -net_name eco_leaf_net_$leaves
+    puts "ECO clock: leaf $name, [llength $leaf_pins] of $loads sinks over 57 ps at SS moved behind eco_leaf_$leaves,\
+ latest arrival [format %.1f $before] -> [format %.1f [late_arrival $leaf_pins]] ps (new net without wire)"
+    incr leaves
+  }
+
   set in [open $sdc_file]
   while {[gets $in line] >= 0} {
     if {[regexp {^\s*set_timing_derate\s} $line]} {
