@@ -627,7 +627,8 @@ threads.
 9. Global and detailed route.
 10. ECO on the routed database (``flow/eco.tcl``). Extraction runs in a session of its own (``flow/extract.tcl``),
     because it drops the router's patches, and its SPEF is read back into the timer. The first round swaps the clock
-    buffers on the path of any sink that lies within 5 ps of its window's upper bound to faster masters, and splits
+    buffers on the path of any sink that lies within 5 ps of its window's upper bound to faster masters, gives the
+    sinks of a leaf with a clock slew near the limit a buffer of their own, and splits
     a net of more than 32 loads with a slew violation into groups of at most 32. The rounds then repair slew and
     capacitance, setup and hold at SS, hold at FF and hold in shift mode at FF. Only the nets
     that the rounds changed are then routed; every other net keeps its wires and its guides, so the router can move

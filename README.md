@@ -80,8 +80,8 @@ Open:
   setup round now splits such a net into groups of at most 32 loads; that has been tried on the round alone, not yet
   routed.
 - Clock slew: 8 clock pins at 95.5 ps (TT) on one g_lane[6] payload-buffer leaf whose four far registers lie 18 um
-  from its driver. The tree step's estimate kept the leaf under its limit, and the ECO's clock step does not yet split
-  leaves.
+  from its driver. The tree step's estimate kept the leaf under its limit. The ECO's clock step now gives such sinks
+  a buffer of their own; that has been tried on the round alone, not yet routed.
 - Power and IR in sign-off: signoff 1.6d stops with "fakeram_256x64 must be a macro of the layout, with a power above
   zero" on the locked macro additions of 0.0 mW, so both rows are 'tool:' rows and `scripts/power_table.tcl` with
   `scripts/ir_placed.tcl` stand in. Tried again in full_4b's whole run, with the same message.
