@@ -205,8 +205,9 @@ The remaining items:
   The tree step's estimate kept it under its limit. The ECO's clock step now moves the sinks of a leaf whose clock
   slew at SS is over 57 ps behind a BUFx12 of their own, unless the whole leaf is slow. In a scratch setup round on
   full_4's routed database it did so for this leaf and for ``clknet_leaf_10_clk_mem_root_regs`` (4 of 20 sinks each;
-  latest arrivals 366.5 to 359.4 ps and 342.3 to 346.3 ps before the new nets are routed). That round has not been
-  routed or signed off.
+  latest arrivals 366.5 to 359.4 ps and 342.3 to 346.3 ps before the new nets are routed). The hold and shift rounds
+  ran after that setup round in the same scratch folder (99 and 58 failing endpoints before their repair, 721 and 365
+  nets changed). Those rounds have not been routed or signed off.
 * power and ir: the same tool message as before on the locked 0.0 mW macro additions.
 * rtl: the proof covers 358 of 358 outputs, 18,820 of 18,859 registers and 1,472 of 1,472 macro inputs. The random
   runs for the 39 undecided skid_data registers fail in cycle 0 on legally merged port bits, as on the placed database
