@@ -147,7 +147,10 @@ stripe the same half as the last row before it, and two rows in flight across a 
 tag. The lanes' tag
 and upper address bit are therefore only compared by assertions.
 
-The crossbar takes a lane word only when its half is open, and reads have priority over writes. A half is full when
+The crossbar takes a lane word only when its half is open, and reads have priority over writes. Each bank grants its
+write bus to the lanes in round-robin order, from the lane above the last one granted. A lane that holds a word for a
+bank is therefore served before any other lane is granted that bank twice. The arbiter picks one cycle ahead of the
+grant, from the requests of the cycle before. A half is full when
 the count of finished tiles for its row equals the stripe's tile count. It is then read line by line and released
 after its last line.
 
