@@ -79,8 +79,7 @@ committed = "views/*.sdc"
 built = "build/$flow/views/*.sdc"
 
 # FAULTS
-# One fault for each own check, planted in a built file. The clock-tree check has no entry
-# while it fails on the final database.
+# One fault for each own check, planted in a built file.
 
 # A scan flop with its SI left open breaks its chain in the trace.
 [[fault]]
@@ -123,3 +122,12 @@ command = "env MODEL_CORNERS=SS MODEL_MODES=func make check-model"
 says = "MODEL FAIL at SS in func mode: axi_out setup: model and block differ by"
 needs = ["build/flow/final.odb", "build/flow/final_SS.spef", "build/flow/views/cumbia_ofmt_SS.lib",
          "build/flow/views/cumbia_ofmt_SS_early.lib"]
+
+# Eight BUFx2 in series before the leaf buffer with the most registers. Its sinks arrive
+# after the clk_mem window at SS on the routed SPEF, which the new buffers' nets lack.
+[[fault]]
+name = "clock_leaf_delayed"
+build = "env FAULT_DB=build/flow/final.odb openroad -no_splash -exit tests/faults/delay_clock_leaf.tcl"
+command = "env CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/final_SS.spef CLOCK_CORNER=ss CLOCK_MODE=func CLOCK_OUT=build/checks/clock_tree_fault NUM_CORES=2 openroad -no_splash -exit scripts/clock_tree.tcl"
+says = "FAIL clk_mem:"
+needs = ["build/flow/final.odb", "build/flow/final_SS.spef"]
