@@ -314,3 +314,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0; DRC and LVS pass
      - 82,406 cells, 12,589 um2, 54.80% utilization
      - full_4.rst
+   * - faults_2
+     - efd6619 (full_4b)
+     - Sign-off faults check with the clock-tree entry added, on full_4b's final files
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 faults; the delayed leaf puts 21 of 17,011 clk_mem sinks outside 310..390 ps
+     - faults_2.rst
