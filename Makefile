@@ -8,7 +8,7 @@ export FLOW_HOME
 
 FLOW_BUILD := $(CURDIR)/build/flow
 
-.PHONY: all cases model-test lint bench function mutant-survivors early check ci signoff clean
+.PHONY: all cases model-test lint bench function fairness mutant-survivors early check ci signoff clean
 
 all: detail_place
 
@@ -42,6 +42,10 @@ bench:
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+# The twelve runs again with the banks' fairness check, which reads the write arbiters inside the block.
+fairness:
+	scripts/bank_fairness.sh
 
 # Survivors of the mutants check that are argued equivalent: each is simulated in every run and
 # its block outputs compared with the RTL's on every clk_mem edge.

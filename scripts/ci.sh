@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The README's test command: function, the formal proof, flow through placement, early sign-off and the floorplan checks.
+# The README's test command: function, the fairness check, the formal proof, flow through placement, early sign-off and the floorplan checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,6 +26,7 @@ step model make model-test
 step cases make cases-check
 step lint make lint
 step function make function
+step fairness make fairness
 step formal make formal-skid
 step place make detail_place
 step early make early

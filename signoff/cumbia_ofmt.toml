@@ -123,3 +123,10 @@ command = "env MODEL_CORNERS=SS MODEL_MODES=func make check-model"
 says = "MODEL FAIL at SS in func mode: axi_out setup: model and block differ by"
 needs = ["build/flow/final.odb", "build/flow/final_SS.spef", "build/flow/views/cumbia_ofmt_SS.lib",
          "build/flow/views/cumbia_ofmt_SS_early.lib"]
+
+# Bank 1's write arbiter keeps its pointer through every grant, so the lowest requesting lane always wins.
+[[fault]]
+name = "arbiter_pointer_stuck"
+build = "tests/faults/stick_arbiter_pointer.sh"
+command = "scripts/bank_fairness.sh"
+says = "bank 1 granted lane"

@@ -44,7 +44,7 @@ build() {
     -Wno-ZERODLY --cc --main --exe --build -j "$threads" --Mdir "$out/$variant/obj" --prefix Vbench -o bench \
     --top-module cumbia_ofmt_tb --x-initial unique --x-assign unique -I"$root/tb" -I"$root/tb/models" \
     "$root"/rtl/models/*.v $files "$root/tb/models/kit_cells.sv" "$root/tb/axi_memory.sv" "$root/tb/stream_checker.sv" \
-    "$root/tb/cfg_driver.sv" "$root/tb/cumbia_ofmt_tb.sv" "$root/tests/mutants/port_signature.sv" \
+    "$root/tb/cfg_driver.sv" "$root/tb/cumbia_ofmt_tb.sv" "$root/tb/bank_fairness.sv" "$root/tests/mutants/port_signature.sv" \
     > "$out/$variant/build.log" 2>&1 || { tail -20 "$out/$variant/build.log"; exit 1; }
 }
 
@@ -71,6 +71,7 @@ while read -r args; do
   fi
   echo "run $number ($args): $verdict, $before"
   grep -E '^(BARRIER|FORMATTER|ARBITER)' "$out/original/run$number.log" | sed 's/^/  /'
+  grep -m 1 '^BENCH FAIL at' "$out/$name/run$number.log" | sed 's/^/  mutant: /'
 done < <(python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]")
 
 if [ $status -eq 0 ]; then
