@@ -314,3 +314,14 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0; DRC and LVS pass
      - 82,406 cells, 12,589 um2, 54.80% utilization
      - full_4.rst
+   * - mutants_3
+     - efd6619
+     - Bench check of the banks' round-robin write arbitration (make fairness) on the RTL and with bank 1's pointer
+       stuck; make function before and after
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass on the RTL, 11 of 12 fail with the pointer stuck; mutants 28 of 30 and 19 of 20, unchanged
+     - mutants_3.rst
