@@ -324,3 +324,14 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      -
      - 6 of 6 faults; the delayed leaf puts 21 of 17,011 clk_mem sinks outside 310..390 ps
      - faults_2.rst
+   * - mutants_3
+     - efd6619
+     - Bench check of the banks' round-robin write arbitration (make fairness) on the RTL and with bank 1's pointer
+       stuck; make function before and after
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass on the RTL, 11 of 12 fail with the pointer stuck; mutants 28 of 30 and 19 of 20, unchanged
+     - mutants_3.rst

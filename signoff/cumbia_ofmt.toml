@@ -131,3 +131,10 @@ build = "env FAULT_DB=build/flow/final.odb openroad -no_splash -exit tests/fault
 command = "env CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/final_SS.spef CLOCK_CORNER=ss CLOCK_MODE=func CLOCK_OUT=build/checks/clock_tree_fault NUM_CORES=2 openroad -no_splash -exit scripts/clock_tree.tcl"
 says = "FAIL clk_mem:"
 needs = ["build/flow/final.odb", "build/flow/final_SS.spef"]
+
+# Bank 1's write arbiter keeps its pointer through every grant, so the lowest requesting lane always wins.
+[[fault]]
+name = "arbiter_pointer_stuck"
+build = "tests/faults/stick_arbiter_pointer.sh"
+command = "scripts/bank_fairness.sh"
+says = "bank 1 granted lane"
