@@ -112,7 +112,7 @@ The specification is in `doc/`: `specification.rst` (units, rates, clocking, flo
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, case check, lint, the testbench with coverage and mutants, synthesis through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan checks |
+| `bash .ci/run` | The test command: model self-test, case check, lint, the testbench with coverage and mutants, the banks' fairness check, the skid register proof, synthesis through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan checks |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | The testbench, coverage and mutants through `signoff` |
 | `make detail_place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitch and detailed placement, each saving a database in `build/flow/` |
@@ -124,6 +124,7 @@ The specification is in `doc/`: `specification.rst` (units, rates, clocking, flo
 | `make ir-placed IR_POWER=...` | Static drop of a placed database at a sign-off power table |
 | `make risk-report RISK_SPEF_SS=... RISK_SPEF_FF=...` | Figures of the known risks on the final database (row buffer read into clk_d2, crossbar and bank area congestion, configuration registers, add and clamp, bit reader loop) into `build/checks/risk_report/`, failing when a figure cannot be found |
 | `make formal-skid` | SymbiYosys proof on the RTL that the read address slice never loads its skid register (under a second) |
+| `make fairness` | The twelve bench runs with a check of the banks' round-robin write arbitration, which reads the arbiters inside the block and so stays out of sign-off's bench (about a minute) |
 | `make mutant-survivors` | The mutants argued equivalent, simulated beside the RTL in every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 
