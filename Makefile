@@ -57,10 +57,10 @@ early: detail_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_detail_place.odb --out build/signoff/early -j $(JOBS)
 
 # The whole sign-off: the command, then the project's own checks on the final database.
-# The stages up to the ECO route run one at a time. The final stage's sessions (GDS, shift
+# The stages up to the touch-up route run one at a time. The final stage's sessions (GDS, shift
 # SDC and four model sessions of about 15 minutes) run four at once.
 signoff:
-	$(MAKE) $(FLOW_BUILD)/11_eco.odb
+	$(MAKE) $(FLOW_BUILD)/12_touch.odb
 	$(MAKE) -j 4 final
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \

@@ -637,7 +637,12 @@ threads.
     that the rounds changed are then routed; every other net keeps its wires and its guides, so the router can move
     it out of a new net's way. When the router stops on a pin without an access point (DRT-1231), the stage is run
     again with that pin's net routed as well, up to five times.
-11. Final views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode.
+11. Touch-up rounds on the routed ECO (``flow/eco.tcl`` again). The ECO's routed database is extracted, and the
+    rounds of step 10 run once more on that SPEF, without the clock step and the slew split, followed by a route of
+    what they change. A round that finds nothing to repair passes its database on unchanged. The faster clock
+    buffers of the clock step are wider, so their nets are routed again by the ECO, and the new wires can move hold
+    by several picoseconds (runs/full_5.rst).
+12. Final views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode.
 
 The run records and their table are in ``runs/``.
 

@@ -67,24 +67,48 @@ $(FLOW_BUILD)/11_3_eco_shift.odb: $(call signature,eco) $(FLOW_BUILD)/11_2_eco_h
 # without an access point (DRT-1231), with that pin's net routed too; each
 # attempt keeps its log (11_4_eco_route.log, then _2 to _5). full_4 and
 # full_4b each stopped on the same two pins and converged in the third.
+# $(call eco_route,step,log stem,file of unaccessed pins)
 ECO_ROUTE_ATTEMPTS = 5
-$(FLOW_BUILD)/11_eco.odb: $(call signature,eco) $(FLOW_BUILD)/11_3_eco_shift.odb
+define eco_route
 	@mkdir -p $(FLOW_BUILD)/logs
-	@rm -f $(FLOW_BUILD)/11_eco_unaccessed.txt
+	@rm -f $(FLOW_BUILD)/$(3)
 	@cd $(FLOW_BUILD) && for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  log=$(FLOW_BUILD)/logs/11_4_eco_route$$([ $$attempt = 1 ] || echo _$$attempt).log; \
+	  log=$(FLOW_BUILD)/logs/$(2)$$([ $$attempt = 1 ] || echo _$$attempt).log; \
 	  echo "ECO route, attempt $$attempt: $$log"; \
-	  env $(STAGE_ENV) ECO_STEP=route NUM_CORES=12 /usr/bin/time -f "STAGE 11_4_eco_route: %e s, peak memory %M kB" \
+	  env $(STAGE_ENV) ECO_STEP=$(1) NUM_CORES=12 /usr/bin/time -f "STAGE $(2): %e s, peak memory %M kB" \
 	    $(OPENROAD) -no_splash -exit $(STAGES_ROOT)/flow/eco.tcl > $$log 2>&1 && exit 0; \
 	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
 	  if [ -z "$$pins" ]; then tail -40 $$log; exit 1; fi; \
 	  echo "ECO route, attempt $$attempt: DRT-1231 on $$pins"; \
-	  printf '%s\n' "$$pins" >> $(FLOW_BUILD)/11_eco_unaccessed.txt; \
+	  printf '%s\n' "$$pins" >> $(FLOW_BUILD)/$(3); \
 	done; \
 	echo "ECO route: DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+endef
+
+$(FLOW_BUILD)/11_eco.odb: $(call signature,eco) $(FLOW_BUILD)/11_3_eco_shift.odb
+	$(call eco_route,route,11_4_eco_route,11_eco_unaccessed.txt)
+
+# Touch-up rounds on the routed ECO's own SPEF, and a route of what they
+# change. Each round and the route pass the database on unchanged when
+# nothing fails.
+$(FLOW_BUILD)/11_eco.spef: $(call signature,extract) $(FLOW_BUILD)/11_eco.odb
+	$(call run_backend,extract.tcl,11_eco_extract,EXTRACT_STAGE=11_eco)
+
+$(FLOW_BUILD)/12_1_touch_setup.odb: $(call signature,eco) $(FLOW_BUILD)/11_eco.spef
+	$(call run_backend,eco.tcl,12_1_touch_setup,ECO_STEP=touch_setup FLOW_CORNER=SS)
+
+$(FLOW_BUILD)/12_2_touch_hold.odb: $(call signature,eco) $(FLOW_BUILD)/12_1_touch_setup.odb
+	$(call run_backend,eco.tcl,12_2_touch_hold,ECO_STEP=touch_hold FLOW_CORNER=FF)
+
+$(FLOW_BUILD)/12_3_touch_shift.odb: $(call signature,eco) $(FLOW_BUILD)/12_2_touch_hold.odb
+	$(call run_backend,eco.tcl,12_3_touch_shift,ECO_STEP=touch_shift FLOW_CORNER=FF \
+	  FLOW_SDC=$(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc)
+
+$(FLOW_BUILD)/12_touch.odb: $(call signature,eco) $(FLOW_BUILD)/12_3_touch_shift.odb
+	$(call eco_route,touch_route,12_4_touch_route,12_touch_unaccessed.txt)
 
 # Final views
-$(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/11_eco.odb
+$(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/12_touch.odb
 	$(call run_backend,final.tcl,11_final,FINAL_STEP=views FLOW_CORNER=SS)
 
 # Liberty models, a late and an early library from each session
@@ -110,7 +134,7 @@ $(FLOW_BUILD)/final.gds: $(call signature,final) $(FLOW_BUILD)/final.odb
 cts: $(FLOW_BUILD)/8_cts.odb
 clock_tree_reports: $(FLOW_BUILD)/reports/clock_tree_SS.txt $(FLOW_BUILD)/reports/clock_tree_FF.txt
 route: $(FLOW_BUILD)/10_route.odb
-eco: $(FLOW_BUILD)/11_eco.odb
+eco: $(FLOW_BUILD)/12_touch.odb
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_SS.lib $(FLOW_BUILD)/final_FF.lib \
        $(FLOW_BUILD)/final_shift_SS.lib $(FLOW_BUILD)/final_shift_FF.lib \
        $(FLOW_BUILD)/final_shift.sdc clock_tree_reports

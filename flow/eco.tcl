@@ -5,8 +5,23 @@ if {[info exists ::env(ECO_STEP)]} {
   set step $::env(ECO_STEP)
 }
 set report $flow_dir/reports
-array set stage_in {setup 10_route hold 11_1_eco_setup shift 11_2_eco_hold route 11_3_eco_shift}
-array set stage_out {setup 11_1_eco_setup hold 11_2_eco_hold shift 11_3_eco_shift route 11_eco}
+array set stage_in {setup 10_route hold 11_1_eco_setup shift 11_2_eco_hold route 11_3_eco_shift
+                    touch_setup 11_eco touch_hold 12_1_touch_setup touch_shift 12_2_touch_hold
+                    touch_route 12_3_touch_shift}
+array set stage_out {setup 11_1_eco_setup hold 11_2_eco_hold shift 11_3_eco_shift route 11_eco
+                     touch_setup 12_1_touch_setup touch_hold 12_2_touch_hold touch_shift 12_3_touch_shift
+                     touch_route 12_touch}
+array set stage_spef {setup 10_route hold 10_route shift 10_route
+                      touch_setup 11_eco touch_hold 11_eco touch_shift 11_eco}
+array set stage_unaccessed {route 11_eco_unaccessed.txt touch_route 12_touch_unaccessed.txt}
+
+# TOUCH-UP ROUNDS
+# The same rounds run once more on the routed ECO's own SPEF, without the
+# clock step and the slew split. The clock step's faster masters are wider,
+# so their nets are routed again, and in full_5 the new clock wires moved a
+# scan link between g_lane[5] and g_lane[6] from +11.7 to -0.3 ps of hold at
+# FF. The touch-up rounds change nothing when every check is met.
+set kind [string map {touch_ ""} $step]
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ROUTE OF THE CHANGED NETS
@@ -25,8 +40,8 @@ set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 # without an access point) on the SE or SI pin of a scan flop that no round
 # had touched, although pin_access finds access points on them. The make
 # rule then runs the stage again, and every net named in
-# 11_eco_unaccessed.txt (one pin a line, from the earlier attempts' logs)
-# loses its wires as well.
+# 11_eco_unaccessed.txt or 12_touch_unaccessed.txt (one pin a line, from the
+# earlier attempts' logs) loses its wires as well.
 # detailed_route runs its own pin access, so none is run ahead of it.
 proc unaccessed_nets {file} {
   set nets {}
@@ -54,7 +69,7 @@ proc unaccessed_nets {file} {
   return $nets
 }
 
-if {$step eq "route"} {
+if {$kind eq "route"} {
   load_backend $stage_in($step) none
   set block [ord::get_db_block]
   set open 0
@@ -70,7 +85,7 @@ if {$step eq "route"} {
     exit
   }
   set stripped 0
-  foreach net [unaccessed_nets $flow_dir/11_eco_unaccessed.txt] {
+  foreach net [unaccessed_nets $flow_dir/$stage_unaccessed($step)] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       puts "ECO route: [$net getName] routed again (DRT-1231 on an earlier attempt)"
@@ -79,7 +94,7 @@ if {$step eq "route"} {
   }
   remove_fillers
   set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 10 -congestion_report_file $report/11_eco_congestion.rpt
+  global_route -congestion_iterations 10 -congestion_report_file $report/$stage_out($step)_congestion.rpt
   set kept 0
   set routed 0
   foreach net [$block getNets] {
@@ -94,11 +109,11 @@ if {$step eq "route"} {
   }
   puts "ECO route: $routed nets to route ($stripped after DRT-1231), $kept nets keep their wires and guides"
   detailed_route \
-    -output_drc $report/11_eco_drc.rpt \
-    -output_maze $flow_dir/11_eco_maze.log \
+    -output_drc $report/$stage_out($step)_drc.rpt \
+    -output_maze $flow_dir/$stage_out($step)_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1
-  check_antennas -report_file $report/11_eco_antennas.rpt
+  check_antennas -report_file $report/$stage_out($step)_antennas.rpt
   filler_placement $fillers
   check_placement -verbose
   global_connect
@@ -115,9 +130,9 @@ if {$step eq "route"} {
 # reads the routed database's SPEF (flow/extract.tcl, a session of its own
 # because extraction drops the router's patches), so the nets that earlier
 # rounds changed carry no wire load.
-load_backend $stage_in($step) spef:$flow_dir/10_route.spef
-set sides [expr {$step eq "setup" ? {max min} : {min}}]
-set clocks [expr {$step eq "shift" ? {scan_clk} : {clk_mem clk_d2 clk_d4}}]
+load_backend $stage_in($step) spef:$flow_dir/$stage_spef($step).spef
+set sides [expr {$kind eq "setup" ? {max min} : {min}}]
+set clocks [expr {$kind eq "shift" ? {scan_clk} : {clk_mem clk_d2 clk_d4}}]
 set failing 0
 foreach clock $clocks {
   foreach side $sides {
@@ -164,7 +179,8 @@ foreach net [$block getNets] {
 # sinks come within 5 ps of the window's upper bound, the buffers on their
 # clock path are swapped to a faster master, one at a time, the best first,
 # as long as no sink behind the buffer falls within 5 ps of the lower bound.
-# The nets stay as they are, so the routed SPEF still times them. In full_4
+# The faster masters are wider, so legalization moves them and their nets are
+# routed again; the touch-up rounds time the new wires. In full_4
 # the g_lane[1] recon gates lay at 362.7 to 394.2 ps against 390 behind
 # delaybuf_2_clk_mem, and BUFx12f on that buffer and on
 # clkbuf_leaf_5_clk_mem_root took 14 ps off. Insertion is measured as the
@@ -398,7 +414,7 @@ if {$step eq "setup"} {
 # so that only new and resized cells move.
 remove_fillers
 repair_design -slew_margin 10 -cap_margin 10
-if {$step eq "setup"} {
+if {$kind eq "setup"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 }
 repair_timing -hold -hold_margin 5

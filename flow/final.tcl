@@ -11,7 +11,7 @@ set report $flow_dir/reports
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 if {$step eq "views"} {
-  load_backend 11_eco none
+  load_backend 12_touch none
   global_connect
   save_stage final
   write_def $flow_dir/final.def

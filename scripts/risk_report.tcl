@@ -308,7 +308,7 @@ if {$corner eq "SS"} {
     }
 
     # Overflow report of the router
-    set overflow_reports {11_eco_congestion.rpt 9_groute_congestion.rpt}
+    set overflow_reports {12_touch_congestion.rpt 11_eco_congestion.rpt 9_groute_congestion.rpt}
     if {[string match 9_groute* [file tail $database]]} {
       set overflow_reports {9_groute_congestion.rpt}
     }
