@@ -67,11 +67,12 @@ $(FLOW_BUILD)/11_3_eco_shift.odb: $(call signature,eco) $(FLOW_BUILD)/11_2_eco_h
 # without an access point (DRT-1231), with that pin's net routed too; each
 # attempt keeps its log (11_4_eco_route.log, then _2 to _5). full_4 and
 # full_4b each stopped on the same two pins and converged in the third.
-# $(call eco_route,step,log stem,file of unaccessed pins)
+# $(call eco_route,step,log stem,file of unaccessed pins,file it starts from)
 ECO_ROUTE_ATTEMPTS = 5
 define eco_route
 	@mkdir -p $(FLOW_BUILD)/logs
 	@rm -f $(FLOW_BUILD)/$(3)
+	@$(if $(4),cat $(FLOW_BUILD)/$(4) > $(FLOW_BUILD)/$(3) 2> /dev/null || true,true)
 	@cd $(FLOW_BUILD) && for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	  log=$(FLOW_BUILD)/logs/$(2)$$([ $$attempt = 1 ] || echo _$$attempt).log; \
 	  echo "ECO route, attempt $$attempt: $$log"; \
@@ -90,7 +91,9 @@ $(FLOW_BUILD)/11_eco.odb: $(call signature,eco) $(FLOW_BUILD)/11_3_eco_shift.odb
 
 # Touch-up rounds on the routed ECO's own SPEF, and a route of what they
 # change. Each round and the route pass the database on unchanged when
-# nothing fails.
+# nothing fails. The touch-up route starts with the nets of the pins that
+# stopped the ECO route routed as well, since every ECO route of this layout
+# stopped on the same two.
 $(FLOW_BUILD)/11_eco.spef: $(call signature,extract) $(FLOW_BUILD)/11_eco.odb
 	$(call run_backend,extract.tcl,11_eco_extract,EXTRACT_STAGE=11_eco)
 
@@ -105,7 +108,7 @@ $(FLOW_BUILD)/12_3_touch_shift.odb: $(call signature,eco) $(FLOW_BUILD)/12_2_tou
 	  FLOW_SDC=$(STAGES_ROOT)/constraints/cumbia_ofmt_shift.sdc)
 
 $(FLOW_BUILD)/12_touch.odb: $(call signature,eco) $(FLOW_BUILD)/12_3_touch_shift.odb
-	$(call eco_route,touch_route,12_4_touch_route,12_touch_unaccessed.txt)
+	$(call eco_route,touch_route,12_4_touch_route,12_touch_unaccessed.txt,11_eco_unaccessed.txt)
 
 # Final views
 $(FLOW_BUILD)/final.odb: $(call signature,final) $(FLOW_BUILD)/12_touch.odb

@@ -88,7 +88,7 @@ if {$kind eq "route"} {
   foreach net [unaccessed_nets $flow_dir/$stage_unaccessed($step)] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      puts "ECO route: [$net getName] routed again (DRT-1231 on an earlier attempt)"
+      puts "ECO route: [$net getName] routed again (its pin stopped an earlier route with DRT-1231)"
       incr stripped
     }
   }
