@@ -5,10 +5,10 @@ cumbia_ofmt,core_area_um2,39366
 cumbia_ofmt,die_area_um2,41134.3
 cumbia_ofmt,excepted_endpoints,945
 cumbia_ofmt,exceptions,9
-cumbia_ofmt,hold_slack_ns,0.002466
+cumbia_ofmt,hold_slack_ns,-0.000309
 cumbia_ofmt,multicycles,1
 cumbia_ofmt,period_ns,0.938
-cumbia_ofmt,setup_slack_ns,0.007277
+cumbia_ofmt,setup_slack_ns,0.037059
 cumbia_ofmt,synth_cells,73473
 cumbia_ofmt,timed_endpoints,95961
 cumbia_ofmt,wire_length_um,595918
