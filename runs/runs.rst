@@ -335,3 +335,14 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      -
      - 12 of 12 runs pass on the RTL, 11 of 12 fail with the pointer stuck; mutants 28 of 30 and 19 of 20, unchanged
      - mutants_3.rst
+   * - full_5
+     - efd6619
+     - make signoff in a fresh clone from an empty build folder (flow dca353f, repository 0051860): ECO with the clock
+       step, leaf split and slew split, final views, whole sign-off run and own checks: SIGNOFF FAIL, 24 checks passing
+     - +37.1
+     - 0
+     - -0.3 (FF, one scan link in both modes)
+     - 0
+     - 0; DRC and LVS pass
+     - 82,412 cells, 12,590 um2, 54.80% utilization
+     - full_5.rst
