@@ -5,48 +5,48 @@ reference frames over a 256-bit AXI4 read port, decodes them in seven parallel l
 pixels, 10 or 8 bits, to the display compositor on a 256-bit AXI4-Stream port. It is one flat block, `cumbia_ofmt`,
 in ASAP7, with clk_mem at 1066 MHz and clk_d2 and clk_d4 divided from it on the block.
 
-![Final layout](runs/full_4b.png)
+![Final layout](runs/full_5.png)
 
-The routed block (full_4b): fetch FIFO column west, header cache south-west, the row-buffer banks as two facing pairs
-in the middle with their registers in the channels, the chroma line buffer north-east, the M5 straps drawn.
+The routed block (full_5): fetch FIFO column west, header cache south-west, the row-buffer banks as two facing pairs
+in the middle with their registers in the channels, the chroma line buffer north-east, the M7 straps drawn.
 
 ## Targets and results
 
-Figures come from the runs named, each recorded under `runs/`. full_4 is `make signoff` from an empty build folder
-at flow commit 266fb7c on the RTL of efd6619 (the frozen RTL of 15aacf4 with the interface change of design review
-R2-1). full_4b is its ECO stage again, from full_4's routed database, with the ECO's clock step, at flow commit
-4d97f38, and everything after it, the whole `signoff run` included (runs/full_4.rst). Slack is at SS (0.63 V,
+Figures come from the runs named, each recorded under `runs/`. full_5 is `make signoff` in a fresh clone from an empty
+build folder, on the RTL of efd6619 (the frozen RTL of 15aacf4 with the interface change of design review R2-1) and
+the flow of dca353f, with the repository at 0051860 for its sign-off run (runs/full_5.rst). Slack is at SS (0.63 V,
 100 C) with 5% derates and the limits' uncertainty.
 
-| Target | Specification | Measured | Run | Flow commit |
+| Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Output rate | at least 7470 pixels per 1000 clk_d2 cycles | 7989 | full_4b (`bench`) | 4d97f38 |
+| Output rate | at least 7470 pixels per 1000 clk_d2 cycles | 7989 | full_5 (`bench`) | 0051860 |
 | Lanes | 7 to 10, nearest 50,000 cells | 7 (74,186 cells; 80,194 at 8; 93,801 at 10) | synth_lanes | 551fa66 |
-| Cells | about 50,000 | 73,281 synthesized, 82,406 in the final database | full_4b | 4d97f38 |
-| Outline | 1.5:1 at 52% starting utilization, die at most 41,135 um2 | 243.0 x 162.0 um core, 247.32 x 166.32 um die (41,134 um2), 54.8% final utilization | full_4b | 4d97f38 |
-| Floorplan and scan targets (`make check_floorplan`) | utilization, outline, keep-outs, pin sides, orientation, chains, layers | all items pass on the final database | full_4b | 4d97f38 |
-| SLVT share | at most 35% | 5.40% of 82,406 cells | full_4b | 4d97f38 |
-| Scan chains | 16, lengths within 10% | 16 chains of 1,164 to 1,165 flops, 1,357 shifts in simulation on the final database | full_4b (`make scan-shift`) | 4d97f38 |
-| Reset phase and div_phase | first clk_d2 and clk_d4 rises on one clk_mem edge, div_phase known and right, no unknown control output | pass in Icarus on the synthesized netlist | full_4b (`make reset-four-state`) | 4d97f38 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | mutants_2 (`make function`), mutants check passes in full_4b | c445fe9 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make function`, coverage check passes in full_4b | c445fe9 |
-| Insertion delay at SS, routed | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 315.0-375.5, clk_d2 427.6-450.8, clk_d4 426.7-431.7, none outside (derates off); full_4 without the ECO's clock step had 46 clk_mem sinks up to 394.9 | full_4b (`make clock-tree`) | 4d97f38 |
-| Skew, routed | 80 ps | 60.6 / 23.1 / 5.0 ps | full_4b (`make clock-tree`) | 4d97f38 |
-| Global routing | no overflow | 0 | full_4 | 266fb7c |
-| Detailed routing | no violation | 0 after seven passes in 51 min on 12 threads; the ECO route of the changed nets 0 after five passes in its third attempt | full_4, full_4b | 266fb7c, 4d97f38 |
-| Routed timing, sign-off extraction | 0 or better in both modes at SS, TT and FF | met everywhere: setup +7.3 ps (clk_mem, SS), hold +2.5 ps (FF), output hold +38.8 ps (shift, FF) | full_4b | 4d97f38 |
-| Slew and capacitance | Liberty limits; clock slew 60 ps at TT | 87 / 88 / 96 data pins over 0.32 ns at SS / TT / FF (worst 0.358 ns at SS), all on one 141-load net; 8 clock pins at 95.5 ps (TT); capacitance met | full_4b | 4d97f38 |
+| Cells | about 50,000 | 73,281 synthesized, 82,412 in the final database | full_5 | 0051860 |
+| Outline | 1.5:1 at 52% starting utilization, die at most 41,135 um2 | 243.0 x 162.0 um core, 247.32 x 166.32 um die (41,134 um2), 54.8% final utilization | full_5 | 0051860 |
+| Floorplan and scan targets (`make check_floorplan`) | utilization, outline, keep-outs, pin sides, orientation, chains, layers | all items pass on the final database | full_5 | 0051860 |
+| SLVT share | at most 35% | 5.40% of 82,412 cells | full_5 | 0051860 |
+| Scan chains | 16, lengths within 10% | 16 chains of 1,164 to 1,165 flops, 1,357 shifts in simulation on the final database | full_5 (`make scan-shift`) | 0051860 |
+| Reset phase and div_phase | first clk_d2 and clk_d4 rises on one clk_mem edge, div_phase known and right, no unknown control output | pass in Icarus on the synthesized netlist | full_5 (`make reset-four-state`) | 0051860 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the one survivor that changes outputs is caught by `make fairness` | full_5 (`mutants`), mutants_3 | 0051860 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | full_5 (`coverage`) | 0051860 |
+| Insertion delay at SS, routed | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 315.0-372.7, clk_d2 427.7-449.9, clk_d4 427.4-432.3, none outside (derates off) | full_5 (`make clock-tree`) | 0051860 |
+| Skew, routed | 80 ps | 57.7 / 22.3 / 4.9 ps | full_5 (`make clock-tree`) | 0051860 |
+| Global routing | no overflow | 0 | full_5 | 0051860 |
+| Detailed routing | no violation | 0 after seven passes in 51 min on 12 threads; the ECO route of the changed nets 0 after seven passes in its third attempt | full_5 | 0051860 |
+| Routed timing, sign-off extraction | 0 or better in both modes at SS, TT and FF | setup +37.1 ps (SS); hold -0.3 ps at FF on one scan link in both modes, +7.3 ps at TT, +21.1 ps at SS; output hold +38.2 ps (shift, FF) | full_5 | 0051860 |
+| Slew and capacitance | Liberty limits; clock slew 60 ps at TT | met: worst data pin 0.288 ns (SS), worst clock pin 49.1 ps (TT), capacitance met | full_5 | 0051860 |
 | Static IR drop | 2% per rail | VDD 1.11%, VSS 1.11% (7.0 mV) at 71.5 mW by our own check; sign-off's power and IR checks stop on the locked 0.0 mW macro additions | full_2 | b7ceab2 |
-| RTL match (`rtl`) | every register proved | 358 of 358 outputs, 18,820 of 18,859 registers and every macro input proved; the random runs for the other 39 differ in cycle 0 on legally merged port bits (tool row); `make formal-skid` proves the 39 never load | full_4b | 4d97f38 |
-| Liberty models against the block (`make check-model`) | every port within 1 ps or 1% of its slack | every port within the bound at SS and FF in func and shift mode; the faults check's clean copy passes too | full_4b | 4d97f38 |
-| Known risks (`make risk-report`) | figures for integration | row-buffer read into clk_d2: setup +347.2 ps (SS), hold +892.3 ps (FF), no hold buffer; crossbar +173.8 ps, bank area M2 at 81.2%, no overflow; configuration registers +567.7 ps, slew 108.3 ps; add and clamp +34.2 ps; bit-reader loop +7.3 ps | full_4b | 4d97f38 |
-| GDS, DRC, LVS | `signoff run` passes | routing, DRC and LVS pass | full_4b | 4d97f38 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails only on two pending rows that nothing fails under any longer (removed since), record on the moved slack figures (recorded since); rtl, power, ir, clocks and electrical open | full_4b | 4d97f38 |
+| RTL match (`rtl`) | every register proved | 358 of 358 outputs, 18,820 of 18,859 registers and every macro input proved; the random runs for the other 39 differ in cycle 0 on legally merged port bits (tool row); `make formal-skid` proves the 39 never load | full_5 | 0051860 |
+| Liberty models against the block (`make check-model`) | every port within 1 ps or 1% of its slack | every port within the bound at SS and FF in func and shift mode (full_4b); full_5's SS func model passes inside the faults check | full_4b, full_5 | 4d97f38, 0051860 |
+| Known risks (`make risk-report`) | figures for integration | row-buffer read into clk_d2: setup +347.0 ps (SS), hold +892.3 ps (FF), no hold buffer; crossbar +165.9 ps, bank area M2 at 81.1%, no overflow; configuration registers +567.1 ps, slew 110.0 ps; add and clamp +37.1 ps; bit-reader loop +69.1 ps | full_5 | 0051860 |
+| GDS, DRC, LVS | `signoff run` passes | routing, DRC and LVS pass | full_5 | 0051860 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on the 0.3 ps hold miss, electrical and clocks only on their slew pending rows (removed since), record on the moved setup figure (recorded since); rtl, power and ir open | full_5 | 0051860 |
 
 ## Status
 
-Signed off: nothing. full_4b's whole `signoff run` (both modes at SS, TT and FF) passes 24 checks, and setup and hold
-are met in both modes at every corner. What remains is listed in `signoff/pending` with its figure.
+Signed off: nothing, and release 1.0 has not been made. full_5's whole `signoff run` (both modes at SS, TT and FF)
+passes 24 checks. One hold path misses by 0.3 ps at FF, and the power, IR and RTL rows are 'tool:' rows.
+What remains is listed in `signoff/pending` with its figure.
 
 Closed:
 - Every unit and macro is in at full size, with LANES = 7 set from the synthesis count. The RTL is frozen at commit
@@ -54,56 +54,52 @@ Closed:
   review R2-1 (efd6619), names its reason. The block is about 82,000 cells, and the specification says what makes up
   the difference from 50,000.
 - The testbench's twelve runs pass, with coverage and mutants passing too, and the workload meets its rate. Bench,
-  coverage and mutants run in CI, as does the skid register proof.
-- `make signoff` runs from an empty build folder through synthesis, floorplan, grid, placement, tree, global and
-  detailed route, the ECO rounds, the route of the changed nets, the final views, the whole sign-off run and our own
-  checks without a hand step (full_4, whose sign-off run was stopped to make room for full_4b, and full_4b from the
-  ECO stage on). On this machine synthesis to GDS takes about 2 h 30 min.
-- The ECO route keeps every net's guides and routes only the changed nets (runs/eco_route_probe.rst). It converged in
-  five passes in full_4 and full_4b, after the stage's retry had routed the nets of two pins that stopped the router
-  with DRT-1231.
-- Setup and hold are met in both modes at SS, TT and FF with sign-off's extraction (full_4b).
-- The clock trees lie inside their windows on the final database at SS, after the ECO's clock step swapped three
-  buffers on the paths of a late branch (runs/full_4.rst). `make clock-tree` also writes the integration reports per
-  domain, corner and mode.
+  coverage, mutants, the banks' fairness check and the skid register proof run in CI.
+- `make signoff` runs from an empty build folder in a fresh clone through synthesis, floorplan, grid, placement,
+  tree, global and detailed route, the ECO rounds, the route of the changed nets, the final views, the whole sign-off
+  run and our own checks without a hand step (full_5, about 3 h 20 min on this machine). Up to global route it
+  repeats full_4 byte for byte.
+- Data slew and clock slew are met at every corner (full_5), after the ECO's setup round split the 140-load net of
+  g_lane[0]'s bit-reader offset into groups of 32 and gave the far sinks of two clock leaves a buffer of their own.
+- Setup is met in both modes at every corner (+37.1 ps at SS), and hold at SS and TT.
+- The clock trees lie inside their windows on the final database at SS (full_5). `make clock-tree` also writes the
+  integration reports per domain, corner and mode.
 - The grid is sized from the measured power and reaches the row ends beside every macro (runs/grid_1.rst); our own
   static drop is 1.11% on both rails (full_2).
 - Routing, DRC, LVS, grid, placement, macros, equivalence, structure, crossings, constraint checks, gatesim (24 of
-  24), faults (5 of 5), the views' rebuilt check and the goals pass (full_4b).
-- Scan shift (16 chains, 1,357 shifts), four-state reset, design figures, floorplan and the known-risk report pass on
-  full_4b's final database.
+  24), faults (7 of 7, every own check with a bad input), the views' rebuilt check and the goals pass (full_5).
+- Scan shift, four-state reset, clock tree, design figures, floorplan and the known-risk report pass on full_5's
+  final database.
 
 Open:
-- Data slew: 87 to 96 pins over 0.32 ns, all loads of one 141-pin net that carries g_lane[0]'s bit-reader offset[3]
-  to its shifter. The ECO's setup round put a buffer in front of all 140 loads rather than splitting them, and timed
-  the new net with no wire load, so the repair looked done. The same loop sets the worst setup path (+7.3 ps). The
-  setup round now splits such a net into groups of at most 32 loads; that has been tried on the round alone, not yet
-  routed.
-- Clock slew: 8 clock pins at 95.5 ps (TT) on one g_lane[6] payload-buffer leaf whose four far registers lie 18 um
-  from its driver. The tree step's estimate kept the leaf under its limit. The ECO's clock step now gives such sinks
-  a buffer of their own; that has been tried on the round alone, not yet routed.
+- Hold at FF: -0.3 ps in func and shift mode on one scan link, g_lane[5] word_data[78] to g_lane[6] word_data[71]. The
+  ECO's clock step widened two buffers on its launch clock, the ECO route rerouted their nets, and the later rounds
+  had timed the old wires (+11.7 ps). Touch-up rounds after the ECO route now repair hold on the routed ECO's own
+  SPEF (ee57df7); on full_5's routed ECO they inserted 35 hold buffers. Their route and a sign-off of the result
+  have not been run.
 - Power and IR in sign-off: signoff 1.6d stops with "fakeram_256x64 must be a macro of the layout, with a power above
   zero" on the locked macro additions of 0.0 mW, so both rows are 'tool:' rows and `scripts/power_table.tcl` with
-  `scripts/ir_placed.tcl` stand in. Tried again in full_4b's whole run, with the same message.
+  `scripts/ir_placed.tcl` stand in. Tried again in the whole runs of full_4b and full_5, with the same message.
 - RTL match: a 'tool:' row. The proof covers every output and macro input and all but 39 registers; the check's
   random runs, which stand in for those 39, start the two RTL registers of each legally merged port bit pair at
   different values and report differences in cycle 0 only (runs/synth_apart_2.rst). `make formal-skid` proves that
   the 39 registers (the read address slice's skid register) are never loaded (runs/formal_skid_1.rst).
 - The ECO route stops with DRT-1231 on two untouched scan pins in every run of this layout; a pin-access run of our
-  own finds access points on both, and the cause is not known. The stage's retry costs 15 to 30 minutes a pin.
-- full_4b reused full_4's database up to the detailed route, so no single `make signoff` from an empty folder has yet
-  run the ECO's clock step. The release run is still to come.
+  own finds access points on both, and the cause is not known. The stage's retry costs 12 to 30 minutes a pin. The
+  touch-up route starts with those two pins' nets routed as well.
 - The block is about 82,000 cells against the planned 50,000; the specification gives the parts of the difference.
-- Mutant survivors that the bench does not catch (runs/mutants_2.rst): a barrier request on bank 3 and the formatter's
-  idle flag are argued equivalent, and `make mutant-survivors` finds every block output unchanged in all twelve runs.
-  The bank-1 arbiter's fairness pointer changes only the output timing, which no specification bounds.
+- Mutant survivors of sign-off's draw (runs/mutants_2.rst, runs/mutants_3.rst): a barrier request on bank 3 and the
+  formatter's idle flag are argued equivalent, and `make mutant-survivors` finds every block output unchanged in all
+  twelve runs. The bank-1 arbiter's stuck fairness pointer changes only the output timing; `make fairness` and the
+  sign-off fault arbiter_pointer_stuck catch it, but the check reads the arbiters inside the block and so cannot join
+  sign-off's bench, where the mutant still survives.
 
 The block is one flat level, so the timing of `signoff run` is the flat timing and no script of our own is needed
 for it. Figures above come from the runs and commits that the table names. This README is at the commit that last
 changes it.
 
-`bash .ci/run` passed all eleven steps in a fresh clone at 68fc3d2 (24 minutes). The later commits change the ECO
-stage, the committed views, the pending list, records and documents, none of which CI runs.
+`bash .ci/run` passed all twelve steps in a fresh clone at d553d6a (25 minutes, run with JOBS=3 beside a flow run).
+The later commits change the ECO and final stages, pending rows, records, views and documents, none of which CI runs.
 
 ## Using the repository
 
@@ -116,7 +112,7 @@ The specification is in `doc/`: `specification.rst` (units, rates, clocking, flo
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | The testbench, coverage and mutants through `signoff` |
 | `make detail_place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitch and detailed placement, each saving a database in `build/flow/` |
-| `make cts`, `make route`, `make eco`, `make final` | Clock trees with setup and hold repair, global and detailed route, the ECO rounds on the routed database, then the final database, GDS, netlist, SPEF, late and early Liberty at SS and FF in both modes, abstract LEF and the SDC of each mode |
+| `make cts`, `make route`, `make eco`, `make final` | Clock trees with setup and hold repair, global and detailed route, the ECO rounds on the routed database with the route of what they change and the touch-up rounds after it, then the final database, GDS, netlist, SPEF, late and early Liberty at SS and FF in both modes, abstract LEF and the SDC of each mode |
 | `make views` | The hand-off views from the final database into `build/flow/views/`: GDS, netlist, SPEF at SS and FF (built only), abstract LEF, late and early Liberty at SS and FF in both modes and the SDC of each mode (also copied to `views/` and committed) |
 | `make signoff` | Everything above from a clean checkout, then `signoff run` in full and the project's own checks on the final database |
 | `make checks` | The project's own checks: scan shift, four-state reset, clock tree (with the integration reports at SS and FF), design figures, known-risk report |
