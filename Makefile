@@ -8,7 +8,7 @@ export FLOW_HOME
 
 FLOW_BUILD := $(CURDIR)/build/flow
 
-.PHONY: all cases model-test lint bench function fairness mutant-survivors early check ci signoff clean
+.PHONY: all cases model-test lint bench function fairness frame-timing mutant-survivors early check ci signoff clean
 
 all: detail_place
 
@@ -46,6 +46,10 @@ function:
 # The twelve runs again with the banks' fairness check, which reads the write arbiters inside the block.
 fairness:
 	scripts/bank_fairness.sh
+
+# Rewrites tests/timing/frames.txt, the bench's table of frame timing, from the RTL.
+frame-timing:
+	scripts/frame_timing.sh
 
 # Survivors of the mutants check that are argued equivalent: each is simulated in every run and
 # its block outputs compared with the RTL's on every clk_mem edge.

@@ -60,7 +60,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/timing"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -36,6 +36,7 @@ module axi_memory (
   logic [2:0]  next_prot = '0;
   realtime     switch_time = 0;
   logic [17:0] window = '0;                         // address bits 39:22
+  logic [31:0] draw_state = 32'h5EED_0001;
 
   // STORAGE
   logic [255:0] mem [WORDS];
@@ -74,6 +75,14 @@ module axi_memory (
     if (errors <= 10) begin
       $display("BENCH FAIL axi_memory at %0t: %s", $realtime, message);
     end
+  endfunction
+
+  // DRAWS
+  function automatic logic [31:0] draw(inout logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
   endfunction
 
   function automatic void clear();
@@ -149,10 +158,10 @@ module axi_memory (
     rlast = (beat_index == burst_beats[0] - 1);
     if (address[39:22] != window) begin
       rresp = 2'd3;
-      rdata = {8{$urandom()}};
+      rdata = {8{draw(draw_state)}};
     end else if (slave_error[index]) begin
       rresp = 2'd2;
-      rdata = {8{$urandom()}};
+      rdata = {8{draw(draw_state)}};
     end else begin
       rresp = 2'd0;
       rdata = mem[index];
@@ -215,7 +224,7 @@ module axi_memory (
 
       // READ DATA
       if (!(rvalid && !(seen_rvalid && seen_rready))) begin
-        if (burst_addr.size() > 0 && burst_due[0] <= cycle && $urandom_range(99) >= r_gap_pct) begin
+        if (burst_addr.size() > 0 && burst_due[0] <= cycle && draw(draw_state) % 100 >= r_gap_pct) begin
           present_beat();
         end else begin
           rvalid = 1'b0;
@@ -224,7 +233,7 @@ module axi_memory (
       end
 
       // ADDRESS READY
-      arready = !hold_arready && burst_addr.size() < max_bursts && $urandom_range(99) >= ar_gap_pct;
+      arready = !hold_arready && burst_addr.size() < max_bursts && draw(draw_state) % 100 >= ar_gap_pct;
     end
 
     seen_rst_n = rst_n;

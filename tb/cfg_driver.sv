@@ -24,6 +24,8 @@ module cfg_driver (
   bit  junk_header = 0;                              // fill the header bits that the block ignores
   int  ready_wait_limit = 0;                         // cycles a presented word may wait, 0 for no limit
   int  response_limit = 400;                         // cycles from an accepted read to its response
+  logic [31:0] draw_state = 32'h5EED_0003;
+  logic [31:0] header_state = 32'h5EED_0004;         // headers are drawn in the test's process
 
   // QUEUES
   logic [31:0] words [$];
@@ -55,9 +57,17 @@ module cfg_driver (
     end
   endfunction
 
+  // DRAWS
+  function automatic logic [31:0] draw(inout logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
   function automatic logic [31:0] header(bit write, logic [11:0] address);
     logic [31:0] word;
-    word = junk_header ? $urandom() : 32'd0;
+    word = junk_header ? draw(header_state) : 32'd0;
     word[31] = write;
     word[11:2] = address[11:2];
     return word;
@@ -173,16 +183,16 @@ module cfg_driver (
 
     // NEXT WORDS
     if (!(req_valid && !(seen_req_valid && seen_req_ready))) begin
-      if (words.size() > 0 && $urandom_range(99) >= req_gap_pct) begin
+      if (words.size() > 0 && draw(draw_state) % 100 >= req_gap_pct) begin
         req_valid = 1'b1;
         req_data = words[0];
       end else begin
         req_valid = 1'b0;
-        req_data = $urandom();
+        req_data = draw(draw_state);
       end
     end
     // Never ready in reset, so no response is taken before the reset has acted on the port.
-    rsp_ready = rst_n && !hold_responses && $urandom_range(99) < rsp_ready_pct;
+    rsp_ready = rst_n && !hold_responses && draw(draw_state) % 100 < rsp_ready_pct;
 
     seen_rst_n = rst_n;
     seen_req_valid = req_valid;

@@ -34,6 +34,7 @@ module cumbia_ofmt_tb;
   logic rst_n = 1'b0;
   logic clk_d2 = 1'b0;                               // own divided clocks, from div_phase
   logic clk_d4 = 1'b0;
+  longint run_cycle = -1;                            // clk_mem edges since the first release of rst_n
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -43,6 +44,10 @@ module cumbia_ofmt_tb;
   end
 
   always #5.0 scan_clk = ~scan_clk;
+
+  always @(posedge clk_mem) begin
+    if (run_cycle >= 0 || rst_n) run_cycle++;
+  end
 
   // DUT
   logic [39:0]  m_axi_araddr;
@@ -133,7 +138,8 @@ module cumbia_ofmt_tb;
     .tuser   (m_axis_tuser),
     .tlast   (m_axis_tlast),
     .tvalid  (m_axis_tvalid),
-    .tready  (m_axis_tready)
+    .tready  (m_axis_tready),
+    .run_cycle (run_cycle)
   );
 
   cfg_driver u_cfg (
@@ -234,19 +240,6 @@ module cumbia_ofmt_tb;
     prev_rst_n = rst_n;
   end
 
-  // OWN DIVIDED CLOCKS
-  // The bench divides its own clk_mem as a neighbour of the block does. div_phase is read a
-  // quarter period after each edge, so the counter never depends on the order of events at the
-  // edge, where a netlist's clock trees are still settling.
-  logic [1:0] phase_seen = 2'd0;                   // div_phase after the last clk_mem edge
-  logic [1:0] phase = 2'd0;
-
-  always @(posedge clk_mem) begin
-    phase = phase_seen + 2'd1;
-    clk_d2 = !phase[0];
-    clk_d4 = !phase[1];
-  end
-
   // DIVIDER MODEL
   // The block's phase counter, rebuilt from rst_n. The block's pin register has no known value
   // before rst_n is first sampled, so the model takes its phase from the first change of the
@@ -259,6 +252,21 @@ module cumbia_ofmt_tb;
   logic [1:0] model_phase = 2'd0;
   bit         model_known = 0;
   bit         model_stopped = 0;                   // the last edge was one of the four at phase 3
+
+  // OWN DIVIDED CLOCKS
+  // The bench divides its own clk_mem as a neighbour of the block does. div_phase is read a
+  // quarter period after each edge, so the counter never depends on the order of events at the
+  // edge, where a netlist's clock trees are still settling. Until the model knows the block's
+  // phase, the counter runs on its own from zero, because div_phase before the first release
+  // follows the state that the block starts in, which gate-level runs vary.
+  logic [1:0] phase_seen = 2'd0;                   // div_phase after the last clk_mem edge
+  logic [1:0] phase = 2'd0;
+
+  always @(posedge clk_mem) begin
+    phase = model_known ? phase_seen + 2'd1 : phase + 2'd1;
+    clk_d2 = !phase[0];
+    clk_d4 = !phase[1];
+  end
 
   // PHASE AND CLOCK CHECKS
   // Own and block clocks have the same edges where the own counter equals the model on two
@@ -750,6 +758,19 @@ module cumbia_ofmt_tb;
     u_stream.ready_off = off;
     u_stream.stall_every = stall_every;
   endtask
+
+  // The models draw from generators of their own, seeded here, in place of $urandom. The
+  // simulator's seed, which gate-level runs change, then moves no stimulus.
+  function automatic logic [31:0] draw_seed(int seed, int stream);
+    return (32'(seed) * 32'h9E37_79B9 + 32'(stream) * 32'h85EB_CA6B) | 32'h1;
+  endfunction
+
+  function automatic void seed_draws(int seed);
+    u_memory.draw_state = draw_seed(seed, 1);
+    u_stream.draw_state = draw_seed(seed, 2);
+    u_cfg.draw_state = draw_seed(seed, 3);
+    u_cfg.header_state = draw_seed(seed, 4);
+  endfunction
 
   // TEST: SUSTAINED WORKLOAD
   task automatic test_workload(string name);
@@ -1398,6 +1419,100 @@ module cumbia_ofmt_tb;
     check_frame_count(1);
   endtask
 
+  // FRAME TIMING
+  // The first and last beat of every frame, and the end of the run, must fall on the clk_mem cycles
+  // (counted from the first release of rst_n) that the frozen RTL gave. The check is exact because
+  // the RTL's timing is part of the release and every netlist is cycle-equivalent to it. The table
+  // is written by scripts/frame_timing.sh, which runs the bench with +frame_timing=record.
+  string timing_table = "tests/timing/frames.txt";
+  string run_key = "";
+
+  task automatic check_frame_timing();
+    int fd;
+    int number;
+    string line;
+    string word;
+    string key;
+    bit found;
+    bit in_run;
+    bit have_end;
+    longint first;
+    longint last;
+    longint value;
+    longint table_end;
+    int errors_before;
+    longint firsts [$];
+    longint lasts [$];
+
+    if ($test$plusargs("frame_timing=record")) begin
+      $display("FRAME_TIMING run %s", run_key);
+      foreach (u_stream.first_beat_cycles[i]) begin
+        $display("FRAME_TIMING frame %0d %0d %0d", i + 1, u_stream.first_beat_cycles[i], u_stream.last_beat_cycles[i]);
+      end
+      $display("FRAME_TIMING end %0d", run_cycle);
+      $display("frame timing recorded, not checked");
+      return;
+    end
+
+    // rows of this run
+    errors_before = bench_errors;
+    fd = $fopen(timing_table, "r");
+    if (fd == 0) begin
+      fail({"frame timing: cannot open ", timing_table});
+      return;
+    end
+    found = 0;
+    in_run = 0;
+    have_end = 0;
+    while ($fgets(line, fd) != 0) begin
+      if ($sscanf(line, "%s", word) != 1 || word.substr(0, 0) == "#") continue;
+      if (word == "run" && $sscanf(line, "%s %s", word, key) == 2) begin
+        in_run = key == run_key;
+        if (in_run) found = 1;
+      end else if (word == "frame" && $sscanf(line, "%s %d %d %d", word, number, first, last) == 4) begin
+        if (in_run) begin
+          if (number != firsts.size() + 1) begin
+            fail($sformatf("frame timing: frame %0d of run %s out of order in %s", number, run_key, timing_table));
+          end
+          firsts.push_back(first);
+          lasts.push_back(last);
+        end
+      end else if (word == "end" && $sscanf(line, "%s %d", word, value) == 2) begin
+        if (in_run) begin
+          have_end = 1;
+          table_end = value;
+        end
+      end else begin
+        fail({"frame timing: unread line in ", timing_table, ": ", line});
+      end
+    end
+    $fclose(fd);
+    if (!found) begin
+      fail($sformatf("frame timing: no rows of run %s in %s", run_key, timing_table));
+      return;
+    end
+
+    // frames and run end against the table
+    for (int i = 0; i < firsts.size() || i < u_stream.first_beat_cycles.size(); i++) begin
+      if (i >= firsts.size()) begin
+        fail($sformatf("frame timing: frame %0d has no row in %s", i + 1, timing_table));
+      end else if (i >= u_stream.first_beat_cycles.size()) begin
+        fail($sformatf("frame timing: frame %0d of the table never finished", i + 1));
+      end else if (u_stream.first_beat_cycles[i] != firsts[i] || u_stream.last_beat_cycles[i] != lasts[i]) begin
+        fail($sformatf("frame timing: frame %0d ran from cycle %0d to %0d, the RTL's from %0d to %0d", i + 1,
+                       u_stream.first_beat_cycles[i], u_stream.last_beat_cycles[i], firsts[i], lasts[i]));
+      end
+    end
+    if (!have_end) begin
+      fail($sformatf("frame timing: no end row of run %s in %s", run_key, timing_table));
+    end else if (run_cycle != table_end) begin
+      fail($sformatf("frame timing: the run ended on cycle %0d, the RTL's on %0d", run_cycle, table_end));
+    end
+    if (bench_errors == errors_before) begin
+      $display("frame timing: %0d frames and the end on the cycles of %s", firsts.size(), timing_table);
+    end
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1407,7 +1522,9 @@ module cumbia_ofmt_tb;
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("test=%s", test)) test = "workload";
     void'($value$plusargs("casedir=%s", case_dir));
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_draws(seed);
     set_memory(40, 0, 0);
     names = "";
     name = "";
@@ -1458,6 +1575,9 @@ module cumbia_ofmt_tb;
     void'($value$plusargs("case=%s", name));
     void'($value$plusargs("cases=%s", names));
     apply_plusargs();
+    run_key = {"test=", test};
+    if (names != "") run_key = {run_key, ",cases=", names};
+    if (name != "") run_key = {run_key, ",case=", name};
     $display("test %s, cases %s %s, read latency %0d, period %0.3f ns", test, names, name, u_memory.latency,
              period_ns);
 
@@ -1491,6 +1611,7 @@ module cumbia_ofmt_tb;
              phase_checks, phase_stops, stream_changes, cfg_changes);
     if (phase_checks == 0 || phase_stops == 0) fail("div_phase was never checked against the divider model");
     if (stream_changes == 0 || cfg_changes == 0) fail("no output change was seen on an own divided clock edge");
+    if (total_errors() == 0) check_frame_timing();
     finish_run();
   end
 

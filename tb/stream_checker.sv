@@ -5,7 +5,8 @@ module stream_checker (
   input  logic [1:0]   tuser,
   input  logic         tlast,
   input  logic         tvalid,
-  output logic         tready
+  output logic         tready,
+  input  longint       run_cycle                     // clk_mem edges since the first release of rst_n
 );
 
   timeunit 1ns;
@@ -20,6 +21,7 @@ module stream_checker (
   int  stall_every = 0;                              // pattern mode: a long stall every N cycles
   int  stall_length = 40;
   bit  hold_low = 0;
+  logic [31:0] draw_state = 32'h5EED_0002;
 
   // EXPECTED BEATS
   logic [258:0] expected [$];                        // {tuser[1], tuser[0], tlast, tdata}
@@ -37,6 +39,9 @@ module stream_checker (
   longint frame_first_cycle = -1;
   longint frame_last_cycle = -1;
   realtime frame_end_time = 0;
+  longint frame_first_run_cycle = -1;
+  longint first_beat_cycles [$];                     // run_cycle of each finished frame's first and last beat
+  longint last_beat_cycles [$];
 
   // ABORT DRAIN
   bit draining = 0;
@@ -58,6 +63,14 @@ module stream_checker (
     if (errors <= 10) begin
       $display("BENCH FAIL stream at %0t: %s", $realtime, message);
     end
+  endfunction
+
+  // DRAWS
+  function automatic logic [31:0] draw(inout logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
   endfunction
 
   function automatic void add_frame(logic [258:0] beats [$]);
@@ -120,7 +133,10 @@ module stream_checker (
                      frames_done));
     end else begin
       want = expected.pop_front();
-      if (beats_in_frame == 0) frame_first_cycle = cycle;
+      if (beats_in_frame == 0) begin
+        frame_first_cycle = cycle;
+        frame_first_run_cycle = run_cycle;
+      end
       if (draining) begin
         drain_beats++;
         if (seen_tlast) drain_lines++;
@@ -139,6 +155,8 @@ module stream_checker (
         frames_done++;
         frame_last_cycle = cycle;
         frame_end_time = $realtime;
+        first_beat_cycles.push_back(frame_first_run_cycle);
+        last_beat_cycles.push_back(run_cycle);
       end
     end
 
@@ -153,7 +171,7 @@ module stream_checker (
   function automatic logic next_ready();
     if (hold_low) return 1'b0;
     case (ready_mode)
-      1: return $urandom_range(99) < ready_pct;
+      1: return draw(draw_state) % 100 < ready_pct;
       2: begin
         pattern_count++;
         if (stall_every > 0 && (pattern_count % stall_every) < stall_length) return 1'b0;
