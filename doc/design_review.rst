@@ -16,7 +16,8 @@ arguments. Every run compares each stream beat, with its TLAST and TUSER, agains
 model. In every run the testbench's memory fails a burst that is misaligned, longer than 16 beats or crosses 4 KB, an
 address withdrawn or changed before arready, and rready low with a burst outstanding. The stream checker fails tvalid
 dropped without a handshake and data changed in a stall. The ports must be quiet in reset, and div_phase must follow
-the bench's model of the divider on every clk_mem edge.
+the bench's model of the divider on every clk_mem edge. The first and last beat of every frame and the end of the run
+must fall on the clk_mem cycles of the frozen RTL, which ``make frame-timing`` writes into a table.
 
 .. list-table::
    :header-rows: 1

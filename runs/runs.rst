@@ -346,3 +346,15 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0; DRC and LVS pass
      - 82,412 cells, 12,590 um2, 54.80% utilization
      - full_5.rst
+   * - mutants_4
+     - efd6619
+     - Bench check of each frame's first and last beat and the run's end against the RTL's cycles; make function,
+       and gatesim on the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass on the RTL and on the synthesized netlist from four starts; mutants 29 of 30 and 19 of 20,
+       survivors 1 and 95
+     - mutants_4.rst

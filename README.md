@@ -27,7 +27,7 @@ the flow of dca353f, with the repository at 0051860 for its sign-off run (runs/f
 | SLVT share | at most 35% | 5.40% of 82,412 cells | full_5 | 0051860 |
 | Scan chains | 16, lengths within 10% | 16 chains of 1,164 to 1,165 flops, 1,357 shifts in simulation on the final database | full_5 (`make scan-shift`) | 0051860 |
 | Reset phase and div_phase | first clk_d2 and clk_d4 rises on one clk_mem edge, div_phase known and right, no unknown control output | pass in Icarus on the synthesized netlist | full_5 (`make reset-four-state`) | 0051860 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the one survivor that changes outputs is caught by `make fairness` | full_5 (`mutants`), mutants_3 | 0051860 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 1 and 95, both argued equivalent | mutants_4 (`make function`) | 9663100 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | full_5 (`coverage`) | 0051860 |
 | Insertion delay at SS, routed | every sink in 310-390 ps (clk_mem), 380-460 ps (clk_d2, clk_d4) | clk_mem 315.0-372.7, clk_d2 427.7-449.9, clk_d4 427.4-432.3, none outside (derates off) | full_5 (`make clock-tree`) | 0051860 |
 | Skew, routed | 80 ps | 57.7 / 22.3 / 4.9 ps | full_5 (`make clock-tree`) | 0051860 |
@@ -53,8 +53,10 @@ Closed:
   15aacf4 (see the specification, section Flow), and the one change since, the exported divider phase of design
   review R2-1 (efd6619), names its reason. The block is about 82,000 cells, and the specification says what makes up
   the difference from 50,000.
-- The testbench's twelve runs pass, with coverage and mutants passing too, and the workload meets its rate. Bench,
-  coverage, mutants, the banks' fairness check and the skid register proof run in CI.
+- The testbench's twelve runs pass, with coverage and mutants passing too, and the workload meets its rate. Every run
+  also checks the cycles of each frame's first and last beat and of its end against a table written from the RTL
+  (mutants_4), and passes on the synthesized netlist from all four of gatesim's starts. Bench, coverage, mutants, the
+  banks' fairness check and the skid register proof run in CI.
 - `make signoff` runs from an empty build folder in a fresh clone through synthesis, floorplan, grid, placement,
   tree, global and detailed route, the ECO rounds, the route of the changed nets, the final views, the whole sign-off
   run and our own checks without a hand step (full_5, about 3 h 20 min on this machine). Up to global route it
@@ -88,18 +90,20 @@ Open:
   own finds access points on both, and the cause is not known. The stage's retry costs 12 to 30 minutes a pin. The
   touch-up route starts with those two pins' nets routed as well.
 - The block is about 82,000 cells against the planned 50,000; the specification gives the parts of the difference.
-- Mutant survivors of sign-off's draw (runs/mutants_2.rst, runs/mutants_3.rst): a barrier request on bank 3 and the
+- Mutant survivors of sign-off's draw (runs/mutants_2.rst, runs/mutants_4.rst): a barrier request on bank 3 and the
   formatter's idle flag are argued equivalent, and `make mutant-survivors` finds every block output unchanged in all
-  twelve runs. The bank-1 arbiter's stuck fairness pointer changes only the output timing; `make fairness` and the
-  sign-off fault arbiter_pointer_stuck catch it, but the check reads the arbiters inside the block and so cannot join
-  sign-off's bench, where the mutant still survives.
+  twelve runs. The bank-1 arbiter's stuck fairness pointer, which changes only the output timing, is now caught in
+  sign-off's bench by the frame timing check (the workload frame's last beat 30 clk_mem cycles late, 7970 against
+  7989 pixels per 1000 clk_d2 cycles), as well as by `make fairness`.
 
 The block is one flat level, so the timing of `signoff run` is the flat timing and no script of our own is needed
 for it. Figures above come from the runs and commits that the table names. This README is at the commit that last
 changes it.
 
 `bash .ci/run` passed all twelve steps in a fresh clone at d553d6a (25 minutes, run with JOBS=3 beside a flow run).
-The later commits change the ECO and final stages, pending rows, records, views and documents, none of which CI runs.
+The later commits up to 8c20f29 change the ECO and final stages, pending rows, records, views and documents, none of
+which CI runs. The bench change of 9663100 has not been through `.ci/run`, but its steps `make function` and
+`make fairness` pass on their own (mutants_4).
 
 ## Using the repository
 
@@ -121,6 +125,7 @@ The specification is in `doc/`: `specification.rst` (units, rates, clocking, flo
 | `make risk-report RISK_SPEF_SS=... RISK_SPEF_FF=...` | Figures of the known risks on the final database (row buffer read into clk_d2, crossbar and bank area congestion, configuration registers, add and clamp, bit reader loop) into `build/checks/risk_report/`, failing when a figure cannot be found |
 | `make formal-skid` | SymbiYosys proof on the RTL that the read address slice never loads its skid register (under a second) |
 | `make fairness` | The twelve bench runs with a check of the banks' round-robin write arbitration, which reads the arbiters inside the block and so stays out of sign-off's bench (about a minute) |
+| `make frame-timing` | Rewrites `tests/timing/frames.txt`, the cycles of each frame's first and last beat and of each run's end, from the bench on the committed RTL |
 | `make mutant-survivors` | The mutants argued equivalent, simulated beside the RTL in every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 
