@@ -1,4 +1,4 @@
-# Written by make views from design commit dca353fbef858b35c0c153334bdfba615164391c
+# Written by make views from design commit 0b16f39c3e7d3a49886f723128467415b624c389
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
