@@ -13,7 +13,7 @@ fail() {
 
 [ -f "$database" ] || fail "no database $database"
 mkdir -p "$out_dir"
-rm -f "$out_dir"/{chains.txt,chains.txt.tmp,netlist.v,cells.v,scan_shift.vvp,trace.log,compile.log,simulation.log}
+rm -f "$out_dir"/{chains.txt,chains.txt.tmp,chain_list.txt,chain_list.txt.tmp,netlist.v,cells.v,scan_shift.vvp,trace.log,compile.log,simulation.log}
 
 # NETLIST AND CHAINS
 SCAN_DB=$database SCAN_OUT=$out_dir timeout "$time_limit" \
@@ -22,6 +22,7 @@ SCAN_DB=$database SCAN_OUT=$out_dir timeout "$time_limit" \
 grep -E '^(SCAN|FIGURE|PASS|FAIL)' "$out_dir/trace.log"
 grep -q '^SCAN structure traced' "$out_dir/trace.log" || fail "chain trace did not finish"
 [ -s "$out_dir/chains.txt" ] || fail "no chain table"
+[ -s "$out_dir/chain_list.txt" ] || fail "no chain list"
 
 # SIMULATION
 "$root/scripts/cell_models.sh" "$out_dir/cells.v"

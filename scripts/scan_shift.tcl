@@ -82,6 +82,19 @@ proc output_net {inst} {
 
 # TRACE
 set table [open $out_dir/chains.txt.tmp w]
+
+# Chain list for the tester: every element in shift order, with the number of
+# inversions from scan_in to its scan input taken modulo 2.
+set chain_list [open $out_dir/chain_list.txt.tmp w]
+set origin [file tail $database]
+set commit_file [file join [file dirname $database] views design_commit]
+if {[file exists $commit_file]} {
+  set commit_channel [open $commit_file]
+  append origin " of design commit [string trim [read $commit_channel]]"
+  close $commit_channel
+}
+puts $chain_list "# Written by make scan-shift (scripts/scan_shift.tcl) from $origin"
+puts $chain_list "# chain position kind instance inverted"
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
@@ -122,6 +135,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } else {
       incr lockups
     }
+    puts $chain_list "$chain [expr {$length + $lockups}] [expr {$kind eq "flop" ? "flop" : "lockup"}] $name [expr {$inversions % 2}]"
     lassign [output_net $object] net output_inverts
     incr inversions $output_inverts
     if {$net eq "NULL"} {
@@ -140,6 +154,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths $length
 }
 close $table
+close $chain_list
 
 # COVERAGE
 set scan_flops 0
@@ -190,4 +205,5 @@ if {$failures > 0} {
   exit 1
 }
 file rename -force $out_dir/chains.txt.tmp $out_dir/chains.txt
+file rename -force $out_dir/chain_list.txt.tmp $out_dir/chain_list.txt
 puts "SCAN structure traced"
