@@ -358,3 +358,15 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 12 of 12 runs pass on the RTL and on the synthesized netlist from four starts; mutants 29 of 30 and 19 of 20,
        survivors 1 and 95
      - mutants_4.rst
+   * - full_6
+     - efd6619
+     - make signoff in a fresh clone from an empty build folder (flow 0b16f39, repository 83997f7): the ECO, the
+       touch-up rounds on the routed ECO and their route, final views, whole sign-off run and own checks: SIGNOFF OPEN,
+       28 checks passing, rtl, power and ir on their 'tool:' rows
+     - +37.1
+     - 0
+     - +5.0 (FF func), +4.9 (FF shift)
+     - 0
+     - 0; DRC and LVS pass
+     - 82,447 cells, 12,593 um2, 54.81% utilization
+     - full_6.rst
