@@ -301,7 +301,7 @@ timed on scan_clk. Every port must agree within 1 ps or 1% of its slack.
 
 On full_2 every port agrees to 0.0 ps at SS and FF in both modes (run record, Liberty models from the block's own
 timing on full_2), and on full_4b every port is within the bound at SS and FF in both modes (runs/full_4.rst). The
-models of full_6 (release 1.0) were checked only at SS in func mode, inside sign-off's faults check, where they pass. The check's flat sessions of the block take about 6 minutes each on 3 threads and are kept while
+models of full_6 (release 1.0) pass at SS and FF in both modes (runs/full_6.rst). The check's flat sessions of the block take about 6 minutes each on 3 threads and are kept while
 their inputs are older.
 
 

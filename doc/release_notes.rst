@@ -57,6 +57,8 @@ From full_6 at SS (0.63 V, 100 C) with 5% derates unless stated:
 * Power 71.5 mW on the workload at SS with the locked macro additions, static drop 1.06% on each rail by our own
   check.
 * Routing, DRC and LVS pass.
+* The Liberty models give back the block's own slack at every port within 1 ps or 1% at SS and FF in both modes
+  (``make check-model``).
 
 Open in 1.0
 ~~~~~~~~~~~
@@ -68,8 +70,6 @@ Open in 1.0
   port bits that synthesis legally merged. ``make formal-skid`` proves the 39 are never loaded.
 * The ECO route stops with DRT-1231 on two untouched scan pins in every run of this layout, and converges in its
   third attempt. The cause is not known.
-* The FF and shift-mode Liberty models of full_6 have been checked against the block only as described in the
-  integration notes, Timing models.
 * The block is about 82,000 cells against the planned 50,000 (specification, Units and pipeline).
 
 Any change to the design after 1.0 comes as a new release.

@@ -107,6 +107,16 @@ database at that table's power, the locked additions added) gives::
 ir-final joined ``make signoff``'s own checks in 034befc, after this run. On full_6 it was run by hand with the same
 command (``make ir-placed`` with the final database and sign-off's table), in 3 min 38 s.
 
+Liberty models
+--------------
+
+``make check-model`` (NUM_CORES=3) ran on full_6's build after the run, beside the release run, in 22 minutes::
+
+    MODEL PASS at SS in func mode: every port within 1.0 ps or 1.0% of its slack
+    MODEL PASS at SS in shift mode: every port within 1.0 ps or 1.0% of its slack
+    MODEL PASS at FF in func mode: every port within 1.0 ps or 1.0% of its slack
+    MODEL PASS at FF in shift mode: every port within 1.0 ps or 1.0% of its slack
+
 Own checks on the final database
 --------------------------------
 
@@ -184,6 +194,4 @@ with placement and the detailed route, which slowed those stages a little.
 Not run or not checked
 ----------------------
 
-* check-model ran only inside the faults check, at SS in func mode, where the clean copy passed and the changed arc
-  failed. The FF and shift-mode models of full_6 were not checked against the block.
 * The ECO route's DRT-1231 stops have the same unknown cause as in every earlier run.

@@ -47,7 +47,7 @@ runs/full_6.rst). Slack is at SS (0.63 V, 100 C) with 5% derates and the limits'
 | Slew and capacitance | Liberty limits; clock slew 60 ps at TT | met: worst data pin 0.288 ns (SS), worst clock pin 49.1 ps (TT), capacitance met | full_6 | 83997f7 |
 | Static IR drop | 2% per rail | VDD 1.06%, VSS 1.06% (6.7 mV) at 71.5 mW by our own check (`make ir-final`); sign-off's power and IR checks stop on the locked 0.0 mW macro additions | full_6 | 83997f7 |
 | RTL match (`rtl`) | every register proved | 358 of 358 outputs, 18,820 of 18,859 registers and every macro input proved; the random runs for the other 39 differ in cycle 0 on legally merged port bits (tool row); `make formal-skid` proves the 39 never load | full_6 | 83997f7 |
-| Liberty models against the block (`make check-model`) | every port within 1 ps or 1% of its slack | every port within the bound at SS and FF in func and shift mode (full_4b); full_6's SS func model passes inside the faults check | full_4b, full_6 | 4d97f38, 83997f7 |
+| Liberty models against the block (`make check-model`) | every port within 1 ps or 1% of its slack | every port within the bound at SS and FF in func and shift mode | full_6 | 034befc |
 | Known risks (`make risk-report`) | figures for integration | row-buffer read into clk_d2: setup +346.8 ps (SS), hold +892.4 ps (FF), no hold buffer; crossbar +165.9 ps, bank area M2 at 81.1%, no overflow; configuration registers +567.1 ps, slew 110.0 ps; add and clamp +37.1 ps; bit-reader loop +69.1 ps | full_6 | 83997f7 |
 | GDS, DRC, LVS | `signoff run` passes | routing, DRC and LVS pass | full_6 | 83997f7 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, none fails; rtl, power and ir open on their 'tool:' rows | full_6 | 83997f7 |
@@ -82,7 +82,7 @@ Closed:
   24), faults (7 of 7, every own check with a bad input), the views' rebuilt check, the goals and the record pass
   (full_6).
 - Scan shift, four-state reset, clock tree, design figures, floorplan and the known-risk report pass on full_6's
-  final database.
+  final database, and `make check-model` passes on its eight Liberty models.
 
 Open:
 - Power and IR in sign-off: signoff 1.6d stops with "fakeram_256x64 must be a macro of the layout, with a power above
@@ -97,8 +97,6 @@ Open:
   own finds access points on both, and the cause is not known. The stage's retry costs 12 to 36 minutes a pin. The
   touch-up route starts with those two pins' nets routed as well and did not stop in full_6.
 - The block is about 82,000 cells against the planned 50,000; the specification gives the parts of the difference.
-- Liberty models: full_6's FF and shift-mode models have not been through `make check-model`; its SS func model
-  passes inside the faults check, and every model of full_4b passed.
 - Mutant survivors of sign-off's draw (runs/mutants_2.rst, runs/mutants_4.rst): a barrier request on bank 3 and the
   formatter's idle flag are argued equivalent, and `make mutant-survivors` finds every block output unchanged in all
   twelve runs. The bank-1 arbiter's stuck fairness pointer, which changes only the output timing, is caught in
