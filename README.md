@@ -12,8 +12,9 @@ in the middle with their registers in the channels, the chroma line buffer north
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 0b16f39 (the frozen RTL of 15aacf4 with the interface change of design review
-R2-1 in efd6619, and the flow of 0b16f39), as built and judged by full_6 at repository commit 83997f7. It is not
+Release 1.0 (tag v1.0) is the design of commit 0b16f39 (the frozen RTL of 15aacf4 with the interface change of
+design review R2-1 in efd6619, and the flow of 0b16f39), as built and judged by full_6 at repository commit 83997f7.
+It is not
 signed off. The whole `signoff run` of full_6 gives SIGNOFF OPEN: 28 checks pass, and rtl, power and ir stay open on
 their 'tool:' rows in `signoff/pending`. `signoff run signoff/cumbia_ofmt.toml --release` on full_6's build at
 034befc gives SIGNOFF FAIL: the same 28 checks pass, and rtl, power and ir fail, because the release bars take no
@@ -108,7 +109,8 @@ changes it.
 
 `bash .ci/run` passed all twelve steps in a fresh clone at 83997f7 (26 minutes, run with JOBS=3 beside a flow run).
 The later commits change the views, records, pending rows, documents and the own checks of `make signoff`, none of
-which CI runs.
+which CI runs, and the chain list that CI's scan shift step now writes. That step passes on full_6's detailed
+placement with the new script, outside CI.
 
 ## Using the repository
 
