@@ -14,9 +14,8 @@ in the middle with their registers in the channels, the chroma line buffer north
 
 Release 1.0 (tag v1.0) is the design of commit 0b16f39 (the frozen RTL of 15aacf4 with the interface change of
 design review R2-1 in efd6619, and the flow of 0b16f39), as built and judged by full_6 at repository commit 83997f7.
-It is not
-signed off. The whole `signoff run` of full_6 gives SIGNOFF OPEN: 28 checks pass, and rtl, power and ir stay open on
-their 'tool:' rows in `signoff/pending`. `signoff run signoff/cumbia_ofmt.toml --release` on full_6's build at
+It is not signed off. The whole `signoff run` of full_6 gives SIGNOFF OPEN: 28 checks pass, and rtl, power and ir
+stay open on their 'tool:' rows in `signoff/pending`. `signoff run signoff/cumbia_ofmt.toml --release` on full_6's build at
 034befc gives SIGNOFF FAIL: the same 28 checks pass, and rtl, power and ir fail, because the release bars take no
 pending row. The release notes are in `doc/release_notes.rst`, and the committed views in `views/` are full_6's.
 `make signoff` from a clean checkout builds every view (GDS, netlist and SPEF into `build/flow/views/`), and
