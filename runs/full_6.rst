@@ -26,8 +26,8 @@ The rounds read the routed ECO's own SPEF (11_eco.spef) and found the one hold m
     ECO touch_shift at FF: 0 failing endpoints, 0 slew and 0 capacitance violations
     ECO route: 71 nets to route (2 after DRT-1231), 83288 nets keep their wires and guides
 
-The touch-up route converged in its first attempt (273, 175, 173, 2, 0), with no DRT-1231. The hold repair works to
-its margin, so it buffered 35 paths, not only the failing one.
+The touch-up route converged in its first attempt (273, 175, 173, 2, 0), with no DRT-1231. The hold round repairs to a
+margin of 5 ps, so it buffered 35 paths, not only the failing one, and the final hold at FF is +5.0 ps.
 
 Sign-off
 --------
