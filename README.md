@@ -106,10 +106,8 @@ The block is one flat level, so the timing of `signoff run` is the flat timing a
 for it. Figures above come from the runs and commits that the table names. This README is at the commit that last
 changes it.
 
-`bash .ci/run` passed all twelve steps in a fresh clone at 83997f7 (26 minutes, run with JOBS=3 beside a flow run).
-The later commits change the views, records, pending rows, documents and the own checks of `make signoff`, none of
-which CI runs, and the chain list that CI's scan shift step now writes. That step passes on full_6's detailed
-placement with the new script, outside CI.
+`bash .ci/run` passed all twelve steps in a fresh clone at c28f1a3, the v1.0 commit (22 minutes, JOBS=4, empty
+HOME), and before that at 83997f7. The commits after c28f1a3 change records only.
 
 ## Using the repository
 
