@@ -43,29 +43,34 @@ module front_end #(
   import ofmt_pkg::*;
 
   // READ ADDRESS PORT
+  // A register slice without a skid register: a new address enters only while the port
+  // register is empty, so ar_ready needs no registered ready of its own and abort_drain leaves
+  // at most the one address already on the bus. The address is held from arvalid to arready,
+  // as the AXI read channel requires. One address every two cycles is far above the one burst
+  // per tile that the walk needs.
   logic        ar_valid;
   logic        ar_ready;
-  logic        slice_ready;
   logic [34:0] ar_addr;
   logic [3:0]  ar_len;
   logic [34:0] port_addr;
   logic [3:0]  port_len;
 
-  skid_buffer #(.WIDTH(39)) u_address_slice (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (ar_valid && ar_ready),
-    .in_ready  (slice_ready),
-    .in_data   ({ar_addr, ar_len}),
-    .out_valid (m_axi_arvalid),
-    .out_ready (m_axi_arready),
-    .out_data  ({port_addr, port_len})
-  );
+  assign ar_ready = !m_axi_arvalid;
 
-  // A new address enters only while the port register is empty, so the skid register stays
-  // unused and abort_drain leaves at most the one address already on the bus. One address every
-  // two cycles is far above the one burst per tile that the walk needs.
-  assign ar_ready = slice_ready && !m_axi_arvalid;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_arvalid <= 1'b0;
+    end else if (!m_axi_arvalid || m_axi_arready) begin
+      m_axi_arvalid <= ar_valid && ar_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!m_axi_arvalid || m_axi_arready) begin
+      port_addr <= ar_addr;
+      port_len <= ar_len;
+    end
+  end
 
   assign m_axi_araddr = {port_addr, 5'd0};
   assign m_axi_arlen = {4'd0, port_len};

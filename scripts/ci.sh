@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The README's test command: function, the fairness check, the formal proof, flow through placement, early sign-off and the floorplan checks.
+# The README's test command: function, the fairness check, the formal address-hold proof, flow through placement, early sign-off and the floorplan checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,7 +27,7 @@ step cases make cases-check
 step lint make lint
 step function make function
 step fairness make fairness
-step formal make formal-skid
+step formal make formal-address
 step place make detail_place
 step early make early
 step floorplan make check_floorplan

@@ -12,15 +12,14 @@ top_layer = "M7"
 corner = "SS"
 
 # The requirements count 4.0 mW per 256x128, 2.5 mW per 256x64 or 64x256 and 1.5 mW per 64x64.
-# Sign-off adds macro_mw to each macro's own Liberty power. With its clocks running, that
-# Liberty gives about 3.0 mW for a 256x128 or 256x64 on clk_mem, 1.6 mW for the 64x256 on
-# clk_d2 and 5.9 mW for a 64x64 with both clocks, so the additions below bring every macro to
-# at least the requirements' figure and add nothing where the Liberty already exceeds it.
+# Sign-off adds macro_mw to each instance's own Liberty power, and takes only additions above
+# zero. With its clocks running, that Liberty gives about 3.0 mW for a 256x128 or 256x64 on
+# clk_mem, 1.6 mW for the 64x256 on clk_d2 and 5.9 mW for a 64x64 with both clocks. The
+# additions below bring the 256x128s and the 64x256 to at least the requirements' figure. The
+# 256x64 and the 64x64s have none, since their Liberty power already exceeds it.
 [power.macro_mw]
 fakeram_256x128 = 1.0
-fakeram_256x64 = 0.0
 fakeram7_64x256 = 1.0
-fakeregfile_64x64 = 0.0
 
 [[timing.clock]]
 name = ["clk_mem"]

@@ -1,5 +1,5 @@
-// Front end with checks that its read address slice never loads the skid register.
-module skid_unused (
+// Front end with checks that its read address port holds an address from arvalid to arready.
+module address_hold (
   input  logic                    clk,
   input  logic                    rst,
   input  ofmt_pkg::frame_params_t params,
@@ -78,31 +78,38 @@ module skid_unused (
     if (!started) assume (rst);
   end
 
-  // SKID REGISTER
-  logic        skid_load;
-  logic [38:0] skid_data_last;
-
-  assign skid_load = u_front_end.u_address_slice.in_valid && u_front_end.u_address_slice.in_ready
-                  && u_front_end.u_address_slice.out_valid && !u_front_end.u_address_slice.out_ready;
+  // ADDRESS HELD UNTIL ACCEPTED
+  // An address that waits for arready at a clock edge without rst is on the port, unchanged,
+  // after that edge, whatever abort_drain does. rst is free from the second edge on, so the
+  // proof covers datapath resets in any cycle; in the cycle after one, the port may be empty.
+  logic        waited = 1'b0;
+  logic [39:0] waited_addr;
+  logic [7:0]  waited_len;
 
   always_ff @(posedge clk) begin
-    skid_data_last <= u_front_end.u_address_slice.skid_data;
+    waited      <= m_axi_arvalid && !m_axi_arready && !rst;
+    waited_addr <= m_axi_araddr;
+    waited_len  <= m_axi_arlen;
   end
 
   always_comb begin
-    if (started) begin
-      skid_never_loads: assert (!skid_load);
+    if (compared && waited) begin
+      arvalid_held: assert (m_axi_arvalid);
+      araddr_held:  assert (m_axi_araddr == waited_addr);
+      arlen_held:   assert (m_axi_arlen == waited_len);
     end
-    if (compared) begin
-      skid_data_held: assert (u_front_end.u_address_slice.skid_data == skid_data_last);
+    if (started) begin
+      arsize_fixed:  assert (m_axi_arsize == 3'd5);
+      arburst_fixed: assert (m_axi_arburst == 2'd1);
     end
   end
 
   // REACHED STATES
   always_comb begin
-    if (started && !rst) begin
-      address_taken: cover (u_front_end.u_address_slice.in_valid);
-      address_waits: cover (u_front_end.ar_valid && m_axi_arvalid && !m_axi_arready);
+    if (compared && !rst) begin
+      address_waits:       cover (waited && m_axi_arvalid && !m_axi_arready);
+      address_waits_abort: cover (waited && m_axi_arvalid && abort_drain);
+      address_accepted:    cover (waited && m_axi_arvalid && m_axi_arready);
     end
   end
 

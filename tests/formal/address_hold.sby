@@ -13,14 +13,13 @@ timeout 600
 smtbmc yices
 
 [script]
-read_slang --top skid_unused --blackboxed-module tile_fetcher --blackboxed-module header_cache --blackboxed-module fetch_fifo --blackboxed-module distributor ofmt_pkg.sv skid_buffer.sv tile_fetcher.sv header_cache.sv sram_256x64.sv fakeram_256x64.v fetch_fifo.sv regfile_64x64.sv fakeregfile_64x64.v distributor.sv front_end.sv skid_unused.sv
+read_slang --top address_hold --blackboxed-module tile_fetcher --blackboxed-module header_cache --blackboxed-module fetch_fifo --blackboxed-module distributor ofmt_pkg.sv tile_fetcher.sv header_cache.sv sram_256x64.sv fakeram_256x64.v fetch_fifo.sv regfile_64x64.sv fakeregfile_64x64.v distributor.sv front_end.sv address_hold.sv
 # hierarchy -smtcheck refuses black boxes, so their cells are deleted and their outputs left free
 delete t:tile_fetcher t:header_cache t:fetch_fifo t:distributor
-prep -top skid_unused
+prep -top address_hold
 
 [files]
 ../../rtl/ofmt_pkg.sv
-../../rtl/skid_buffer.sv
 ../../rtl/tile_fetcher.sv
 ../../rtl/header_cache.sv
 ../../rtl/sram_256x64.sv
@@ -30,4 +29,4 @@ prep -top skid_unused
 ../../rtl/models/fakeregfile_64x64.v
 ../../rtl/distributor.sv
 front_end.sv ${FORMAL_FRONT_END}
-skid_unused.sv
+address_hold.sv
