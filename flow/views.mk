@@ -6,7 +6,7 @@ MODEL_OUT   ?= $(VIEWS_ROOT)/build/checks/model
 
 VIEWS_MODELS    = cumbia_ofmt_SS.lib cumbia_ofmt_SS_early.lib cumbia_ofmt_FF.lib cumbia_ofmt_FF_early.lib \
                   cumbia_ofmt_shift_SS.lib cumbia_ofmt_shift_SS_early.lib cumbia_ofmt_shift_FF.lib cumbia_ofmt_shift_FF_early.lib
-VIEWS_COMMITTED = cumbia_ofmt.lef $(VIEWS_MODELS) cumbia_ofmt_func.sdc cumbia_ofmt_shift.sdc
+VIEWS_COMMITTED = cumbia_ofmt.lef $(VIEWS_MODELS) cumbia_ofmt_func.sdc cumbia_ofmt_shift.sdc cumbia_ofmt_chains.txt
 VIEWS_LINKED    = cumbia_ofmt.gds cumbia_ofmt.v cumbia_ofmt_SS.spef cumbia_ofmt_FF.spef
 
 .PHONY: views check-model
@@ -16,14 +16,19 @@ $(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final_func.sdc $(FLOW_BUILD)/final.v $(FLO
 $(FLOW_BUILD)/final_FF.spef: $(FLOW_BUILD)/final_FF.lib ;
 
 # Design commit
-# The header names the last commit that changed rtl/, constraints/ or flow/,
-# so that a commit of documents or of the views themselves leaves the views
-# unchanged. The file is rewritten only when the name changes.
+# The header names the last commit that changed an input of a stage (the files
+# that the stage signatures read), so that a commit of documents, checks or of
+# the views themselves leaves the views unchanged. The file is rewritten only
+# when the name changes.
+DESIGN_INPUTS = $(patsubst $(VIEWS_ROOT)/%,%,$(filter $(VIEWS_ROOT)/%,$(sort \
+                  $(foreach stage,$(patsubst SIGNATURE_FILES_%,%,$(filter SIGNATURE_FILES_%,$(.VARIABLES))),$(SIGNATURE_FILES_$(stage))))))
+
 $(VIEWS_BUILD)/design_commit: FORCE
 	@mkdir -p $(VIEWS_BUILD)
-	@commit=$$(git -C $(VIEWS_ROOT) log -1 --format=%H -- rtl constraints flow); \
+	@test -n "$(DESIGN_INPUTS)" || { echo "views: no stage inputs found"; exit 1; }
+	@commit=$$(git -C $(VIEWS_ROOT) log -1 --format=%H -- $(DESIGN_INPUTS)); \
 	test -n "$$commit" || { echo "views: no commit of the design found"; exit 1; }; \
-	git -C $(VIEWS_ROOT) diff --quiet HEAD -- rtl constraints flow || commit="$$commit with local changes"; \
+	git -C $(VIEWS_ROOT) diff --quiet HEAD -- $(DESIGN_INPUTS) || commit="$$commit with local changes"; \
 	echo "$$commit" > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
@@ -39,8 +44,19 @@ $(VIEWS_BUILD)/cumbia_ofmt.lef: $(FLOW_BUILD)/final.lef $(VIEWS_BUILD)/design_co
 $(VIEWS_BUILD)/cumbia_ofmt_%.lib: $(FLOW_BUILD)/final_%.lib $(VIEWS_BUILD)/design_commit
 	$(call view_copy,/*, */)
 
-$(VIEWS_BUILD)/cumbia_ofmt_%.sdc: $(FLOW_BUILD)/final_%.sdc $(VIEWS_BUILD)/design_commit
-	$(call view_copy,#,)
+# write_sdc lists the macros' derates in no fixed order, so they are sorted.
+$(VIEWS_BUILD)/cumbia_ofmt_%.sdc: $(FLOW_BUILD)/final_%.sdc $(VIEWS_BUILD)/design_commit $(VIEWS_ROOT)/scripts/sdc_order.py
+	{ echo '# Written by make views from design commit '"$$(cat $(VIEWS_BUILD)/design_commit)"; \
+	  $(PYTHON) $(VIEWS_ROOT)/scripts/sdc_order.py $<; } > $@.tmp && mv -f $@.tmp $@
+
+# Scan chain list for the tester, from the chain trace of the scan-shift check
+$(VIEWS_BUILD)/cumbia_ofmt_chains.txt: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/design_commit $(VIEWS_ROOT)/scripts/scan_shift.tcl
+	@rm -rf $(VIEWS_BUILD)/chains && mkdir -p $(VIEWS_BUILD)/chains
+	SCAN_DB=$< SCAN_OUT=$(VIEWS_BUILD)/chains $(OPENROAD) -no_splash -exit $(VIEWS_ROOT)/scripts/scan_shift.tcl \
+	  > $(VIEWS_BUILD)/chains/trace.log 2>&1 || { tail -20 $(VIEWS_BUILD)/chains/trace.log; exit 1; }
+	@grep -q '^SCAN structure traced' $(VIEWS_BUILD)/chains/trace.log || { echo "views: chain trace did not finish"; exit 1; }
+	{ echo '# Written by make views from design commit '"$$(cat $(VIEWS_BUILD)/design_commit)"; \
+	  grep -v '^# Written by' $(VIEWS_BUILD)/chains/chain_list.txt; } > $@.tmp && mv -f $@.tmp $@
 
 # Built only
 $(VIEWS_BUILD)/cumbia_ofmt.gds: $(FLOW_BUILD)/final.gds

@@ -65,7 +65,8 @@ names = ["m_axi_rresp[0]"]
 reason = "OKAY and EXOKAY are both good data, so only rresp[1] tells an error (interface specification, AXI read port)"
 
 # HAND-OFF VIEWS
-# make views writes each with a header naming the design commit, in build/$flow/views and views/.
+# make views writes each with a header naming the design commit, in build/$flow/views and views/,
+# ahead of the sign-off run in make signoff.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/$flow/views/*.lef"
@@ -77,6 +78,10 @@ built = "build/$flow/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/$flow/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/cumbia_ofmt_chains.txt"
+built = "build/$flow/views/cumbia_ofmt_chains.txt"
 
 # FAULTS
 # One fault for each own check, planted in a built file.
