@@ -3,7 +3,8 @@ Cumbia-OFMT design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it and
 recomputing its budgets. Rows DR-1 to DR-12 are the faults that this review showed. The changes that followed were
-reviewed the same way, and rows R2-1 to R2-4 are the faults found then.
+reviewed the same way, and rows R2-1 to R2-4 are the faults found then. Row R3-1 is a fault that sign-off's rtl check
+showed after the RTL freeze.
 
 Each row names what covers it as built: a testbench run, one of our own checks (a make target and its script under
 ``scripts/``) or a run record under ``runs/``. Where a cover is still missing, the row says so.
@@ -232,3 +233,15 @@ Review table
        counts finished tiles, not word writes.
      - ``+test=cases +cases=errors,errors_8bit,errors_axi +decerr=depth_10to8``. errors holds both overrun kinds, and
        errors_axi puts SLVERR on the last beat of a raw tile. ``+test=backpressure`` runs errors_axi under stalls.
+   * - R3-1
+     - The read address port was a skid buffer, but the front end offers an address only while the port register is
+       empty, so the 39-bit skid register never loads. Synthesis leaves each of its flops holding its own value, the
+       rtl check finds no partner for them, and sign-off falls back to random runs, which differ in cycle 0 on port
+       bits that synthesis legally merged (runs/synth_apart_2.rst, runs/formal_skid_1.rst).
+     - Low
+     - Fixed in 250708d. The port is a plain register slice with the same ports and cycle timing and no skid
+       register.
+     - The rtl check on the synthesized netlist proves 18,779 of 18,779 registers with no random runs
+       (runs/address_slice_1.rst). The bench's memory fails an address withdrawn or changed before arready in every
+       run, ``+test=abort_address`` among them, and ``make formal-address`` proves m_axi_arvalid, m_axi_araddr and
+       m_axi_arlen held until arready. Both fail on a port register that loads on every edge.

@@ -9,8 +9,9 @@ registers. The reference model in ``model/`` follows it bit for bit.
 Ports
 -----
 
-Every port is registered inside the block. Valid/ready pairs have skid buffers, so ready does not depend
-combinationally on valid.
+Every port is registered inside the block. The stream and configuration handshakes have skid buffers, so ready
+does not depend combinationally on valid. The read address port is a register slice that offers a new address only
+while it is empty and holds m_axi_araddr, m_axi_arlen and m_axi_arvalid until m_axi_arready.
 
 .. list-table::
    :header-rows: 1

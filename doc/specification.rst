@@ -656,6 +656,10 @@ The RTL is frozen at commit 15aacf4. The first clock tree, repair and routing on
 closed after the tree and long paths, crossings and congestion were mended in the flow (runs/cts_2.rst). From here
 an RTL change needs a reason from a run report, a review row or a failing test, and its commit names that reason.
 
+One change followed the freeze (design review table, R3-1). The read address port in front_end was a skid buffer
+whose skid register never loaded, which left sign-off's rtl check 39 registers without a partner. Commit 250708d
+makes the port a plain register slice with the same ports and cycle timing (runs/address_slice_1.rst).
+
 
 Sign-off
 --------

@@ -370,3 +370,15 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0; DRC and LVS pass
      - 82,447 cells, 12,593 um2, 54.81% utilization
      - full_6.rst
+   * - address_slice_1
+     - 250708d
+     - Read address port as a plain register slice; rtl check on the synthesized netlist, make bench, and the
+       address-hold proof with a port register that loads on every edge
+     -
+     -
+     -
+     -
+     -
+     - rtl 6 of 6, 18,779 of 18,779 registers proved, no random runs; bench 16 of 16; the changed slice fails the
+       proof and 9 of 16 bench runs
+     - address_slice_1.rst

@@ -117,19 +117,19 @@ The specification is in `doc/`: `specification.rst` (units, rates, clocking, flo
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, case check, lint, the testbench with coverage and mutants, the banks' fairness check, the skid register proof, synthesis through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan checks |
+| `bash .ci/run` | The test command: model self-test, case check, lint, the testbench with coverage and mutants, the banks' fairness check, the read address proof, synthesis through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan checks |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | The testbench, coverage and mutants through `signoff` |
 | `make detail_place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitch and detailed placement, each saving a database in `build/flow/` |
 | `make cts`, `make route`, `make eco`, `make final` | Clock trees with setup and hold repair, global and detailed route, the ECO rounds on the routed database with the route of what they change and the touch-up rounds after it, then the final database, GDS, netlist, SPEF, late and early Liberty at SS and FF in both modes, abstract LEF and the SDC of each mode |
-| `make views` | The hand-off views from the final database into `build/flow/views/`: GDS, netlist, SPEF at SS and FF (built only), abstract LEF, late and early Liberty at SS and FF in both modes and the SDC of each mode (also copied to `views/` and committed) |
+| `make views` | The hand-off views from the final database into `build/flow/views/`: GDS, netlist, SPEF at SS and FF (built only), abstract LEF, late and early Liberty at SS and FF in both modes the SDC of each mode and the scan chain list (also copied to `views/` and committed) |
 | `make signoff` | Everything above from a clean checkout, then `signoff run` in full and the project's own checks on the final database |
 | `make checks` | The project's own checks: scan shift, four-state reset, clock tree (with the integration reports at SS and FF), design figures, known-risk report |
 | `make check-model` | The Liberty models against the block's flat timing, port by port, in both modes (run by hand, about 25 minutes with NUM_CORES=3) |
 | `make ir-placed IR_POWER=...` | Static drop of a placed database at a sign-off power table |
 | `make ir-final` | Static drop of the final database at the power of the last whole `signoff run` (part of `make signoff`) |
 | `make risk-report RISK_SPEF_SS=... RISK_SPEF_FF=...` | Figures of the known risks on the final database (row buffer read into clk_d2, crossbar and bank area congestion, configuration registers, add and clamp, bit reader loop) into `build/checks/risk_report/`, failing when a figure cannot be found |
-| `make formal-skid` | SymbiYosys proof on the RTL that the read address slice never loads its skid register (under a second) |
+| `make formal-address` | SymbiYosys proof on the RTL that the read address port holds m_axi_arvalid, m_axi_araddr and m_axi_arlen until m_axi_arready (under a second) |
 | `make fairness` | The twelve bench runs with a check of the banks' round-robin write arbitration, which reads the arbiters inside the block and so stays out of sign-off's bench (about a minute) |
 | `make frame-timing` | Rewrites `tests/timing/frames.txt`, the cycles of each frame's first and last beat and of each run's end, from the bench on the committed RTL |
 | `make mutant-survivors` | The mutants argued equivalent, simulated beside the RTL in every run |
