@@ -68,7 +68,7 @@ signoff:
 	$(MAKE) -j 4 final
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \
-	$(MAKE) -k checks check_floorplan ir-final SCAN_DB=$(FLOW_BUILD)/final.odb CLOCK_DB=$(FLOW_BUILD)/final.odb \
+	$(MAKE) -k checks check_floorplan SCAN_DB=$(FLOW_BUILD)/final.odb CLOCK_DB=$(FLOW_BUILD)/final.odb \
 	  CLOCK_SPEF_SS=$(FLOW_BUILD)/final_SS.spef CLOCK_SPEF_FF=$(FLOW_BUILD)/final_FF.spef \
 	  FIGURES_DB=$(FLOW_BUILD)/final.odb || status=1; \
 	exit $$status

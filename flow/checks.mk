@@ -22,7 +22,7 @@ RISK_SPEF_SS ?= $(CLOCK_SPEF_SS)
 RISK_SPEF_FF ?= $(CLOCK_SPEF_FF)
 RISK_CORES ?= 3
 
-.PHONY: checks scan-shift reset-four-state clock-tree design-figures ir-placed ir-final risk-report
+.PHONY: checks scan-shift reset-four-state clock-tree design-figures ir-placed ir-map risk-report
 
 checks: scan-shift reset-four-state clock-tree design-figures risk-report
 
@@ -71,12 +71,12 @@ ir-placed: $(IR_DB)
 	  $(OPENROAD) -no_splash -threads 4 -exit $(CHECKS_ROOT)/scripts/ir_placed.tcl > $(CHECKS_BUILD)/ir_placed.log 2>&1; \
 	  status=$$?; grep -E '^(IR|Error)' $(CHECKS_BUILD)/ir_placed.log; exit $$status
 
-# Static drop of the final database at the power that sign-off's power check
-# measured on its workload run. Stands in for sign-off's ir check, which stops
-# on the locked macro additions of 0.0 mW; needs a whole signoff run first.
-ir-final:
-	$(MAKE) --no-print-directory ir-placed IR_DB=$(FLOW_BUILD)/final.odb \
-	  IR_POWER=$(CHECKS_ROOT)/build/signoff/cumbia_ofmt/power/instances.tsv
+# Drop map of both rails from the node voltages of sign-off's ir check
+IR_MAP_DIR ?= $(CHECKS_ROOT)/build/signoff/cumbia_ofmt/ir
+ir-map:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 $(CHECKS_ROOT)/scripts/ir_picture.py $(IR_MAP_DIR)/VDD.voltage.csv $(IR_MAP_DIR)/VSS.voltage.csv \
+	  $(CHECKS_BUILD)/ir_map.png
 
 # $(call risk_corner,corner,SPEF or empty)
 define risk_corner

@@ -145,10 +145,10 @@ command = "scripts/bank_fairness.sh"
 says = "bank 1 granted lane"
 
 # The read address port register loads on every edge, so a waiting address changes before
-# arready. The formal proof reads the mutated copy of the front end.
+# arready.
 [[fault]]
 name = "address_slice_free"
-build = "python3 tests/faults/free_address_slice.py rtl/front_end.sv build/faults/front_end.sv"
-command = "make formal-address FORMAL_FRONT_END=build/faults/front_end.sv FORMAL_BUILD=build/faults/formal"
+build = "python3 tests/faults/free_address_slice.py rtl/front_end.sv"
+command = "make formal-address"
 says = "formal-address prove: FAIL"
 needs = ["rtl/front_end.sv"]
