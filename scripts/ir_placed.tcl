@@ -72,7 +72,10 @@ foreach inst [$block getInsts] {
   set power [lindex [dict get $watts $name] 1]
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
-    set power [expr {$power + 1e-3 * [dict get $macro_extra $master]}]
+    # A macro without an entry gets no addition, as in sign-off's power check.
+    if {[dict exists $macro_extra $master]} {
+      set power [expr {$power + 1e-3 * [dict get $macro_extra $master]}]
+    }
     set macro_total [expr {$macro_total + $power}]
     psm::set_inst_power $inst [sta::cmd_scene] $power
   } else {
