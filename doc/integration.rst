@@ -119,21 +119,21 @@ Known risks
 ~~~~~~~~~~~
 
 ``make risk-report`` writes the figures of the requirements' known risks on the sign-off database at SS and FF to
-build/checks/risk_report/. On full_6 (runs/full_6.rst):
+build/checks/risk_report/. On full_7 (runs/full_7.rst):
 
 =============================================== ============================================================
-Risk                                            full_6
+Risk                                            full_7
 =============================================== ============================================================
-Row-buffer read, clk_mem to clk_d2              setup +346.8 ps (SS), hold +892.4 ps (FF), no hold buffer
-Crossbar around the bank macros                 +165.9 ps into its registers, +525.5 ps on to the banks (SS)
-Bank area congestion at global route            M2 at 81.1%, no overflow
-Configuration registers to the lanes            +567.1 ps (SS), worst slew 110.0 ps
-Left-neighbour add and clamp                    +37.1 ps (SS)
-Bit-reader loop                                 +69.1 ps (SS)
+Row-buffer read, clk_mem to clk_d2              setup +360.3 ps (SS), hold +915.3 ps (FF), no hold buffer
+Crossbar around the bank macros                 +143.6 ps into its registers, +453.5 ps on to the banks (SS)
+Bank area congestion at global route            M2 at 80.1%, no overflow
+Configuration registers to the lanes            +565.6 ps (SS), worst slew 104.1 ps
+Left-neighbour add and clamp                    +28.2 ps (SS)
+Bit-reader loop                                 +37.6 ps (SS)
 =============================================== ============================================================
 
 The row-buffer read has no hold buffer because its hold multicycle moves the check back one clk_mem period. The
-add and clamp of g_lane[0] is the block's worst setup path.
+add and clamp of g_lane[6] is the block's worst setup path.
 
 Edges and pins
 --------------
@@ -166,24 +166,24 @@ shift     1           1         scan_clk (100 MHz) on every flop, divider includ
 
 scan_mode is static. It switches the block's clock muxes and must not change while the block runs. scan_en is also the
 test enable of every clock gate and must be held low in functional operation. The chains are stitched in the layout
-and their lengths lie within 10% of each other. In full_6 chains 0 to 12 hold 1,165 flops and chains 13 to 15 hold
-1,164, 18,637 flops in all. A shift takes 1,165 scan_clk cycles at 100 MHz.
+and their lengths lie within 10% of each other. In full_7 chains 0 to 4 hold 1,163 flops and chains 5 to 15 hold
+1,162, 18,597 flops in all. A shift takes 1,163 scan_clk cycles at 100 MHz.
 
 Four lockup latches (DLLx1) sit where a chain passes from one clock tree to the next. They are, in shift order:
 
 ======= ========== ================ =====================
 Chain   Position   Latch            Inverted at its input
 ======= ========== ================ =====================
-1       156        scan_lockup_0    yes
-1       474        scan_lockup_1    no
-2       331        scan_lockup_3    no
-2       646        scan_lockup_2    no
+1       158        scan_lockup_0    yes
+1       476        scan_lockup_1    no
+1       507        scan_lockup_3    no
+1       509        scan_lockup_2    yes
 ======= ========== ================ =====================
 
 The chain list views/cumbia_ofmt_chains.txt gives every element of every chain in shift order from scan_in, with
-whether an odd number of inversions lies between scan_in and its scan input. Chains 0 to 12 invert from scan_in to
-scan_out, chains 13 to 15 do not. ``make scan-shift`` writes it from the final database (in make signoff), and it
-is committed from full_6. It is not part of the rebuilt check, because that check runs before the own checks.
+whether an odd number of inversions lies between scan_in and its scan input. Chains 0 to 4 invert from scan_in to
+scan_out, chains 5 to 15 do not. ``make views`` writes it from the final database with the other views, ahead of the
+sign-off run, whose rebuilt check compares it with the committed copy. It is committed from full_7.
 
 The RTL has scan_out tied low, and chip-level RTL simulation sees no chain. Only the final netlist has them.
 
@@ -196,10 +196,10 @@ is also the top signal layer. The chip grid must connect to them on M7 or above.
 
 The block's static IR drop share is 2% of the supply per rail, 12.6 mV on VDD and 12.6 mV on VSS, counted from the
 block's M7 pins. The chip grid's drop down to those pins adds to it and must fit in what the chip budget leaves after
-the block's share. On the bench workload at SS the block draws about 71.5 mW (full_6, sign-off's power table with the
-locked macro additions): 26.4 mW of standard cells and 45.1 mW of macros, each macro counted at its Liberty power plus
-the locked addition, so that no macro counts less than the requirements' 4.0, 2.5, 2.5 and 1.5 mW. The drop at that
-power is 1.06% on each rail (``make ir-final``, runs/full_6.rst).
+the block's share. On the bench workload at SS the block draws 71.3 mW (full_7, sign-off's power check): 26.2 mW of
+standard cells and 45.1 mW of macros, each macro counted at its Liberty power plus the locked addition, so that no
+macro counts less than the requirements' 4.0, 2.5, 2.5 and 1.5 mW. Sign-off's static drop at that power is 4.01 mV
+(0.64%) on VDD and 3.99 mV (0.63%) on VSS (runs/full_7.rst).
 
 
 Views
@@ -226,7 +226,7 @@ SDC, func mode                cumbia_ofmt_func.sdc             yes       The blo
                                                                          applied them
 SDC, shift mode               cumbia_ofmt_shift.sdc            yes       The same for shift mode
 Scan chain list               cumbia_ofmt_chains.txt           yes       Every chain element in shift order, from
-                                                                         ``make scan-shift``
+                                                                         the chain trace of ``make scan-shift``
 GDS                           cumbia_ofmt.gds                  no        Final layout of the routed database
 Netlist                       cumbia_ofmt.v                    no        Final gate-level netlist with the scan chains,
                                                                          without fill, tap and decap cells
@@ -301,7 +301,8 @@ timed on scan_clk. Every port must agree within 1 ps or 1% of its slack.
 
 On full_2 every port agrees to 0.0 ps at SS and FF in both modes (run record, Liberty models from the block's own
 timing on full_2), and on full_4b every port is within the bound at SS and FF in both modes (runs/full_4.rst). The
-models of full_6 (release 1.0) pass at SS and FF in both modes (runs/full_6.rst). The check's flat sessions of the block take about 6 minutes each on 3 threads and are kept while
+models of full_6 (release 1.0) and of full_7 (release 1.1) pass at SS and FF in both modes (runs/full_6.rst,
+runs/full_7.rst). The check's flat sessions of the block take about 6 minutes each on 3 threads and are kept while
 their inputs are older.
 
 

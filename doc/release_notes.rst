@@ -1,6 +1,68 @@
 Cumbia-OFMT release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the first signed-off hand-off of ``cumbia_ofmt``. Its design is commit 250708d. It was built by
+full_7, ``make signoff`` in a fresh clone from an empty build folder (runs/full_7.rst). On that build, at repository
+commit a9333b7, both runs give::
+
+    SIGNOFF PASS cumbia_ofmt: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff run signoff/cumbia_ofmt.toml`` gives it, and so does ``signoff run signoff/cumbia_ofmt.toml --release``.
+signoff/pending is empty. Commits after a9333b7 up to the release commit change records and documents only.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+* RTL. The read address port of front_end is a plain register slice. The skid buffer it replaces had a 39-bit skid
+  register that never loaded, which left sign-off's rtl check without a partner for it and sent the check to random
+  runs that failed in cycle 0 on legally merged port bits. The ports and their cycle timing are unchanged, and the
+  bench's frame timing table still holds (design review table, R3-1; runs/address_slice_1.rst). The rtl check now
+  proves every register.
+* Locked limits. [power.macro_mw] no longer gives 0.0 mW for the 256x64 and the 64x64, which signoff refused, so
+  sign-off's power and ir checks now judge the block. ``make ir-final``, which stood in for them, is gone.
+* Checks. ``make formal-address`` proves that the read address port holds an address until arready, and replaces
+  the skid register proof. A fault entry plants a port register that loads on every edge, and both the proof and the
+  bench fail on it.
+* Views. The header names the last commit that changed a stage input. The library-cell derates of the written SDCs
+  are sorted, because write_sdc lists them in no fixed order. The scan chain list is written by ``make views`` and
+  checked by [[rebuilt]] with the other text views. A second build of the final stage gave all twelve text views
+  byte for byte.
+* Layout. The new synthesis places and routes differently: 81,899 cells, setup +28.2 ps at SS, hold +2.8 ps at FF in
+  both modes, clk_mem skew 71.0 ps at SS.
+
+Figures
+~~~~~~~
+
+From full_7 at SS (0.63 V, 100 C) with 5% derates unless stated:
+
+* Setup +28.2 ps (add and clamp of g_lane[6]). Hold +13.5 ps at SS, +10.1 ps at TT and +2.8 ps at FF in func mode,
+  and +2.8 ps at FF in shift mode.
+* Worst data slew 0.282 ns, worst clock slew 47.3 ps at TT, capacitance met.
+* Insertion at SS: clk_mem 311.3 to 382.2 ps (skew 71.0), clk_d2 403.8 to 430.5 ps (26.7), clk_d4 436.1 to
+  440.3 ps (4.1).
+* 81,899 cells, 54.94% utilization, SLVT 5.37%, die 246.51 x 165.78 um.
+* Workload 7989 pixels per 1000 clk_d2 cycles, coverage 99.8% of lines and 99.7% of branches, mutants 29 of 30.
+* Power 71.33 mW on the workload at SS (45.13 mW in macros), static drop 4.01 mV (0.64%) on VDD and 3.99 mV (0.63%)
+  on VSS, both from sign-off.
+* Routing, DRC and LVS pass.
+* The Liberty models give back the block's own slack at every port within 1 ps or 1% at SS and FF in both modes
+  (``make check-model``).
+
+The views that the chip team takes are those listed for release 1.0 below, now from full_7, with the scan chain list
+written by ``make views``.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* The ECO route stopped with DRT-1231 in four of its five attempts in full_7. The cause found is kept wires split on
+  a router worker edge on top of a pin (runs/full_7.rst). A remedy is counted but not run, and a run that meets more
+  stops than the retry allows fails at that stage.
+* Hold at FF has 2.8 ps of margin.
+* The block is about 82,000 cells against the planned 50,000 (specification, Units and pipeline).
+
 Release 1.0
 -----------
 

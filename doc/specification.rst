@@ -225,8 +225,8 @@ Insertion delay is counted at SS from the clk_mem pin to every flop and macro cl
 divided clocks. With a skew limit of 80 ps within a domain, every sink must lie within 40 ps of its domain's target,
 which gives the windows in the table. clk_d2 and clk_d4 sinks are 420 - 350 = 70 ps later than clk_mem sinks.
 ``make clock-tree`` measures the windows with ``scripts/clock_tree.tcl`` on the clock-tree database, with the OCV
-derates taken off. The windows are bars at SS, and FF is reported only. full_4b and full_6 meet them
-(runs/full_4.rst, runs/full_6.rst).
+derates taken off. The windows are bars at SS, and FF is reported only. full_4b, full_6 and full_7 meet them
+(runs/full_4.rst, runs/full_6.rst, runs/full_7.rst).
 
 Divider
 ~~~~~~~
@@ -601,10 +601,10 @@ resistances and per-instance power of the sign-off IR check, and fails above 2% 
 grid gives 3.67 mV (0.58%) on VDD and 3.61 mV (0.57%) on VSS, and on full_1's clock-tree database 7.91 mV (1.26%) and
 7.71 mV (1.22%), worst beside fetch FIFO slice 0 (runs/grid_1.rst). On the routed full_2, with the power of its own
 workload run (26.4 mW of cells, 45.1 mW of macros), it gives 6.99 mV (1.11%) on VDD and 7.00 mV (1.11%) on VSS, again
-at the top edge beside fetch FIFO slice 0 (runs/full_2.rst). Sign-off's own IR check did not run on full_2, because it
-stops on the locked macro additions of 0.0 mW. On the final database of full_6, at the power of sign-off's instance
-table (26.4 mW of cells, 45.1 mW of macros), ``make ir-final`` gives 6.66 mV (1.06%) on VDD and 6.69 mV (1.06%) on
-VSS, at the same place (runs/full_6.rst).
+at the top edge beside fetch FIFO slice 0 (runs/full_2.rst). Sign-off's own IR check judges the final database since
+full_7, at the power of its own workload run (71.33 mW, 45.13 mW of it in macros). It gives 4.01 mV (0.64%) on VDD and
+3.99 mV (0.63%) on VSS, worst at the clock buffer beside the north end of the fetch FIFO column, and ``make ir-placed``
+on the same database and power gives 4.02 and 3.99 mV (runs/full_7.rst).
 
 
 Flow

@@ -382,3 +382,15 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - rtl 6 of 6, 18,779 of 18,779 registers proved, no random runs; bench 16 of 16; the changed slice fails the
        proof and 9 of 16 bench runs
      - address_slice_1.rst
+   * - full_7
+     - 250708d
+     - make signoff in a fresh clone from an empty build folder (stages at 12e29f1, sign-off runs at a9333b7): ECO
+       route in its fifth attempt after four DRT-1231 stops, no touch-up change, final views; whole run and release
+       run SIGNOFF PASS, 31 checks
+     - +28.2
+     - 0
+     - +2.8 (FF, func and shift)
+     - 0
+     - 0; DRC and LVS pass
+     - 81,899 cells, 12,500 um2, 54.94% utilization
+     - full_7.rst
