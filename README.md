@@ -16,7 +16,10 @@ Release 1.1 (tag v1.1) is signed off. Its design is commit 250708d: the frozen R
 of design review R2-1 (efd6619) and the read address port without its never-loaded skid register (R3-1, 250708d),
 and the constraints and flow of 250708d. It was built by full_7, `make signoff` in a fresh clone from an empty build
 folder (runs/full_7.rst). On that build, at commit a9333b7, the whole `signoff run` gives SIGNOFF PASS, and
-`signoff run signoff/cumbia_ofmt.toml --release` gives SIGNOFF PASS. `signoff/pending` is empty. The release notes
+`signoff run signoff/cumbia_ofmt.toml --release` gives SIGNOFF PASS. `signoff/pending` is empty. The sign-off run
+inside full_7's `make signoff` (at 12e29f1) failed two checks that the commits up to a9333b7 mended without changing a
+stage input: a new fault entry whose clean run had no input, and the record, which lacked the new power figure. A
+whole `make signoff` from an empty build folder at a9333b7 itself has not been run. The release notes
 are in `doc/release_notes.rst`, and the committed views in `views/` are full_7's. `make signoff` from a clean
 checkout builds every view (GDS, netlist and SPEF into `build/flow/views/`), and `make views` rebuilds them from the
 final database.
@@ -101,9 +104,8 @@ The block is one flat level, so the timing of `signoff run` is the flat timing a
 for it. Figures above come from the runs and commits that the table names. This README is at the commit that last
 changes it.
 
-`bash .ci/run` passed all twelve steps in a fresh clone at 1cf67d3 (23 minutes, JOBS=3, empty HOME), with the
-read address proof in place of the skid register proof. Later commits change the fault entry, the IR scripts, views,
-records and documents.
+`bash .ci/run` passed all twelve steps in a fresh clone at 6f8b4b7, the v1.1 commit (22 minutes, JOBS=4, empty
+HOME), and before that at 1cf67d3. The commits after 6f8b4b7 change the README only.
 
 ## Using the repository
 
