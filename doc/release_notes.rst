@@ -58,8 +58,8 @@ Known limits of 1.1
 ~~~~~~~~~~~~~~~~~~~
 
 * The ECO route stopped with DRT-1231 in four of its five attempts in full_7. The cause found is kept wires split on
-  a router worker edge on top of a pin (runs/full_7.rst). A remedy is counted but not run, and a run that meets more
-  stops than the retry allows fails at that stage.
+  a router worker edge on top of a pin (runs/full_7.rst). A remedy routed full_7's ECO in one attempt once, outside
+  the release flow. Until it is in the flow, a run that meets more stops than the retry allows fails at that stage.
 * Hold at FF has 2.8 ps of margin.
 * The block is about 82,000 cells against the planned 50,000 (specification, Units and pipeline).
 

@@ -274,9 +274,21 @@ A kept net whose wire has a point on one of its pins on a worker edge of the fir
 11_3_eco_shift, all six failing nets among them, in 32 s (``tests/eco_route/route_changed.tcl`` with
 ECO_STRIP_EDGES=1 ECO_COUNT_ONLY=1); on every gcell line it selects 287. Stripping those nets with the changed ones
 before the ECO route would add 15 to 25% to the nets routed, against about 25 minutes for each attempt that stops
-now. A route with the 173 nets stripped was started on 4 threads and stopped early in pass 0, because the machine
-ran short of memory beside full_7's sign-off run, so it is not shown that the ECO route then passes. flow/eco.tcl is
-unchanged and the retry stays.
+now. A first route with the 173 nets stripped, on 4 threads, was stopped early in pass 0 because the machine ran
+short of memory beside full_7's sign-off run.
+
+After the release runs, the rule on every gcell line was written into the ECO route of flow/eco.tcl on a branch of
+its own (eco_edges, not in release 1.1) and run once, as the make rule with a single attempt, on a copy of full_7's
+11_3_eco_shift, beside a CI run::
+
+    ECO route: 287 nets with a wire point on a pin and a gcell line routed again
+    ECO route: 1430 nets to route (0 after DRT-1231, 287 on gcell lines), 81385 nets keep their wires and guides
+    violations by pass: 3279, 539, 471, 15, 1, 1, 0
+    STAGE 11_4_eco_route: 1856.03 s, peak memory 33562480 kB
+
+It converged in its first attempt, with no DRT-1231, in 31 minutes against 108 for full_7's five attempts. This is
+one run on one database. The timing of its result was not checked, and it has not run in a whole flow, so
+flow/eco.tcl on main is unchanged and the retry stays.
 
 Stage times
 -----------
@@ -321,7 +333,8 @@ Stage times
 Not run or not checked
 ----------------------
 
-* The DRT-1231 remedy above was not run through a route.
+* The DRT-1231 remedy above ran through one ECO route on a copy of 11_3_eco_shift only, not in a whole flow, and
+  the timing of its result was not checked.
 * Beside the stages ran CI (``bash .ci/run``, three threads) from placement to the start of the detailed route, the
   pin-access runs of the DRT-1231 study (four threads) during the detailed and ECO routes, and the second views
   build during the final stage.

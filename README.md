@@ -90,8 +90,9 @@ Open:
 - The ECO route stops with DRT-1231 on untouched scan pins in every run of this layout and converged only in its
   fifth and last attempt in full_7 (80 minutes of stopped attempts). The cause found is kept wires that the first
   detailed route split exactly on a worker edge on top of a pin whose access point lies in the next worker; a rule
-  that strips those nets is counted but not yet run through a route (runs/full_7.rst, ECO route and DRT-1231). A run
-  that meets more stops than the retry allows fails at that stage.
+  that strips those nets routed full_7's ECO in one attempt without a stop, once, on a branch outside release 1.1
+  (runs/full_7.rst, ECO route and DRT-1231). It is not in the flow yet, and a run that meets more stops than the
+  retry allows fails at that stage.
 - Hold at FF has 2.8 ps of margin in both modes, and setup 28.2 ps at SS (full_7), less than full_6's 5.0 and
   37.1 ps.
 - The block is about 82,000 cells against the planned 50,000; the specification gives the parts of the difference.
@@ -105,7 +106,7 @@ for it. Figures above come from the runs and commits that the table names. This 
 changes it.
 
 `bash .ci/run` passed all twelve steps in a fresh clone at 6f8b4b7, the v1.1 commit (22 minutes, JOBS=4, empty
-HOME), and before that at 1cf67d3. The commits after 6f8b4b7 change the README only.
+HOME), and before that at 1cf67d3. The commits after 6f8b4b7 change the README and the run record only.
 
 ## Using the repository
 
