@@ -69,6 +69,79 @@ proc unaccessed_nets {file} {
   return $nets
 }
 
+# WIRE ENDS ON ROUTER WORKER EDGES
+# In full_7 the six pins that stopped the route with DRT-1231 all had a kept
+# wire split exactly on an edge of the router's workers (7 gcells, shifted by
+# 0, 2 and 5 gcells in the first three passes) on the pin's M2 bar, with the
+# preferred access point in the neighbouring worker (runs/full_7.rst, ECO
+# route and DRT-1231). Every kept net with a wire point that lies on one of
+# its pins and on such a gcell line loses its wires before the first
+# attempt; on a copy of full_7's 11_3_eco_shift that was 287 nets, and the
+# route then converged in its first attempt. The list of the earlier
+# attempts' pins above stays as the fallback.
+proc worker_edge_lines {lines} {
+  set chosen {}
+  set index 0
+  foreach line $lines {
+    if {[expr {$index % 7}] in {0 2 5}} {
+      dict set chosen $line 1
+    }
+    incr index
+  }
+  return $chosen
+}
+
+proc wire_points {wire} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lappend points [lrange [$decoder getPoint] 0 1]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend points [lrange [$decoder getPoint_ext] 0 1]
+    }
+  }
+  return $points
+}
+
+proc strip_worker_edge_nets {block} {
+  set gcells [$block getGCellGrid]
+  if {$gcells eq "NULL"} {
+    error "ECO route: the routed database has no gcell grid"
+  }
+  set lines_x [worker_edge_lines [$gcells getGridX]]
+  set lines_y [worker_edge_lines [$gcells getGridY]]
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set found ""
+    foreach point [lsort -unique [wire_points [$net getWire]]] {
+      lassign $point x y
+      if {![dict exists $lines_x $x] && ![dict exists $lines_y $y]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          break
+        }
+      }
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found ne ""} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  return $stripped
+}
+
 if {$kind eq "route"} {
   load_backend $stage_in($step) none
   set block [ord::get_db_block]
@@ -92,6 +165,8 @@ if {$kind eq "route"} {
       incr stripped
     }
   }
+  set edge_nets [strip_worker_edge_nets $block]
+  puts "ECO route: $edge_nets kept nets with a wire point on a pin and a router worker edge routed again"
   remove_fillers
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 10 -congestion_report_file $report/$stage_out($step)_congestion.rpt
@@ -107,7 +182,7 @@ if {$kind eq "route"} {
       incr routed
     }
   }
-  puts "ECO route: $routed nets to route ($stripped after DRT-1231), $kept nets keep their wires and guides"
+  puts "ECO route: $routed nets to route ($edge_nets on worker edges, $stripped after DRT-1231), $kept nets keep their wires and guides"
   detailed_route \
     -output_drc $report/$stage_out($step)_drc.rpt \
     -output_maze $flow_dir/$stage_out($step)_maze.log \
