@@ -29,7 +29,9 @@ export ASAP7_USE_VT = LVT SLVT
 # that ABC maps every adder for delay against the 938 ps clock at SS.
 export ABC_CLOCK_PERIOD_IN_PS = 938
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+# -nordff leaves every register in a flop of its own, named after it, in
+# place of the read port of a memory that is mapped to flops.
+export SYNTH_ARGS             = -noabc -nordff
 export ABC_AREA               = 0
 export SYNTH_HIERARCHICAL     = 0
 # Runs the stock script with the array flops renamed to their RTL elements.

@@ -15,7 +15,7 @@ SYNTH_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
 SIGNATURE_FILES_synth = $(SYNTH_ROOT)/flow/config.mk $(SYNTH_ROOT)/flow/synth.mk \
-                        $(SYNTH_ROOT)/flow/synth_names.tcl \
+                        $(SYNTH_ROOT)/flow/synth_names.tcl $(SYNTH_ROOT)/flow/synth_polarity.py \
                         $(sort $(wildcard $(SYNTH_ROOT)/rtl/*.sv))
 
 .PHONY: synth clean-synth

@@ -132,24 +132,60 @@ proc splitnets { args } {
   }
   yosys cd ..
   puts "Array flops and nets renamed to their elements: [expr { [llength $renames] / 2 }]"
+  write_inverted_flops [dict create {*}$renames]
 }
 
-# KEEP APART
-# opt_merge joins flops that load the same next state, and the rtl check of
-# sign-off then finds no partner for the register that goes. A flop with keep
-# is merged only into a twin without it, so both registers of a pair are
-# listed. Only live registers may be listed, since keep also holds a flop that
-# nothing reads.
-set keep_apart {
-  u_clock_reset.div_phase u_clock_reset.divider
-  u_front_end.u_distributor.read_valid u_front_end.u_tile_fetcher.popped_late
-}
-foreach walker {u_back_end.u_order.u_walk u_back_end.u_buffer.u_walk} {
-  foreach register {stripe_start stripe_end row_start row_end frame_tiles} {
-    lappend keep_apart $walker.$register
+# The list of flops that store the inverted value, one instance a line, by
+# the names of the written netlist. The scan chain list reads it.
+proc write_inverted_flops { renames } {
+  set top [glob_pattern $::env(DESIGN_NAME)]
+  set cells [dict create]
+  foreach path [flop_list "$top/c:*"] {
+    dict set cells [string range $path [expr { [string first "/" $path] + 1 }] end] 1
   }
+  set names {}
+  set missing 0
+  foreach name $::inverted_flops {
+    if { [dict exists $renames $name] } {
+      set name [dict get $renames $name]
+    }
+    if { [dict exists $cells $name] } {
+      lappend names $name
+    } else {
+      incr missing
+    }
+  }
+
+  # Named <register>_inverted (see INVERTED STORAGE)
+  set renamed {}
+  yosys cd $::env(DESIGN_NAME)
+  foreach name $names {
+    set split [string first "\$" $name]
+    if { $split < 0 } {
+      set new "${name}_inverted"
+    } else {
+      set new "[string range $name 0 [expr { $split - 1 }]]_inverted[string range $name $split end]"
+    }
+    yosys rename $name $new
+    lappend renamed $new
+  }
+  yosys cd ..
+
+  set stream [open $::env(RESULTS_DIR)/1_synth_inverted.txt w]
+  puts $stream "# Flops that store the inverted value of their register (flow/synth_names.tcl)"
+  puts $stream [join [lsort $renamed] "\n"]
+  close $stream
+  puts "Inverted storage: [llength $names] flops listed, $missing merged or removed after the flop mapping"
 }
 
+# ONE FLOP A REGISTER
+# opt_merge joins flops that load the same next state. The rtl check of
+# sign-off pairs such merged registers only while every flop is named after
+# its register, and a flop that stores the inverted value is not (see below):
+# with a single flop renamed, 198 merged registers of the RTL were left
+# without a partner (runs/inverted_storage_1.rst). Every flop gets keep
+# before coarse synthesis, so that no two registers share one. The block
+# holds no register that nothing reads, which keep would also hold.
 # The walkers keep the binary state code of the RTL. Recoded to one-hot, the
 # LOAD flop of each walker loads the same as the tile fetcher's header state
 # bit for a new frame, and the three are merged.
@@ -169,14 +205,8 @@ proc register_wire { name } {
 proc synth { args } {
   if { !$::flops_marked } {
     set ::flops_marked 1
-    foreach name $::keep_apart {
-      set wire [register_wire $name]
-      set flops [split [string trim [tee -q -s result.string select -list $wire %ci1:+\[Q\] $wire %d]] "\n"]
-      if { [llength $flops] != 1 } {
-        error "register $name: [llength $flops] flops found"
-      }
-      yosys setattr -set keep 1 [glob_pattern [lindex $flops 0]]
-    }
+    set flops [llength [select_list t:\$*dff*]]
+    yosys setattr -set keep 1 t:\$*dff*
     foreach name $::binary_state {
       set wire [select_list [register_wire $name]]
       if { [llength $wire] != 1 } {
@@ -184,9 +214,123 @@ proc synth { args } {
       }
       yosys setattr -set fsm_encoding {"none"} [glob_pattern [lindex $wire 0]]
     }
-    puts "Flops kept apart: [llength $::keep_apart], state registers left binary: [llength $::binary_state]"
+    puts "Flop cells kept apart: $flops, state registers left binary: [llength $::binary_state]"
   }
   yosys synth {*}$args
+}
+
+# INVERTED STORAGE
+# DFFHQN and SDFH have only QN, so a flop that stores its register's true
+# value needs an inverter wherever that value is read, and a shift register
+# needs one between every two stages. A flop that stores the inverse gives
+# the register on QN. Which flops store the inverse is read off a trial
+# mapping with every flop storing the true value (flow/synth_polarity.py).
+# Each chosen flop gets an inverter on both sides ahead of the flop mapping,
+# whose own inverter behind QN cancels the output one, while ABC takes the
+# input one into the logic in front. Its enable and synchronous reset are
+# turned into logic first, so a reset value flips with the rest.
+# The rtl check takes a flop named after its register as storing the true
+# value. A chosen flop is therefore named <register>_inverted, and its QN
+# net, which carries the register, keeps the register's name.
+# The divider, reset register and reset sequencer of clock_reset and the
+# flops that the constraints name keep their polarity.
+set keep_polarity {
+  u_clock_reset.*
+  u_frame_control.busy* u_frame_control.start_pending* u_frame_control.abort_busy*
+  u_frame_control.error_events* u_frame_control.frame_count*
+  *u_buffer*launch_* *u_buffer*quiet* unit_params*
+}
+set inverted_flops {}
+set storage_inverted 0
+
+proc flop_list { pattern } {
+  set flops {}
+  foreach path [select_list $pattern] {
+    if { $path ne "" } {
+      lappend flops $path
+    }
+  }
+  return $flops
+}
+
+proc read_names { file } {
+  set names {}
+  set stream [open $file r]
+  while { [gets $stream line] >= 0 } {
+    if { $line ne "" && [string index $line 0] ne "#" } {
+      lappend names $line
+    }
+  }
+  close $stream
+  return $names
+}
+
+proc dfflibmap { args } {
+  if { !$::storage_inverted } {
+    set ::storage_inverted 1
+    set top [glob_pattern $::env(DESIGN_NAME)]
+    set objects $::env(OBJECTS_DIR)
+    set every_flop [llength [flop_list "$top/t:\$_*DFF*"]]
+
+    # Candidates: positive-edge flops without asynchronous controls, less
+    # those that keep their polarity.
+    yosys select -set candidates $top/t:\$_DFF_P_
+    foreach type {$_DFFE_P?_ $_SDFF_P??_ $_SDFFE_P???_ $_SDFFCE_P???_} {
+      yosys select -set candidates @candidates $top/t:$type %u
+    }
+    foreach pattern $::keep_polarity {
+      yosys select -set candidates @candidates $top/c:$pattern %d
+    }
+    set stream [open $objects/polarity_candidates.txt w]
+    foreach path [flop_list @candidates] {
+      puts $stream [string range $path [expr { [string first "/" $path] + 1 }] end]
+    }
+    close $stream
+
+    # Trial mapping with every flop storing its true value.
+    yosys design -save before_flop_mapping
+    yosys dfflibmap {*}$args
+    yosys opt
+    yosys setundef -zero
+    yosys abc {*}$::abc_args
+    yosys opt_clean -purge
+    yosys write_verilog -noattr -nohex -nodec $objects/polarity_trial.v
+    yosys design -load before_flop_mapping
+    puts [exec $::env(PYTHON_EXE) [file join [file dirname $::env(SYNTH_SCRIPT)] synth_polarity.py] \
+      $objects/polarity_trial.v $objects/polarity_candidates.txt $objects/polarity_chosen.txt]
+
+    set ::inverted_flops [read_names $objects/polarity_chosen.txt]
+    set stream [open $objects/polarity_chosen.sel w]
+    foreach name $::inverted_flops {
+      puts $stream "$::env(DESIGN_NAME)/$name"
+    }
+    close $stream
+    yosys select -set inverted -read $objects/polarity_chosen.sel
+    set selected [llength [flop_list @inverted]]
+    if { $selected != [llength $::inverted_flops] } {
+      error "inverted storage: $selected of [llength $::inverted_flops] chosen flops found"
+    }
+    puts "Inverted storage: [llength $::inverted_flops] of $every_flop flops"
+
+    set map $objects/inverted_storage.v
+    set stream [open $map w]
+    puts $stream {module \$_DFF_P_ (input D, input C, output Q);
+  wire stored_d, stored_q;
+  \$_NOT_ d_inverter (.A(D), .Y(stored_d));
+  \$__DFF_P_INVERTED _TECHMAP_REPLACE_ (.D(stored_d), .C(C), .Q(stored_q));
+  \$_NOT_ q_inverter (.A(stored_q), .Y(Q));
+endmodule}
+    close $stream
+    yosys dfflegalize -cell \$_DFF_P_ 01 @inverted
+    yosys techmap -map $map @inverted
+    set mapped [llength [flop_list "$top/t:\$__DFF_P_INVERTED"]]
+    if { $mapped != [llength $::inverted_flops] } {
+      error "inverted storage: $mapped of [llength $::inverted_flops] flops mapped"
+    }
+    yosys chtype -map \$__DFF_P_INVERTED \$_DFF_P_ $top/t:\$__DFF_P_INVERTED
+    yosys select -clear
+  }
+  yosys dfflibmap {*}$args
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl
