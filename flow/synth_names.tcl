@@ -156,20 +156,33 @@ proc write_inverted_flops { renames } {
     }
   }
 
-  # Named <register>_inverted (see INVERTED STORAGE)
+  # Named <register>_inverted, with the register's name on QN (see INVERTED
+  # STORAGE). ABC names a net after any of its aliases, such as a port of the
+  # module above or a slice of the register that the RTL names, and the rtl
+  # check then finds no partner for the register.
+  set objects $::env(OBJECTS_DIR)
+  set stream [open $objects/inverted_flops.txt w]
+  puts $stream [join $names "\n"]
+  close $stream
+  yosys write_verilog -noattr -norename -nohex -nodec $objects/inverted_names.v
+  puts [exec $::env(PYTHON_EXE) [file join [file dirname $::env(SYNTH_SCRIPT)] synth_polarity.py] \
+    --net-names $objects/inverted_names.v $objects/inverted_flops.txt $objects/inverted_renames.txt]
+  set net_renames [read_names $objects/inverted_renames.txt]
   set renamed {}
-  yosys cd $::env(DESIGN_NAME)
   foreach name $names {
     set split [string first "\$" $name]
     if { $split < 0 } {
-      set new "${name}_inverted"
+      lappend renamed $name "${name}_inverted"
     } else {
-      set new "[string range $name 0 [expr { $split - 1 }]]_inverted[string range $name $split end]"
+      lappend renamed $name "[string range $name 0 [expr { $split - 1 }]]_inverted[string range $name $split end]"
     }
-    yosys rename $name $new
-    lappend renamed $new
+  }
+  yosys cd $::env(DESIGN_NAME)
+  foreach {old new} [concat $net_renames $renamed] {
+    yosys rename $old $new
   }
   yosys cd ..
+  set renamed [lmap {old new} $renamed { set new }]
 
   set stream [open $::env(RESULTS_DIR)/1_synth_inverted.txt w]
   puts $stream "# Flops that store the inverted value of their register (flow/synth_names.tcl)"

@@ -1,8 +1,11 @@
 """usage: synth_polarity.py TRIAL_NETLIST CANDIDATES CHOSEN
+       synth_polarity.py --net-names NETLIST INVERTED RENAMES
 
 Picks the flops that store the inverted value of their register, from a
 trial netlist in which every flop stores its true value. CANDIDATES and
-CHOSEN hold one instance a line.
+CHOSEN hold one instance a line. With --net-names, writes the wire renames
+(old and new name, a line each) that give each inverted flop's QN net the
+name of its register.
 """
 import collections
 import re
@@ -121,6 +124,13 @@ def main(trial, candidates_file, out_file):
             total += cost(source_of[flop][0])
         return total
 
+    # A tie goes to inverted storage behind logic, where the count's inverter
+    # in front of the flop is mostly taken into that logic (an inverting mux
+    # for a hold path, a NAND for an AND). A flop is never flipped back on a
+    # tie, so the rounds end.
+    def behind_logic(flop):
+        return flop in source_of and source_of[flop][0][0] == "net"
+
     sources = set(readers) | set(fixed)
     before = sum(cost(source) for source in sources)
     changed = True
@@ -131,8 +141,9 @@ def main(trial, candidates_file, out_file):
         for flop in sorted(candidates):
             old = local_cost(flop)
             inverted[flop] = 1 - choice(flop)
-            if local_cost(flop) < old:
-                changed = True
+            new = local_cost(flop)
+            if new < old or (new == old and choice(flop) and behind_logic(flop)):
+                changed = changed or new < old
             else:
                 inverted[flop] = 1 - inverted[flop]
     after = sum(cost(source) for source in sources)
@@ -146,7 +157,46 @@ def main(trial, candidates_file, out_file):
           f" inverters counted at sources {before} before, {after} after, {rounds} rounds")
 
 
+DECLARATION = re.compile(r"^\s*(wire|input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\\\S+|[A-Za-z_][\w$]*)\s*;", re.M)
+
+
+def net_names(netlist, flops_file, out_file):
+    """Renames that put each inverted flop's register name on its QN net."""
+    cells, _, _ = read_netlist(netlist)
+    declared = {}
+    for kind, name in DECLARATION.findall(open(netlist).read()):
+        if declared.get(unescape(name), "wire") == "wire":
+            declared[unescape(name)] = kind
+    renames = []
+    left = []
+    for flop in (line.strip() for line in open(flops_file)):
+        if not flop or flop.startswith("#"):
+            continue
+        register = flop.split("$")[0]
+        net = unescape(cells[flop][1]["QN"].strip())
+        if net == register:
+            continue
+        if declared.get(net) != "wire":
+            left.append(register)
+            continue
+        if register in declared:
+            if declared[register] != "wire":
+                left.append(register)
+                continue
+            renames.append((register, f"$inverted_alias${len(renames)}"))
+        renames.append((net, register))
+        declared[register] = "wire"
+    with open(out_file, "w") as stream:
+        for old, new in renames:
+            stream.write(f"{old}\n{new}\n")
+    print(f"synth_polarity: {sum(1 for _, new in renames if not new.startswith('$'))} QN nets take their"
+          f" register's name, {len(left)} drive a port or a bus: {' '.join(left[:3])}")
+
+
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
+    if len(sys.argv) == 5 and sys.argv[1] == "--net-names":
+        net_names(*sys.argv[2:])
+    elif len(sys.argv) == 4:
+        main(*sys.argv[1:])
+    else:
         sys.exit(__doc__)
-    main(*sys.argv[1:])

@@ -148,9 +148,10 @@ module reset_four_state_tb;
   end
 
   // RESET RELEASE
-  // The reset registers of clock_reset are stored as run flags.
-  wire     block_run    = dut.\u_clock_reset.block_run ;
-  wire     datapath_run = dut.\u_clock_reset.datapath_run ;
+  // The reset registers of clock_reset are stored as run flags. They are read
+  // at their flops, since synthesis may name their output nets after an alias.
+  wire     block_run    = ~dut.\u_clock_reset.block_run$_DFFE_PP_ .QN;
+  wire     datapath_run = ~dut.\u_clock_reset.datapath_run$_DFFE_PP_ .QN;
   realtime block_release;
   realtime datapath_release;
 
