@@ -8,7 +8,7 @@ export FLOW_HOME
 
 FLOW_BUILD := $(CURDIR)/build/flow
 
-.PHONY: all cases model-test lint bench function fairness frame-timing mutant-survivors early check ci signoff clean
+.PHONY: all cases model-test polarity-test lint bench function fairness frame-timing mutant-survivors early check ci signoff clean
 
 all: detail_place
 
@@ -29,6 +29,10 @@ cases:
 
 cases-check: cases
 	git diff --exit-code -- tests/cases
+
+# SYNTHESIS
+polarity-test:
+	$(PYTHON) tests/synth_polarity/test_polarity.py
 
 # RTL
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

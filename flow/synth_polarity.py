@@ -124,12 +124,15 @@ def main(trial, candidates_file, out_file):
             total += cost(source_of[flop][0])
         return total
 
-    # A tie goes to inverted storage behind logic, where the count's inverter
+    # A tie goes to inverted storage behind a logic cell, where the count's inverter
     # in front of the flop is mostly taken into that logic (an inverting mux
     # for a hold path, a NAND for an AND). A flop is never flipped back on a
     # tie, so the rounds end.
     def behind_logic(flop):
-        return flop in source_of and source_of[flop][0][0] == "net"
+        if flop not in source_of or source_of[flop][0][0] != "net":
+            return False
+        held = driver.get(source_of[flop][0][1])
+        return held is not None and not is_flop(held[0]) and not cells[held[0]][0].startswith("fake")
 
     sources = set(readers) | set(fixed)
     before = sum(cost(source) for source in sources)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The README's test command: function, the fairness check, the formal address-hold proof, flow through placement, early sign-off and the floorplan checks.
+# The README's test command: the model, cases, lint, the polarity choice of synthesis, function, the fairness check, the formal address-hold proof, flow through placement, early sign-off and the floorplan checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,6 +25,7 @@ step() {
 step model make model-test
 step cases make cases-check
 step lint make lint
+step polarity make polarity-test
 step function make function
 step fairness make fairness
 step formal make formal-address
