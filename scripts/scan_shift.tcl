@@ -94,7 +94,9 @@ if {[file exists $commit_file]} {
   close $commit_channel
 }
 puts $chain_list "# Written by make scan-shift (scripts/scan_shift.tcl) from $origin"
-puts $chain_list "# chain position kind instance inverted"
+puts $chain_list "# chain position kind instance inverted stored"
+puts $chain_list "# inverted: an odd number of inversions lies between scan_in and the element's scan input"
+puts $chain_list "# stored: the flop holds its register's value, or its inverse (a flop named <register>_inverted)"
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
@@ -135,7 +137,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } else {
       incr lockups
     }
-    puts $chain_list "$chain [expr {$length + $lockups}] [expr {$kind eq "flop" ? "flop" : "lockup"}] $name [expr {$inversions % 2}]"
+    set stored [expr {$kind ne "flop" ? "-" : [regexp {_inverted(\$|$)} $name] ? "inverse" : "value"}]
+    puts $chain_list "$chain [expr {$length + $lockups}] [expr {$kind eq "flop" ? "flop" : "lockup"}] $name [expr {$inversions % 2}] $stored"
     lassign [output_net $object] net output_inverts
     incr inversions $output_inverts
     if {$net eq "NULL"} {
