@@ -69,24 +69,20 @@ proc unaccessed_nets {file} {
   return $nets
 }
 
-# WIRE ENDS ON ROUTER WORKER EDGES
+# WIRE POINTS ON GCELL LINES
 # In full_7 the six pins that stopped the route with DRT-1231 all had a kept
-# wire split exactly on an edge of the router's workers (7 gcells, shifted by
-# 0, 2 and 5 gcells in the first three passes) on the pin's M2 bar, with the
-# preferred access point in the neighbouring worker (runs/full_7.rst, ECO
-# route and DRT-1231). Every kept net with a wire point that lies on one of
-# its pins and on such a gcell line loses its wires before the first
-# attempt; on a copy of full_7's 11_3_eco_shift that was 287 nets, and the
-# route then converged in its first attempt. The list of the earlier
-# attempts' pins above stays as the fallback.
-proc worker_edge_lines {lines} {
+# wire split exactly on an edge of the router's workers, which lie on gcell
+# lines, on the pin's M2 bar, with the preferred access point in the
+# neighbouring worker (runs/full_7.rst, ECO route and DRT-1231). Every kept
+# net with a wire point that lies on one of its pins and on any gcell line
+# loses its wires before the first attempt. On a copy of full_7's
+# 11_3_eco_shift that was 287 nets, and the route converged in its first
+# attempt. The list of the earlier attempts' pins above stays as the
+# fallback.
+proc gcell_lines {lines} {
   set chosen {}
-  set index 0
   foreach line $lines {
-    if {[expr {$index % 7}] in {0 2 5}} {
-      dict set chosen $line 1
-    }
-    incr index
+    dict set chosen $line 1
   }
   return $chosen
 }
@@ -105,13 +101,13 @@ proc wire_points {wire} {
   return $points
 }
 
-proc strip_worker_edge_nets {block} {
+proc strip_gcell_line_nets {block} {
   set gcells [$block getGCellGrid]
   if {$gcells eq "NULL"} {
     error "ECO route: the routed database has no gcell grid"
   }
-  set lines_x [worker_edge_lines [$gcells getGridX]]
-  set lines_y [worker_edge_lines [$gcells getGridY]]
+  set lines_x [gcell_lines [$gcells getGridX]]
+  set lines_y [gcell_lines [$gcells getGridY]]
   set stripped 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -165,8 +161,8 @@ if {$kind eq "route"} {
       incr stripped
     }
   }
-  set edge_nets [strip_worker_edge_nets $block]
-  puts "ECO route: $edge_nets kept nets with a wire point on a pin and a router worker edge routed again"
+  set line_nets [strip_gcell_line_nets $block]
+  puts "ECO route: $line_nets kept nets with a wire point on a pin and a gcell line routed again"
   remove_fillers
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 10 -congestion_report_file $report/$stage_out($step)_congestion.rpt
@@ -182,7 +178,7 @@ if {$kind eq "route"} {
       incr routed
     }
   }
-  puts "ECO route: $routed nets to route ($edge_nets on worker edges, $stripped after DRT-1231), $kept nets keep their wires and guides"
+  puts "ECO route: $routed nets to route ($line_nets on gcell lines, $stripped after DRT-1231), $kept nets keep their wires and guides"
   detailed_route \
     -output_drc $report/$stage_out($step)_drc.rpt \
     -output_maze $flow_dir/$stage_out($step)_maze.log \
