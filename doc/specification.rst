@@ -470,7 +470,10 @@ Total                                                                 about 16,0
 
 Synthesis at seven lanes gave 18,582 flops (runs/synth_lanes.rst). A lane holds about 1,900, because besides its
 payload buffer and chroma store it keeps a 160-bit luma line and its output word. ASAP7's DFFHQN has only an inverted
-output and DFFHQx4 has no scan twin, so synthesis adds 13,855 INVx1 cells beside the flops, 19% of the 74,186 cells.
+output and DFFHQx4 has no scan twin, so synthesis added 13,855 INVx1 cells beside the flops, 19% of the 74,186 cells.
+Since release 1.2 about a third of the flops store their register's inverse, which leaves 4,277 INVx1 cells, and the
+synthesized netlist holds 63,960 cells with 18,951 flops (runs/inverted_storage_1.rst). The 354 flops more than in
+release 1.1 are registers that synthesis used to merge with another.
 
 The core is sized for a utilization u = 0.52 and a ratio of 1.5:1, long side east-west::
 
@@ -614,6 +617,12 @@ OpenROAD-flow-scripts synthesizes the RTL (``flow/synth.mk`` with ``flow/config.
 SLVT cells and an ABC target of 938 ps. Scan flops, clock gates (other than those of the wrapper), DFFHQx4 and the
 cells of fractional drive are kept out of synthesis. Each flop is then a DFFHQN with an SDFH twin. SLVT is allowed up
 to 35% of cells.
+
+Every register keeps a flop of its own, named after it, so that the rtl check of sign-off can pair each one. No two
+registers are merged, and none moves into the read port of a memory mapped to flops. A flop stores its register's
+inverse where that saves an inverter, as chosen by ``flow/synth_polarity.py`` from a trial mapping, and is then named
+``<register>_inverted`` with the register's name on its QN net. The divider, reset register and reset sequencer of
+clock_reset and the flops that the constraints name keep their polarity (runs/inverted_storage_1.rst).
 
 Our own Tcl stages then follow, each reading the database of the stage before and saving its own under
 ``build/flow/``. Each stage reruns when the content of its script or of the shared files changes, and runs on four

@@ -345,9 +345,9 @@ if {$corner eq "SS"} {
 # frame_control on clk_mem, and unit_params takes the shadow and drives
 # every lane and the back end.
 set configuration_groups {
-  cfg_registers {^u_cfg_decoder\.(frame_width|frame_height|in_10bit|out_10bit|arcache|arprot|alpha|hdr_base_low|hdr_base_high|pay_base_low|pay_base_high|crop_left|crop_right|crop_top|crop_bottom)[\[$]}
-  shadow {^u_frame_control\.params[\[$]}
-  unit_params {^unit_params[\[$]}
+  cfg_registers {^u_cfg_decoder\.(frame_width|frame_height|in_10bit|out_10bit|arcache|arprot|alpha|hdr_base_low|hdr_base_high|pay_base_low|pay_base_high|crop_left|crop_right|crop_top|crop_bottom)(\[|\$|_inverted\$)}
+  shadow {^u_frame_control\.params(\[|\$|_inverted\$)}
+  unit_params {^unit_params(\[|\$|_inverted\$)}
 }
 
 # Slew on the nets of a register, through the buffers and inverters that
