@@ -213,6 +213,20 @@ foreach clock $clocks {
   }
 }
 
+# SETUP MARGIN
+# Setup is repaired up to 30 ps at SS, above the +28.2 ps that release 1.1
+# signed off. With a margin of 5 ps, full_7's round started from -47.3 ps
+# and ended at +28.2, while full_8's started from +16.5 ps and left it.
+set setup_margin 30
+if {$kind eq "setup"} {
+  foreach clock $clocks {
+    set short [llength [find_timing_paths -path_delay max -to [get_clocks $clock] \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]]
+    puts "TIMING eco_${step}_before $corner $clock setup below $setup_margin ps: $short endpoints"
+    incr failing $short
+  }
+}
+
 # Slew and capacitance are repaired in every round: the routed wires of
 # three placement buffers' nets (up to 157 loads) gave slews of 0.43 ns
 # against the Liberty limit of 0.32 ns in full_1.
@@ -486,7 +500,7 @@ if {$step eq "setup"} {
 remove_fillers
 repair_design -slew_margin 10 -cap_margin 10
 if {$kind eq "setup"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 }
 repair_timing -hold -hold_margin 5
 
