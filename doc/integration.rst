@@ -181,9 +181,12 @@ Chain   Position   Latch            Inverted at its input
 ======= ========== ================ =====================
 
 The chain list views/cumbia_ofmt_chains.txt gives every element of every chain in shift order from scan_in, with
-whether an odd number of inversions lies between scan_in and its scan input. Chains 0 to 4 invert from scan_in to
-scan_out, chains 5 to 15 do not. ``make views`` writes it from the final database with the other views, ahead of the
-sign-off run, whose rebuilt check compares it with the committed copy. It is committed from full_7.
+whether an odd number of inversions lies between scan_in and its scan input, and whether the flop holds its
+register's value or the inverse. About a third of the flops hold the inverse, since synthesis stores a register
+inverted where that saves an inverter. Such a flop is named ``<register>_inverted`` and gives the register on its
+output, so a bit read out of the chain for it is the register's inverse before the chain's own inversions are taken
+into account. ``make views`` writes the list from the final database with the other views, ahead of the sign-off run,
+whose rebuilt check compares it with the committed copy. It is committed from full_8.
 
 The RTL has scan_out tied low, and chip-level RTL simulation sees no chain. Only the final netlist has them.
 

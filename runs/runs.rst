@@ -394,3 +394,13 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0; DRC and LVS pass
      - 81,899 cells, 12,500 um2, 54.94% utilization
      - full_7.rst
+   * - inverted_storage_1
+     - 250708d
+     - Synthesis with flops storing the inverse, three attempts; rtl check on each synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     - 63,970 cells, 4,277 INVx1 (13,646 in release 1.1); rtl 6 of 6 on the third attempt
+     - inverted_storage_1.rst
