@@ -1,6 +1,57 @@
 Cumbia-OFMT release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 recovers most of the inverters that release 1.1 put beside its flops. Its design is commit aa3d2c8: the
+RTL of release 1.1 (250708d), unchanged, with new synthesis and ECO stages. It was built by full_8, ``make signoff``
+in a fresh clone from an empty build folder (runs/full_8.rst). On that build, at repository commit 5395e39, both
+runs give::
+
+    SIGNOFF PASS cumbia_ofmt: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff run signoff/cumbia_ofmt.toml`` gives it, and so does ``signoff run signoff/cumbia_ofmt.toml --release``.
+signoff/pending is empty.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+* Synthesis. A flop stores its register's inverse where that saves an inverter, chosen from a trial mapping by
+  ``flow/synth_polarity.py``: in a shift register every second stage, and a flop whose next-state logic can take the
+  inversion. Such a flop is named ``<register>_inverted`` and gives the register on its QN net, which keeps the
+  register's name. About a third of the flops store the inverse. The divider, reset register and reset sequencer
+  of clock_reset and the flops that the constraints name keep their polarity. INVx1 cells fall from 13,646 to 4,277
+  after synthesis (runs/inverted_storage_1.rst).
+* Every register now has a flop of its own. No two registers are merged and none is moved into the read port of a
+  memory mapped to flops, so that the rtl check pairs every register although some flops are not named after their
+  register. This adds 354 flops.
+* Scan chain list. A new column gives whether each flop holds its register's value or the inverse.
+* ECO route. Kept nets with a wire point on a pin and a gcell line are routed again before the first attempt, the
+  remedy for the DRT-1231 stops of full_7. full_8's ECO route converged in its first attempt in 26 minutes, against 108 in five attempts for full_7.
+* ECO setup round. It repairs up to 30 ps at SS, above release 1.1's +28.2 ps, and also runs when an endpoint lies
+  below that margin.
+* Checks. ``make polarity-test`` (a CI step) tests the polarity choice on small netlists. The four-state reset bench
+  reads the run flags of clock_reset at their flops.
+
+Figures
+~~~~~~~
+
+From full_8 at SS (0.63 V, 100 C) with 5% derates unless stated, against full_7 (release 1.1):
+
+* Setup +30.4 ps (+28.2). Hold at FF +4.5 ps in both modes (+2.8).
+* INVx1 4,277 after synthesis (13,646), 63,960 synthesized and 73,086 final cells (72,727, 81,899).
+* Cell area 12,245 um2 (12,500), die 244.89 x 164.70 um (246.51 x 165.78), SLVT 7.37% (5.37%).
+* Power 71.55 mW on the workload (71.33), static drop 0.56% (0.64%).
+
+The views that the chip team takes are those of release 1.0 below, now from full_8.
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* INVx1 fell by 9,369, short of the 10,000 asked, and power did not fall (runs/full_8.rst).
+* The block is about 73,000 cells against the planned 50,000.
+
 Release 1.1
 -----------
 

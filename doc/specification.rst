@@ -53,7 +53,7 @@ Rates and latency). Synthesis of the same RTL gave 74,186 cells at 7 lanes, 80,1
 (runs/synth_lanes.rst). Every count is above 50,000, so we took the lowest, 7. Seven lanes still carry 8K120, as the
 next section shows.
 
-The block is therefore about 82,000 cells, not 50,000. full_1's final database holds 81,920 standard cells for
+The block was therefore about 82,000 cells in release 1.1, and is 73,086 in release 1.2 (full_8), not 50,000. full_1's final database holds 81,920 standard cells for
 73,402 after synthesis. The difference from the estimate has three parts:
 
 - Flops. Synthesis keeps 18,596, where the plan allowed about 16,000 (see Floorplan, Size).

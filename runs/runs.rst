@@ -404,3 +404,15 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      -
      - 63,970 cells, 4,277 INVx1 (13,646 in release 1.1); rtl 6 of 6 on the third attempt
      - inverted_storage_1.rst
+   * - full_8
+     - 250708d
+     - make signoff in a fresh clone from an empty build folder at aa3d2c8 (sign-off runs at 5395e39): inverted
+       storage, ECO route in its first attempt with the DRT-1231 remedy; whole run and release run SIGNOFF PASS,
+       31 checks
+     - +30.4
+     - 0
+     - +4.5 (FF, func and shift)
+     - 0
+     - 0; DRC and LVS pass
+     - 73,086 cells, 12,245 um2, 55.02% utilization
+     - full_8.rst
