@@ -57,6 +57,15 @@ module cumbia_ofmt #(
   logic d2_edge_next;
   logic d4_edge_next;
   logic datapath_reset_request;
+  logic port_run;
+
+  // Port outputs ahead of the port gates
+  logic       arvalid_held;
+  logic       tvalid_held;
+  logic       tlast_held;
+  logic [1:0] tuser_held;
+  logic       req_ready_held;
+  logic       rsp_valid_held;
 
   clock_reset u_clock_reset (
     .clk_pin                (clk_mem),
@@ -73,7 +82,8 @@ module cumbia_ofmt #(
     .dp_rst_d2              (dp_rst_d2),
     .d2_edge_next           (d2_edge_next),
     .d4_edge_next           (d4_edge_next),
-    .div_phase              (div_phase)
+    .div_phase              (div_phase),
+    .port_run               (port_run)
   );
 
   // SCAN
@@ -98,9 +108,9 @@ module cumbia_ofmt #(
     .rst             (rst_d4),
     .cfg_req_data    (cfg_req_data),
     .cfg_req_valid   (cfg_req_valid),
-    .cfg_req_ready   (cfg_req_ready),
+    .cfg_req_ready   (req_ready_held),
     .cfg_rsp_data    (cfg_rsp_data),
-    .cfg_rsp_valid   (cfg_rsp_valid),
+    .cfg_rsp_valid   (rsp_valid_held),
     .cfg_rsp_ready   (cfg_rsp_ready),
     .register_params (register_params),
     .start_request   (start_request),
@@ -200,7 +210,7 @@ module cumbia_ofmt #(
     .m_axi_arburst (m_axi_arburst),
     .m_axi_arcache (m_axi_arcache),
     .m_axi_arprot  (m_axi_arprot),
-    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arvalid (arvalid_held),
     .m_axi_arready (m_axi_arready),
     .m_axi_rdata   (m_axi_rdata),
     .m_axi_rresp   (m_axi_rresp),
@@ -275,12 +285,39 @@ module cumbia_ofmt #(
     .tile_done      (tile_done),
     .tile_done_trow (tile_done_trow),
     .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tuser   (m_axis_tuser),
-    .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tuser   (tuser_held),
+    .m_axis_tlast   (tlast_held),
+    .m_axis_tvalid  (tvalid_held),
     .m_axis_tready  (m_axis_tready),
     .frame_done     (frame_done),
     .line_idle      (line_idle)
   );
+
+  // PORT GATES
+  // The edge that asserts the resets takes every port output that can complete a handshake low,
+  // without waiting for the port registers' own clock edges. TLAST and TUSER are low with
+  // TVALID. port_run falls only on a held edge that two more held edges follow, and rises only
+  // while the registers behind these outputs are empty.
+  assign m_axi_arvalid = arvalid_held && port_run;
+  assign m_axis_tvalid = tvalid_held && port_run;
+  assign m_axis_tlast  = tlast_held && m_axis_tvalid;
+  assign m_axis_tuser  = tuser_held & {2{m_axis_tvalid}};
+  assign cfg_req_ready = req_ready_held && port_run;
+  assign cfg_rsp_valid = rsp_valid_held && port_run;
+
+`ifndef SYNTHESIS
+  // PORT GATE CHECK
+  // Where port_run rises, the outputs behind the gates stay low up to the next clk_mem edge, so
+  // the rise reaches no port.
+  logic port_run_before;
+
+  always_ff @(posedge clk_mem_root) begin
+    port_run_before <= port_run;
+    if (port_run_before === 1'b0 && port_run === 1'b1) begin
+      assert (!arvalid_held && !tvalid_held && !req_ready_held && !rsp_valid_held)
+        else $error("cumbia_ofmt: port_run rose with a port register full");
+    end
+  end
+`endif
 
 endmodule
