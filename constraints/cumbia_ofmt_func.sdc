@@ -90,11 +90,26 @@ set_multicycle_path -hold 1 -start -from [get_cells -hierarchical {u_frame_contr
 
 # Block reset
 # block_run drives rst_d4, a synchronous reset on the D pins of cfg_decoder. clock_reset loads
-# it on reset_load (divider_next of 3) and while the reset request is high. The first edge of a
-# request goes into phase 3 as well, because request_change parks the divider there, and later
-# request edges load the same value. The clock_reset check "a reset changed on a clk_d2 rising
-# edge" covers every clk_d4 rising edge too.
+# it on reset_load (a step into phase 3, or the release's edge that takes phase 3) and while
+# the reset request is high. The first edge of a
+# request is a held edge, on which no divided clock rises, and later request edges load the same
+# value. The clock_reset check "a reset changed on a clk_d2 rising edge" covers every clk_d4
+# rising edge too.
 set_multicycle_path -hold 1 -start -from [get_cells -hierarchical u_clock_reset.block_run*] -to [get_clocks clk_d4]
+
+# Port gates
+# block_run, as rst_mem, also gates TVALID, TLAST, TUSER, cfg_req_ready and cfg_rsp_valid at the ports. It
+# falls only on a held edge that two more held edges follow, and div_phase holds the neighbours'
+# divided clocks with the block's, so the closed outputs have three clk_mem periods before the
+# next clk_d2 or clk_d4 edge on either side. It rises on an edge into phase 3 while the outputs
+# behind the gates stay low up to the next clk_mem edge, so the rise reaches no port before it.
+# The clock_reset check "a divided clock rose within three clk_mem edges of the ports closing"
+# and the top-level check "the ports opened with a port register full" assert both. Setup gets
+# three clk_mem periods up to the divided edge, and hold stays on that edge. The gate on
+# m_axi_arvalid is timed in one clk_mem cycle.
+set gated_ports [get_ports {m_axis_tvalid m_axis_tlast m_axis_tuser* cfg_req_ready cfg_rsp_valid}]
+set_multicycle_path -setup 3 -start -from [get_cells -hierarchical u_clock_reset.block_run*] -to $gated_ports
+set_multicycle_path -hold 2 -start -from [get_cells -hierarchical u_clock_reset.block_run*] -to $gated_ports
 
 # CLK_MEM TO CLK_D2
 # clk_d2 rises on the clk_mem edges into divider phases 0 and 2, and the registers below change

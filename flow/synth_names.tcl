@@ -201,8 +201,9 @@ proc write_inverted_flops { renames } {
 # holds no register that nothing reads, which keep would also hold.
 # The walkers keep the binary state code of the RTL. Recoded to one-hot, the
 # LOAD flop of each walker loads the same as the tile fetcher's header state
-# bit for a new frame, and the three are merged.
-set binary_state {u_back_end.u_order.u_walk.state u_back_end.u_buffer.u_walk.state}
+# bit for a new frame, and the three are merged. The divider's move code stays
+# binary too, as the register that the RTL names.
+set binary_state {u_back_end.u_order.u_walk.state u_back_end.u_buffer.u_walk.state u_clock_reset.move}
 set flops_marked 0
 
 proc register_wire { name } {

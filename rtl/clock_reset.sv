@@ -14,8 +14,7 @@ module clock_reset (
   output logic dp_rst_d2,
   output logic d2_edge_next,
   output logic d4_edge_next,
-  output logic [1:0] div_phase,
-  output logic       port_run
+  output logic [1:0] div_phase
 );
 
   localparam logic [1:0] STEP  = 2'd0;  // one phase on
@@ -173,12 +172,13 @@ module clock_reset (
   // The reset registers change only on edges into phase 3 and on held edges, which raise neither
   // divided clock, because a zero-delay netlist lets a divided-clock register see a clk_mem
   // register that changes on its own edge. The clk_d4 rising edge after a release is then the
-  // first active edge of all three domains.
-  assign reset_load = (divider_next == 2'd3);
+  // first active edge of all three domains. The steps toward phase 3 load nothing, so a divider
+  // that is still unknown there leaves the reset registers known.
+  assign reset_load = (move == STEP) ? (divider == 2'd2) : (move == AT_3);
 
   // BLOCK RESET
   // After the request drops the domains stay in reset over two clk_d4 rising edges and
-  // come out on the third. The release sequence raises no divided clock.
+  // come out on the third. The release sequence raises no clk_d4 edge.
   always_ff @(posedge clk_mem_root) begin
     if (reset_request) begin
       release_count <= 2'd0;
@@ -216,7 +216,7 @@ module clock_reset (
   // They are stored inverted, so a two-state simulation starts with every reset asserted
   // instead of running the units for two cycles first. The request itself also loads
   // them, so the edge after rst_n is sampled low asserts the resets whatever the divider
-  // held at power-up. In a running block that edge is a held edge. block_run also closes
+  // held at power-up. In a running block that edge is a held edge. rst_mem also closes
   // the ports at the top level.
   assign block_run_next    = !block_reset_next;
   assign datapath_run_next = !(block_reset_next || abort_left_next != 2'd0);
@@ -232,7 +232,6 @@ module clock_reset (
   assign rst_d4     = !block_run;
   assign dp_rst_mem = !datapath_run;
   assign dp_rst_d2  = !datapath_run;
-  assign port_run   = block_run;
 
 `ifndef SYNTHESIS
   // PHASE CHECKS

@@ -57,7 +57,6 @@ module cumbia_ofmt #(
   logic d2_edge_next;
   logic d4_edge_next;
   logic datapath_reset_request;
-  logic port_run;
 
   // Port outputs ahead of the port gates
   logic       arvalid_held;
@@ -82,8 +81,7 @@ module cumbia_ofmt #(
     .dp_rst_d2              (dp_rst_d2),
     .d2_edge_next           (d2_edge_next),
     .d4_edge_next           (d4_edge_next),
-    .div_phase              (div_phase),
-    .port_run               (port_run)
+    .div_phase              (div_phase)
   );
 
   // SCAN
@@ -296,26 +294,26 @@ module cumbia_ofmt #(
   // PORT GATES
   // The edge that asserts the resets takes every port output that can complete a handshake low,
   // without waiting for the port registers' own clock edges. TLAST and TUSER are low with
-  // TVALID. port_run falls only on a held edge that two more held edges follow, and rises only
+  // TVALID. rst_mem rises only on a held edge that two more held edges follow, and falls only
   // while the registers behind these outputs are empty.
-  assign m_axi_arvalid = arvalid_held && port_run;
-  assign m_axis_tvalid = tvalid_held && port_run;
+  assign m_axi_arvalid = arvalid_held && !rst_mem;
+  assign m_axis_tvalid = tvalid_held && !rst_mem;
   assign m_axis_tlast  = tlast_held && m_axis_tvalid;
   assign m_axis_tuser  = tuser_held & {2{m_axis_tvalid}};
-  assign cfg_req_ready = req_ready_held && port_run;
-  assign cfg_rsp_valid = rsp_valid_held && port_run;
+  assign cfg_req_ready = req_ready_held && !rst_mem;
+  assign cfg_rsp_valid = rsp_valid_held && !rst_mem;
 
 `ifndef SYNTHESIS
   // PORT GATE CHECK
-  // Where port_run rises, the outputs behind the gates stay low up to the next clk_mem edge, so
-  // the rise reaches no port.
-  logic port_run_before;
+  // Where rst_mem falls, the outputs behind the gates stay low up to the next clk_mem edge, so
+  // the release reaches no port.
+  logic rst_mem_before;
 
   always_ff @(posedge clk_mem_root) begin
-    port_run_before <= port_run;
-    if (port_run_before === 1'b0 && port_run === 1'b1) begin
+    rst_mem_before <= rst_mem;
+    if (rst_mem_before === 1'b1 && rst_mem === 1'b0) begin
       assert (!arvalid_held && !tvalid_held && !req_ready_held && !rsp_valid_held)
-        else $error("cumbia_ofmt: port_run rose with a port register full");
+        else $error("cumbia_ofmt: the ports opened with a port register full");
     end
   end
 `endif

@@ -94,10 +94,11 @@ command = "scripts/scan_shift.sh build/flow/final.odb"
 says = "SCAN FAIL: chain"
 needs = ["build/flow/final.odb"]
 
-# A divider without its park at phase 3 never leaves X in the four-state simulation.
+# A divider that only counts, without the release's take of phase 3, never leaves X in the
+# four-state simulation.
 [[fault]]
-name = "reset_park_dropped"
-build = "python3 tests/faults/drop_reset_park.py build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"
+name = "divider_moves_dropped"
+build = "python3 tests/faults/drop_divider_moves.py build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"
 command = "scripts/reset_four_state.sh build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"
 says = "RESET FAIL: release 0: div_phase xx"
 needs = ["build/flow/results/asap7/cumbia_ofmt/base/1_2_yosys.v"]

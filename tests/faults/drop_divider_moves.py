@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Deliberate test bug: the divider of a synthesized netlist counts on through every reset request.
 # The drivers of divider_next are replaced by a plain two-bit increment of the divider flops, so the
-# park at phase 3 is gone and a divider that powers up unknown stays unknown.
+# holds and the release's take of phase 3 are gone and a divider that powers up unknown stays unknown.
 import re
 import sys
 
