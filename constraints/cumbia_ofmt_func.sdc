@@ -98,17 +98,18 @@ set_multicycle_path -hold 1 -start -from [get_cells -hierarchical {u_frame_contr
 set_multicycle_path -hold 1 -start -from [get_cells -hierarchical u_clock_reset.block_run*] -to [get_clocks clk_d4]
 
 # Port gates
-# block_run, as rst_mem, also gates TVALID, TLAST, TUSER, cfg_req_ready and cfg_rsp_valid at the ports. It
-# falls only on a held edge that two more held edges follow, and div_phase holds the neighbours'
-# divided clocks with the block's, so the closed outputs have three clk_mem periods before the
-# next clk_d2 or clk_d4 edge on either side. It rises on an edge into phase 3 while the outputs
-# behind the gates stay low up to the next clk_mem edge, so the rise reaches no port before it.
-# The clock_reset check "a divided clock rose within three clk_mem edges of the ports closing"
-# and the top-level check "the ports opened with a port register full" assert both. Setup gets
-# three clk_mem periods up to the divided edge, and hold stays on that edge. The gate on
-# m_axi_arvalid is timed in one clk_mem cycle.
+# block_run, as rst_mem, also gates TVALID, TLAST, TUSER, cfg_req_ready and cfg_rsp_valid at the
+# ports. It falls only on a held edge that two more held edges follow, and div_phase holds the
+# neighbours' divided clocks with the block's, so the closed outputs have three clk_mem periods
+# before the next clk_d2 or clk_d4 edge on either side. It rises on an edge into phase 3 while
+# the outputs behind the gates stay low up to the next clk_mem edge, so the rise reaches no port
+# before it. The clock_reset check "a divided clock rose within three clk_mem edges of the ports
+# closing" and the top-level check "the ports opened with a port register full" assert both. The
+# gate on m_axi_arvalid is timed in one clk_mem cycle.
 set gated_ports [get_ports {m_axis_tvalid m_axis_tlast m_axis_tuser* cfg_req_ready cfg_rsp_valid}]
+# Setup gets the three clk_mem periods up to the divided edge.
 set_multicycle_path -setup 3 -start -from [get_cells -hierarchical u_clock_reset.block_run*] -to $gated_ports
+# Hold stays on the divided edge itself.
 set_multicycle_path -hold 2 -start -from [get_cells -hierarchical u_clock_reset.block_run*] -to $gated_ports
 
 # CLK_MEM TO CLK_D2
