@@ -36,7 +36,7 @@ module clock_reset (
   logic       request_in;
   logic       reset_request;
   logic       release_start;             // the coming edge samples the release of rst_n
-  logic       freeze_start;              // the coming edge samples rst_n low while the block runs
+  logic       freeze_start;              // the coming edge samples rst_n low, and block_run is high after it
   logic       reset_load;                // the coming clk_mem edge takes the divider to phase 3
   logic [1:0] release_count;             // clk_d4 rising edges seen since the release sequence
   logic       block_reset_next;
@@ -52,6 +52,7 @@ module clock_reset (
   logic       block_run;
   logic       datapath_run;
   logic       block_run_next;
+  logic       block_run_after;           // block_run after the coming edge
   logic       datapath_run_next;
 
   function automatic logic [1:0] moved(input logic [1:0] how, input logic [1:0] phase);
@@ -97,14 +98,15 @@ module clock_reset (
   // short. Both sequences are planned one edge ahead, from rst_n as the pin register samples it,
   // so that div_phase can tell the neighbours each move before it happens.
   // Request: the three edges after the one that samples rst_n low while the block runs hold
-  // the divider where it is. The first of them asserts the resets and closes the ports, and the
+  // the divider where it is. The block runs after that edge also when it is the edge that
+  // releases the resets. The first of them asserts the resets and closes the ports, and the
   // other two give the closed ports three clk_mem periods before any divided clock rises again.
   // Release: after the edge that samples rst_n high, three edges step on toward phase 3 and stay
   // there, and a fourth takes phase 3. The divider is at phase 3 after the three, so the fourth
   // holds it. The fourth is also what gives the divider a known phase when the block powers up
   // with rst_n already low, since nothing else loads a value.
   assign release_start = reset_request && !request_in;
-  assign freeze_start  = request_in && block_run;
+  assign freeze_start  = request_in && block_run_after;
 
   always_comb begin
     if (release_start) begin
@@ -118,7 +120,7 @@ module clock_reset (
     if (release_start) begin
       freeze_left_next = 2'd0;
     end else if (freeze_start) begin
-      freeze_left_next = 2'd2;
+      freeze_left_next = 2'd3;
     end else if (freeze_left != 2'd0) begin
       freeze_left_next = freeze_left - 2'd1;
     end else begin
@@ -220,6 +222,8 @@ module clock_reset (
   // the ports at the top level.
   assign block_run_next    = !block_reset_next;
   assign datapath_run_next = !(block_reset_next || abort_left_next != 2'd0);
+
+  assign block_run_after = (reset_load || reset_request) ? block_run_next : block_run;
 
   always_ff @(posedge clk_mem_root) begin
     if (reset_load || reset_request) begin

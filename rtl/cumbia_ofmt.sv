@@ -306,12 +306,15 @@ module cumbia_ofmt #(
 `ifndef SYNTHESIS
   // PORT GATE CHECK
   // Where rst_mem falls, the outputs behind the gates stay low up to the next clk_mem edge, so
-  // the release reaches no port.
+  // the release reaches no port. The first edges after power-up are left out, before the
+  // resets have acted.
   logic rst_mem_before;
+  int   edges_seen;
 
   always_ff @(posedge clk_mem_root) begin
     rst_mem_before <= rst_mem;
-    if (rst_mem_before === 1'b1 && rst_mem === 1'b0) begin
+    if (edges_seen < 3) edges_seen <= edges_seen + 1;
+    if (edges_seen >= 3 && rst_mem_before === 1'b1 && rst_mem === 1'b0) begin
       assert (!arvalid_held && !tvalid_held && !req_ready_held && !rsp_valid_held)
         else $error("cumbia_ofmt: the ports opened with a port register full");
     end

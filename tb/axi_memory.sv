@@ -182,11 +182,12 @@ module axi_memory (
     cycle++;
 
     // RESET
-    // The fabric side is reset with the block, so every burst in flight is lost.
+    // The fabric side is reset with the block, so every burst in flight is lost. ARESETn leaves ARREADY
+    // free, and it stays high, so that an address offered in reset would be taken.
     if (!seen_rst_n) begin
       drop_all();
       cycles_since_reset = 0;
-      arready = 1'b0;
+      arready = !hold_arready;
       rvalid = 1'b0;
       rlast = 1'b0;
     end else begin

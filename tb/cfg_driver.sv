@@ -20,6 +20,7 @@ module cfg_driver (
   real drive_ns = 0.2;
   int  rsp_ready_pct = 100;
   bit  hold_responses = 0;                           // cfg_rsp_ready low while set
+  bit  shares_reset = 0;                             // in reset while rst_n is low
   int  req_gap_pct = 0;
   bit  junk_header = 0;                              // fill the header bits that the block ignores
   int  ready_wait_limit = 0;                         // cycles a presented word may wait, 0 for no limit
@@ -191,8 +192,10 @@ module cfg_driver (
         req_data = draw(draw_state);
       end
     end
-    // Never ready in reset, so no response is taken before the reset has acted on the port.
-    rsp_ready = rst_n && !hold_responses && draw(draw_state) % 100 < rsp_ready_pct;
+    // Out of reset, the master keeps cfg_rsp_ready high while rst_n is low, so that it would take any
+    // response that the block offered in reset. Its draws wait for the release.
+    if (rst_n) rsp_ready = !hold_responses && draw(draw_state) % 100 < rsp_ready_pct;
+    else rsp_ready = !shares_reset && !hold_responses;
 
     seen_rst_n = rst_n;
     seen_req_valid = req_valid;

@@ -145,13 +145,23 @@ module cumbia_ofmt_tb;
   cfg_driver u_cfg (
     .clk        (clk_d4),
     .rst_n      (rst_n),
-    .req_data   (cfg_req_data),
-    .req_valid  (cfg_req_valid),
+    .req_data   (master_req_data),
+    .req_valid  (master_req_valid),
     .req_ready  (cfg_req_ready),
     .rsp_data   (cfg_rsp_data),
     .rsp_valid  (cfg_rsp_valid),
     .rsp_ready  (cfg_rsp_ready)
   );
+
+  // POWER-UP REQUEST
+  // While rst_n is low at power-up, the master offers a read of ID that the block must not take. The
+  // offer ends at the release, before the master's own first word, and leaves the traffic after it alone.
+  bit          powerup_offer = 1;
+  logic        master_req_valid;
+  logic [31:0] master_req_data;
+
+  assign cfg_req_valid = powerup_offer || master_req_valid;
+  assign cfg_req_data = powerup_offer ? 32'(ID) : master_req_data;
 
   initial begin
     u_memory.drive_ns = period_ns / 4.0;
@@ -202,68 +212,81 @@ module cumbia_ofmt_tb;
     finish_run();
   end
 
-  // PORTS QUIET IN RESET
-  // rst_n is registered at the pin and the divided domains reset on their own edges, so
-  // the ports get 12 clk_mem cycles to fall quiet after rst_n is first sampled low.
-  logic prev_rst_n = 1'b0;
-  int   reset_edges = 0;
-  bit   releasing = 0;
-  int   release_cycles = 0;
-  int   resets_released = 0;
-
-  always begin
-    @(posedge clk_mem);
-    #(drive_ns);
-    if (!prev_rst_n) begin
-      reset_edges++;
-      releasing = 1;
-      release_cycles = 0;
-      if (reset_edges > 12 && (m_axi_arvalid || m_axis_tvalid || cfg_req_ready || cfg_rsp_valid)) begin
-        fail($sformatf("port active in reset: arvalid %0b tvalid %0b cfg_req_ready %0b cfg_rsp_valid %0b",
-                       m_axi_arvalid, m_axis_tvalid, cfg_req_ready, cfg_rsp_valid));
-      end
-    end else begin
-      reset_edges = 0;
-      if (releasing) begin
-        release_cycles++;
-        if (m_axi_arvalid || m_axis_tvalid || cfg_rsp_valid) begin
-          fail("arvalid, tvalid or cfg_rsp_valid before the block left reset");
-        end
-        if (cfg_req_ready) begin
-          releasing = 0;
-          resets_released++;
-        end else if (release_cycles == 64) begin
-          fail("cfg_req_ready still low 64 cycles after rst_n rose");
-        end
-      end
-    end
-    prev_rst_n = rst_n;
-  end
-
   // DIVIDER MODEL
-  // The block's phase counter, rebuilt from rst_n. The block's pin register has no known value
-  // before rst_n is first sampled, so the model takes its phase from the first change of the
-  // registered rst_n that it has seen from both sides, which is the first release.
-  int         model_edges = 0;
+  // The block's phase counter, rebuilt from rst_n as the pin register samples it. E1 is the first
+  // edge that samples rst_n low and E1' the first that samples it high again. A fall that finds the
+  // block running holds E2 to E4. The release steps on toward phase 3 from E2' to E4' and takes
+  // phase 3 on E5'. The phase before the first release follows the state that the block starts in,
+  // and E4' takes any phase to 3, so the model knows the phase from there.
   logic       model_rst_n = 1'b0;                  // rst_n as the coming edge samples it
-  logic       model_request = 1'b0;
-  logic       model_request_last = 1'b0;
-  int         model_hold = 0;
-  logic [1:0] model_phase = 2'd0;
-  bit         model_known = 0;
-  bit         model_stopped = 0;                   // the last edge was one of the four at phase 3
+  logic       model_low = 1'b1;                    // the last edge sampled rst_n low
+  bit         model_running = 0;                   // a fall sampled on the coming edge finds the block running
+  int         model_release = 0;                   // 1 on E1', counting up to 13
+  int         model_hold = 0;                      // held edges still to come
+  logic [1:0] model_phase = 2'd0;                  // phase after the last edge
+  logic [1:0] model_next = 2'd0;                   // phase on the coming edge
+  bit         model_known = 0;                     // model_phase is the block's
+  bit         next_known = 0;                      // model_next is the block's
+  int         model_entries = 0;                   // falls of rst_n while the block ran
+  int         model_releases = 0;
+  int         held_edges = 0;
+
+  function automatic void step_model();
+    if (next_known && model_next == model_phase) held_edges++;
+    model_phase = model_next;
+    model_known = next_known;
+
+    // sequences from this edge's sample
+    if (!model_rst_n && !model_low && model_running) begin
+      model_hold = 3;
+      model_entries++;
+    end
+    if (model_rst_n && model_low) begin
+      model_release = 1;
+      model_hold = 0;
+      model_releases++;
+    end else if (model_release != 0 && model_release < 13) begin
+      model_release++;
+    end
+    // The block runs from E14', so a fall sampled there or later finds it running.
+    if (!model_rst_n) model_running = 0;
+    else if (model_release == 13) model_running = 1;
+    model_low = !model_rst_n;
+    model_rst_n = rst_n;
+
+    // move of the coming edge
+    if (model_release >= 1 && model_release <= 3) begin
+      model_next = model_phase == 2'd3 ? 2'd3 : model_phase + 2'd1;
+    end else if (model_release == 4) begin
+      model_next = 2'd3;
+    end else if (model_hold > 0) begin
+      model_next = model_phase;
+      model_hold--;
+    end else begin
+      model_next = model_phase + 2'd1;
+    end
+
+    // phase 3 on E4' from any phase
+    if (model_release == 3) begin
+      model_next = 2'd3;
+      next_known = 1;
+    end
+  endfunction
 
   // OWN DIVIDED CLOCKS
-  // The bench divides its own clk_mem as a neighbour of the block does. div_phase is read a
-  // quarter period after each edge, so the counter never depends on the order of events at the
-  // edge, where a netlist's clock trees are still settling. Until the model knows the block's
-  // phase, the counter runs on its own from zero, because div_phase before the first release
-  // follows the state that the block starts in, which gate-level runs vary.
+  // The bench divides its own clk_mem as a neighbour of the block does, taking div_phase + 1 on each
+  // edge. div_phase is read a quarter period after each edge, so the counter never depends on the
+  // order of events at the edge, where a netlist's clock trees are still settling. Until E4' of the
+  // first release the counter runs on its own from zero, because div_phase before it follows the
+  // state that the block starts in, which gate-level runs vary. E4' takes phase 3, into which no
+  // divided clock rises.
   logic [1:0] phase_seen = 2'd0;                   // div_phase after the last clk_mem edge
   logic [1:0] phase = 2'd0;
+  bit         following = 0;                       // the last edge took div_phase + 1
 
   always @(posedge clk_mem) begin
-    phase = model_known ? phase_seen + 2'd1 : phase + 2'd1;
+    following = next_known;
+    phase = following ? phase_seen + 2'd1 : phase + 2'd1;
     clk_d2 = !phase[0];
     clk_d4 = !phase[1];
   end
@@ -271,94 +294,92 @@ module cumbia_ofmt_tb;
   // PHASE AND CLOCK CHECKS
   // Own and block clocks have the same edges where the own counter equals the model on two
   // edges in a row. There the stream outputs change only on clk_d2 rising edges and the
-  // configuration outputs only on clk_d4 rising edges.
+  // configuration outputs only on clk_d4 rising edges. Once the own counter follows div_phase, no
+  // own clk_d2 period is shorter than 2 clk_mem cycles and no clk_d4 period shorter than 4, in reset too.
   bit           agree = 0;
   bit           agree_before = 0;
   logic         clk_d2_before = 1'b0;
   logic         clk_d4_before = 1'b0;
+  logic         d2_rise = 1'b0;                    // own clk_d2 rose on the last edge
+  logic         d4_rise = 1'b0;
+  bit           d2_timed = 0;                      // the last own clk_d2 rise came from div_phase
+  bit           d4_timed = 0;
   logic [259:0] stream_before = '0;
   logic [33:0]  cfg_before = '0;
   int           phase_checks = 0;
-  int           phase_stops = 0;
   int           stream_changes = 0;
   int           cfg_changes = 0;
   int           stream_clock_cycles = 0;
   int           cfg_clock_cycles = 0;
   int           high_cycles = 0;
 
-  always begin
-    logic         d2_rise;
-    logic         d4_rise;
+  task automatic check_phase();
     logic [259:0] stream_now;
     logic [33:0]  cfg_now;
-    @(posedge clk_mem);
-    #(drive_ns);
+    logic [1:0]   announced;
+    bit           stream_closing;
+    bit           cfg_closing;
     phase_seen = div_phase;
 
-    // model step
-    model_stopped = 0;
-    if (model_edges == 3 && model_request != model_request_last) begin
-      model_known = 1;
-      model_stopped = 1;
-      model_hold = 4;
-      model_phase = 2'd3;
-      phase_stops++;
-    end else if (model_hold > 1) begin
-      model_stopped = 1;
-      model_hold--;
-      model_phase = 2'd3;
-    end else begin
-      if (model_hold > 0) model_hold--;
-      model_phase++;
-    end
-    model_request_last = model_request;
-    model_request = !model_rst_n;
-    model_rst_n = rst_n;
-    if (model_edges < 3) model_edges++;
-
     // div_phase against the model
-    if (model_known) begin
+    if (next_known) begin
       phase_checks++;
-      if (div_phase != model_phase) begin
-        fail($sformatf("div_phase %0d after a clk_mem edge, the divider model is at %0d", div_phase, model_phase));
+      announced = div_phase + 2'd1;
+      if (announced !== model_next) begin
+        fail($sformatf("div_phase %0d after %s announces phase %0d for the next edge, the divider model takes %0d",
+                       div_phase, edge_name(), announced, model_next));
       end
     end
 
     // own counter against the model
     agree_before = agree;
     agree = model_known && phase == model_phase;
-    if (model_known && !model_stopped && !agree) begin
-      fail($sformatf("own divider at phase %0d outside a stop, the block's at %0d", phase, model_phase));
+    if (model_known && following && !agree) begin
+      fail($sformatf("own divider at phase %0d after %s, the block's at %0d", phase, edge_name(), model_phase));
     end
 
     // output changes on own clock edges
+    // On E2 the port gates take tvalid, tlast, tuser, cfg_req_ready and cfg_rsp_valid low off the
+    // own edges, and nothing else may change there.
     d2_rise = clk_d2 && !clk_d2_before;
     d4_rise = clk_d4 && !clk_d4_before;
     stream_now = {m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata};
     cfg_now = {cfg_req_ready, cfg_rsp_valid, cfg_rsp_data};
+    stream_closing = reset_edges == 2 && stream_now == {4'b0000, stream_before[255:0]};
+    cfg_closing = reset_edges == 2 && cfg_now == {2'b00, cfg_before[31:0]};
     if (agree && agree_before) begin
       if (d4_rise && !d2_rise) fail("own clk_d4 rose without clk_d2");
-      if (stream_now != stream_before) begin
+      if (stream_now != stream_before && !stream_closing) begin
         if (d2_rise) stream_changes++;
-        else fail("stream outputs changed on a clk_mem edge that is no own clk_d2 rising edge");
+        else fail($sformatf("stream outputs changed on %s, which is no own clk_d2 rising edge", edge_name()));
       end
-      if (cfg_now != cfg_before) begin
+      if (cfg_now != cfg_before && !cfg_closing) begin
         if (d4_rise) cfg_changes++;
-        else fail("configuration outputs changed on a clk_mem edge that is no own clk_d4 rising edge");
+        else fail($sformatf("configuration outputs changed on %s, which is no own clk_d4 rising edge", edge_name()));
       end
     end
 
-    // periods out of reset
+    // periods
     stream_clock_cycles++;
     cfg_clock_cycles++;
     high_cycles = rst_n ? high_cycles + 1 : 0;
     if (d2_rise) begin
-      if (high_cycles > 16 && stream_clock_cycles != 2) fail($sformatf("clk_d2 rose after %0d cycles", stream_clock_cycles));
+      if (d2_timed && stream_clock_cycles < 2) begin
+        fail($sformatf("own clk_d2 rose on %s, %0d clk_mem cycles after its last rise", edge_name(), stream_clock_cycles));
+      end else if (high_cycles > 16 && stream_clock_cycles != 2) begin
+        fail($sformatf("clk_d2 rose after %0d cycles", stream_clock_cycles));
+      end
       stream_clock_cycles = 0;
+      d2_timed = following;
     end
     if (d4_rise) begin
-      if (high_cycles > 16 && cfg_clock_cycles != 4) fail($sformatf("clk_d4 rose after %0d cycles", cfg_clock_cycles));
+      if (d4_timed && cfg_clock_cycles < 4) begin
+        fail($sformatf("own clk_d4 rose on %s, %0d clk_mem cycles after its last rise", edge_name(), cfg_clock_cycles));
+      end else if (high_cycles > 16 && cfg_clock_cycles != 4) begin
+        fail($sformatf("clk_d4 rose after %0d cycles", cfg_clock_cycles));
+      end
       cfg_clock_cycles = 0;
+      d4_timed = following;
     end
     if (high_cycles > 16 && (stream_clock_cycles > 2 || cfg_clock_cycles > 4)) begin
       fail("a divided clock stopped");
@@ -369,6 +390,133 @@ module cumbia_ofmt_tb;
     clk_d4_before = clk_d4;
     stream_before = stream_now;
     cfg_before = cfg_now;
+  endtask
+
+  // PORTS QUIET IN RESET
+  // E1 is the first clk_mem edge that samples rst_n low, at power-up the first edge of the run. From
+  // E2 on the four port outputs are low until the block leaves reset, so a neighbour sees them low on
+  // E3 and every later edge until cfg_req_ready rises after E14'. No handshake may complete on those
+  // edges. Each is taken at the falling edge before the edge and judged where its neighbour takes it:
+  // the address on every clk_mem edge, the configuration words on own clk_d4 and the beats on own
+  // clk_d2 rising edges.
+  logic       prev_rst_n = 1'b0;
+  int         reset_edges = 0;
+  bit         releasing = 0;
+  int         release_cycles = 0;
+  int         resets_released = 0;
+  bit         ports_closed = 0;                    // the coming edge must find the ports low
+  logic [3:0] handshakes = '0;                     // {address, request, response, beat} on the coming edge
+  logic [3:0] offers = '0;                         // the neighbours' halves of the same handshakes
+  int         ready_edges [4];                     // judged edges in reset with each neighbour's half high
+  int         closed_edges = 0;
+
+  always @(negedge clk_mem) begin
+    handshakes = {m_axi_arvalid && m_axi_arready, cfg_req_valid && cfg_req_ready, cfg_rsp_valid && cfg_rsp_ready,
+                  m_axis_tvalid && m_axis_tready};
+    offers = {m_axi_arready, cfg_req_valid, cfg_rsp_ready, m_axis_tready};
+  end
+
+  function automatic string edge_name();
+    if (reset_edges != 0) return $sformatf("E%0d", reset_edges);
+    if (releasing) return $sformatf("E%0d'", release_cycles);
+    return $sformatf("cycle %0d", run_cycle);
+  endfunction
+
+  function automatic void count_edges();
+    if (!prev_rst_n) begin
+      reset_edges++;
+      releasing = 1;
+      release_cycles = 0;
+    end else begin
+      reset_edges = 0;
+      if (releasing) release_cycles++;
+    end
+  endfunction
+
+  // A neighbour out of reset must offer its half on some judged edge in reset, or its check did not run there.
+  function automatic void check_ready_edges();
+    string names [4];
+    bit    out_of_reset [4];
+    names = '{"the compositor's tready", "the master's cfg_rsp_ready", "the master's cfg_req_valid",
+              "the memory's arready"};
+    out_of_reset = '{!u_stream.shares_reset, !u_cfg.shares_reset, !u_cfg.shares_reset, 1'b1};
+    for (int i = 0; i < 4; i++) begin
+      if (out_of_reset[i] && ready_edges[i] == 0) begin
+        fail($sformatf("%s was never high on an edge in the reset released on %s, so its handshake was not judged",
+                       names[i], edge_name()));
+      end
+    end
+  endfunction
+
+  function automatic void check_ports();
+    // handshakes on this edge
+    if (ports_closed) begin
+      closed_edges++;
+      if (reset_edges != 0) begin
+        if (offers[3]) ready_edges[3]++;
+        if (d4_rise && offers[2]) ready_edges[2]++;
+        if (d4_rise && offers[1]) ready_edges[1]++;
+        if (d2_rise && offers[0]) ready_edges[0]++;
+      end
+      if (handshakes[3]) fail($sformatf("a read address was taken on %s with the ports closed", edge_name()));
+      if (d4_rise && handshakes[2]) begin
+        fail($sformatf("a configuration request was taken on the master's clk_d4 edge %s with the ports closed",
+                       edge_name()));
+      end
+      if (d4_rise && handshakes[1]) begin
+        fail($sformatf("a configuration response was taken on the master's clk_d4 edge %s with the ports closed",
+                       edge_name()));
+      end
+      if (d2_rise && handshakes[0]) begin
+        fail($sformatf("a beat was taken on the compositor's clk_d2 edge %s with the ports closed", edge_name()));
+      end
+    end
+
+    // ports after this edge
+    if (!prev_rst_n) begin
+      if (reset_edges >= 2) begin
+        if (!ports_closed) ready_edges = '{0, 0, 0, 0};
+        ports_closed = 1;
+        if ({m_axi_arvalid, m_axis_tvalid, cfg_req_ready, cfg_rsp_valid} !== 4'b0000) begin
+          fail($sformatf("port active in reset after %s: arvalid %0b tvalid %0b cfg_req_ready %0b cfg_rsp_valid %0b",
+                         edge_name(), m_axi_arvalid, m_axis_tvalid, cfg_req_ready, cfg_rsp_valid));
+        end
+      end
+    end else if (releasing) begin
+      if ({m_axi_arvalid, m_axis_tvalid, cfg_rsp_valid} !== 3'b000) begin
+        fail($sformatf("arvalid, tvalid or cfg_rsp_valid after %s, before the block left reset", edge_name()));
+      end
+      if (cfg_req_ready === 1'b1) begin
+        if (release_cycles != 14) fail($sformatf("cfg_req_ready rose after %s, the release raises it after E14'", edge_name()));
+        check_ready_edges();
+        releasing = 0;
+        ports_closed = 0;
+        resets_released++;
+      end else if (release_cycles == 64) begin
+        fail("cfg_req_ready still low 64 cycles after rst_n rose");
+      end
+    end
+    prev_rst_n = rst_n;
+  endfunction
+
+  // TLAST AND TUSER WITHOUT TVALID
+  function automatic void check_stream_marks();
+    if (m_axis_tvalid !== 1'b1 && {m_axis_tlast, m_axis_tuser} !== 3'b000) begin
+      fail($sformatf("m_axis_tlast %0b and m_axis_tuser %0d with m_axis_tvalid low after %s", m_axis_tlast, m_axis_tuser,
+                     edge_name()));
+    end
+  endfunction
+
+  // EDGE CHECKS
+  // One process runs the checks a quarter period after each clk_mem edge, in this order.
+  always begin
+    @(posedge clk_mem);
+    #(drive_ns);
+    step_model();
+    count_edges();
+    check_phase();
+    check_ports();
+    check_stream_marks();
   end
 
   // PHASE HELD BETWEEN EDGES
@@ -379,7 +527,7 @@ module cumbia_ofmt_tb;
     #(drive_ns);
     held = div_phase;
     #(period_ns / 2.0);
-    if (model_known && div_phase != held) fail($sformatf("div_phase moved from %0d to %0d between clk_mem rising edges", held, div_phase));
+    if (next_known && div_phase != held) fail($sformatf("div_phase moved from %0d to %0d between clk_mem rising edges", held, div_phase));
   end
 
   // CASE FILES
@@ -739,6 +887,11 @@ module cumbia_ofmt_tb;
     if ($value$plusargs("rsp_ready=%d", value)) u_cfg.rsp_ready_pct = value;
     if ($value$plusargs("req_gap=%d", value)) u_cfg.req_gap_pct = value;
     if ($test$plusargs("junk_header")) u_cfg.junk_header = 1;
+    if ($test$plusargs("shared_reset")) begin
+      u_cfg.shares_reset = 1;
+      u_stream.shares_reset = 1;
+      powerup_offer = 0;
+    end
   endtask
 
   task automatic set_memory(int latency, int ar_gap, int r_gap);
@@ -1229,7 +1382,8 @@ module cumbia_ofmt_tb;
   task automatic test_reset(string name);
     int reads [3];
     int accepted;
-    int stops;
+    int entries;
+    int releases;
     logic [31:0] value;
     load_case(name);
     write_case_registers();
@@ -1253,7 +1407,8 @@ module cumbia_ofmt_tb;
     end
     $display("reset: rst_n falls after %0d beats of frame 2, %0d bursts and %0d beats owed by the memory",
              u_stream.beats_in_frame, u_memory.outstanding_bursts(), u_memory.outstanding_beats());
-    stops = phase_stops;
+    entries = model_entries;
+    releases = model_releases;
     @(posedge clk_mem);
     #(reset_ns);
     rst_n = 1'b0;
@@ -1280,10 +1435,68 @@ module cumbia_ofmt_tb;
     u_cfg.wait_response(reads[2], value);
     if (value != 32'h0) fail($sformatf("FRAME_SIZE %08h after reset", value));
     u_cfg.wait_idle();
-    if (phase_stops != stops + 2) fail($sformatf("%0d divider stops at the reset, expected 2", phase_stops - stops));
+    if (model_entries != entries + 1 || model_releases != releases + 1) begin
+      fail($sformatf("the divider model saw %0d entries and %0d releases at the reset, expected one of each",
+                     model_entries - entries, model_releases - releases));
+    end
     wait_frames(2);
     check_status_after(case_status);
     check_frame_count(1);
+  endtask
+
+  // TEST: RESET ENTRY AT EACH DIVIDER PHASE
+  // rst_n falls once after an edge into each divider phase, while the master holds a read of ID with
+  // cfg_rsp_ready high and a response waiting, beats flow with tready high and an address is offered.
+  // The master and the compositor stay out of reset and take their clocks from div_phase throughout.
+  task automatic test_reset_entry();
+    int first_read;
+    int before_fall;
+    int after_release;
+    int waited;
+    set_ready_random(100);
+    u_cfg.rsp_ready_pct = 100;
+    for (int target = 0; target < 4; target++) begin
+      write_case_registers();
+      case_frame();
+      queue_frame();
+      start_frame();
+      wait_frame_beats(frame_beats.size() / 4);
+
+      // traffic at the fall
+      first_read = u_cfg.reads_posted;
+      waited = 0;
+      do begin
+        while (u_cfg.words.size() < 4) void'(u_cfg.post_read(ID));
+        @(posedge clk_mem);
+        #(reset_ns);
+        if (++waited == 4000) begin
+          fail($sformatf("no edge into divider phase %0d found a read held, a response waiting, a beat and an address offered",
+                         target));
+          finish_run();
+        end
+      end while (!(next_known && model_next == 2'(target) && cfg_req_valid && cfg_rsp_valid && cfg_rsp_ready &&
+                   m_axis_tvalid && m_axis_tready && m_axi_arvalid));
+      before_fall = u_cfg.responses();
+      rst_n = 1'b0;
+      u_stream.drop_all();
+      $display("reset entry: rst_n falls at divider phase %0d with %0d reads queued, %0d bursts owed by the memory",
+               target, u_cfg.words.size(), u_memory.outstanding_bursts());
+      wait_mem_cycles(20);
+      @(posedge clk_mem);
+      #(reset_ns);
+      rst_n = 1'b1;
+
+      // held reads answered after the release
+      while (releasing) @(posedge clk_mem);
+      after_release = u_cfg.responses();
+      u_cfg.wait_idle();
+      while (u_cfg.responses() < u_cfg.reads_posted) @(posedge clk_d4);
+      for (int i = first_read; i < u_cfg.responses(); i++) begin
+        if ((i < before_fall || i >= after_release) && u_cfg.response_log[i] !== ID_VALUE) begin
+          fail($sformatf("read %0d of ID around the reset at phase %0d returned %08h", i, target, u_cfg.response_log[i]));
+        end
+      end
+    end
   endtask
 
   // TEST: ABORT IN A TREADY STALL
@@ -1581,9 +1794,13 @@ module cumbia_ofmt_tb;
     $display("test %s, cases %s %s, read latency %0d, period %0.3f ns", test, names, name, u_memory.latency,
              period_ns);
 
+    #(period_ns / 4.0);
+    $display("power-up: div_phase %0d, arvalid %0b tvalid %0b cfg_req_ready %0b cfg_rsp_valid %0b before the first clk_mem edge",
+             div_phase, m_axi_arvalid, m_axis_tvalid, cfg_req_ready, cfg_rsp_valid);
     repeat (24) @(posedge clk_mem);
     #(reset_ns);
     rst_n = 1'b1;
+    powerup_offer = 0;
 
     case (test)
       "workload": test_workload(name);
@@ -1597,7 +1814,10 @@ module cumbia_ofmt_tb;
       end
       "b2b": test_b2b(names);
       "fullscale": test_fullscale(name);
-      "reset": test_reset(name);
+      "reset": begin
+        test_reset(name);
+        test_reset_entry();
+      end
       "abort_stall": test_abort_stall(name);
       "abort_address": test_abort_address(name);
       default: ;
@@ -1607,9 +1827,10 @@ module cumbia_ofmt_tb;
     if (u_stream.expected.size() != 0) fail($sformatf("%0d expected beats never came", u_stream.expected.size()));
     if (u_memory.outstanding_bursts() != 0) fail("bursts outstanding at the end");
     if (resets_released == 0) fail("the block never left reset");
-    $display("phase: %0d clk_mem edges checked against the divider model, %0d stops, %0d stream and %0d configuration output changes on own clock edges",
-             phase_checks, phase_stops, stream_changes, cfg_changes);
-    if (phase_checks == 0 || phase_stops == 0) fail("div_phase was never checked against the divider model");
+    $display("phase: %0d clk_mem edges checked against the divider model, %0d held, %0d reset entries, %0d releases, %0d stream and %0d configuration output changes on own clock edges",
+             phase_checks, held_edges, model_entries, model_releases, stream_changes, cfg_changes);
+    $display("reset: %0d clk_mem edges with the ports closed, %0d resets released", closed_edges, resets_released);
+    if (phase_checks == 0 || model_releases == 0) fail("div_phase was never checked against the divider model");
     if (stream_changes == 0 || cfg_changes == 0) fail("no output change was seen on an own divided clock edge");
     if (total_errors() == 0) check_frame_timing();
     finish_run();

@@ -21,6 +21,7 @@ module stream_checker (
   int  stall_every = 0;                              // pattern mode: a long stall every N cycles
   int  stall_length = 40;
   bit  hold_low = 0;
+  bit  shares_reset = 0;                             // in reset while rst_n is low
   logic [31:0] draw_state = 32'h5EED_0002;
 
   // EXPECTED BEATS
@@ -210,7 +211,10 @@ module stream_checker (
       end
     end
 
-    tready = rst_n ? next_ready() : 1'b0;
+    // Out of reset, the compositor keeps tready high while rst_n is low, so that it would take any
+    // beat that the block offered in reset. Its pattern waits for the release.
+    if (rst_n) tready = next_ready();
+    else tready = !shares_reset && !hold_low;
 
     seen_rst_n = rst_n;
     seen_tvalid = tvalid;
