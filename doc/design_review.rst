@@ -4,7 +4,7 @@ Cumbia-OFMT design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it and
 recomputing its budgets. Rows DR-1 to DR-12 are the faults that this review showed. The changes that followed were
 reviewed the same way, and rows R2-1 to R2-4 are the faults found then. Row R3-1 is a fault that sign-off's rtl check
-showed after the RTL freeze.
+showed after the RTL freeze, and row R3-2 a fault at reset entry found after it.
 
 Each row names what covers it as built: a testbench run, one of our own checks (a make target and its script under
 ``scripts/``) or a run record under ``runs/``. Where a cover is still missing, the row says so.
@@ -16,8 +16,12 @@ Sign-off runs the testbench once for each line of the bench arguments in ``desig
 arguments. Every run compares each stream beat, with its TLAST and TUSER, against the cases written by the reference
 model. In every run the testbench's memory fails a burst that is misaligned, longer than 16 beats or crosses 4 KB, an
 address withdrawn or changed before arready, and rready low with a burst outstanding. The stream checker fails tvalid
-dropped without a handshake and data changed in a stall. The ports must be quiet in reset, and div_phase must follow
-the bench's model of the divider on every clk_mem edge. The first and last beat of every frame and the end of the run
+dropped without a handshake and data changed in a stall. The configuration master and the compositor divide their
+clocks from div_phase and stay out of reset while rst_n is low, with their readies high. The ports must be closed
+from the third clk_mem edge after rst_n falls, no handshake may complete until cfg_req_ready rises after the
+release, no divided period of theirs may be short, TLAST and TUSER must be low without TVALID, and div_phase must
+follow the bench's model of the divider on every clk_mem edge. Every run offers a read while rst_n is low from
+power-up. The first and last beat of every frame and the end of the run
 must fall on the clk_mem cycles of the frozen RTL, which ``make frame-timing`` writes into a table.
 
 .. list-table::
@@ -51,7 +55,8 @@ must fall on the clk_mem cycles of the frozen RTL, which ``make frame-timing`` w
        rule, then the fullscale case
    * - ``+test=reset``
      - rst_n in mid-frame with bursts in flight, requests posted during the reset, register values after it and the
-       next frame
+       next frame, then rst_n asserted in traffic at each of the four divider phases, with a read held, a response
+       waiting, beats flowing and an address offered
    * - ``+test=abort_stall``
      - An ABORT while idle, then an ABORT in a tready stall in mid-line, with register accesses and a START during the
        abort
@@ -245,3 +250,22 @@ Review table
        (runs/address_slice_1.rst). The bench's memory fails an address withdrawn or changed before arready in every
        run, ``+test=abort_address`` among them, and ``make formal-address`` proves m_axi_arvalid, m_axi_araddr and
        m_axi_arlen held until arready. Both fail on a port register that loads on every edge.
+   * - R3-2
+     - At reset entry the ports took transfers after the resets had asserted. A neighbour that follows div_phase got a
+       divided edge while the block's divider was parked. The jump to phase 3 at each change of the registered rst_n
+       also gave a neighbour's clk_d4 a period of three clk_mem cycles.
+     - High
+     - Fixed in 62d5446, 585e3f8 and 5e3346c. The divider holds instead of jumping to phase 3, so it only ever steps on
+       by one phase or holds. div_phase announces each move one edge ahead, so div_phase + 1 is the phase of the next
+       edge. The edge that asserts the resets also takes m_axi_arvalid, m_axis_tvalid, cfg_req_ready and cfg_rsp_valid
+       low through gates on the reset register, and two more held edges follow it, also where rst_n falls on the edge
+       that releases the resets. The release timing is unchanged.
+     - ``+test=reset`` asserts rst_n in traffic at each divider phase after its mid-frame reset, with the stream and
+       configuration neighbours dividing from div_phase and staying out of reset. It fails on any handshake from E3
+       until cfg_req_ready rises after E14', on a neighbour clk_d2 or clk_d4 period below two or four clk_mem cycles,
+       and on TLAST or TUSER high without TVALID. Every run starts with the readies high and a read offered while rst_n
+       is low from power-up, and sign-off's gatesim check runs them from random starts and from all ones. The RTL
+       checks fail a divided clock that rises within three clk_mem edges of the ports closing and ports that open
+       with a port register full. No bench run asserts rst_n again during the release sequence. A sweep outside the
+       bench that does so 1 to 24 edges after a release, at each phase, passes the RTL checks on 5e3346c and fails
+       them on 585e3f8.

@@ -22,14 +22,19 @@ in the clock-tree reports of the hand-off.
 rst_n must be synchronous to clk_mem and released on a clk_mem edge, as for every block that divides clk_mem. It is
 registered at the pin without a synchronizer, which is what fixes the phase of the divided clocks after reset. It must
 be held low for at least 16 clk_mem cycles. rst_n also resets the fabric side of the AXI port. The fabric port must be
-reset with it under the ARESETn rules and have no burst outstanding after it.
+reset with it under the ARESETn rules and have no burst outstanding after it. The compositor and the configuration
+network may stay out of reset while the block is reset. The block closes its stream and configuration ports on the
+edge after rst_n is first sampled low and holds its divider for that edge and the two after it, so a neighbour that
+follows div_phase completes no transfer after the block's resets have asserted. The interface specification gives
+the edges in section Clocks and reset.
 
 Divider phase
 ~~~~~~~~~~~~~
 
-The block's divider is a 2-bit phase counter that counts up on every clk_mem edge. clk_d2 is high in phases 0 and 2
-and clk_d4 in phases 0 and 1. div_phase[1:0] gives the phase after each clk_mem edge, from a register on clk_mem on
-the south edge. It is budgeted like any clk_mem output (281 ps, 30% of 938 ps, from the mean clk_mem arrival).
+The block's divider is a 2-bit phase counter that counts up on every clk_mem edge in normal operation. clk_d2 is high in phases 0 and 2
+and clk_d4 in phases 0 and 1. div_phase[1:0] comes from a register on clk_mem on the south edge. After each clk_mem
+edge, div_phase + 1 is the phase that the divider takes on the next edge, and in a free-running divider div_phase
+equals the phase. It is budgeted like any clk_mem output (281 ps, 30% of 938 ps, from the mean clk_mem arrival).
 
 The compositor and the configuration network divide their own clk_mem, taken from the same memory PLL, in this phase:
 
@@ -39,17 +44,18 @@ The compositor and the configuration network divide their own clk_mem, taken fro
   the clk_mem source, divider included, as the block's are.
 - The port budgets below count from the mean arrival of clk_d2 and clk_d4 at the port registers on both sides.
 
-After reset the first rising edges of clk_d2 and clk_d4 fall on the same clk_mem edge, a fixed number of clk_mem
-cycles after rst_n rises. It is also the first edge on which the block's logic runs after reset. Each change of the
-registered rst_n, falling or rising, parks the divider at phase 3 for four clk_mem cycles with both divided clocks
-low. div_phase reads 3 throughout, so a neighbour's counter is one phase ahead of the block's during those four cycles
-only. Both blocks are in reset then, and the resets release two clk_d4 periods after the park ends.
+The block's divider only ever steps on by one phase or holds, and a neighbour's counter follows each move, holds
+included. Neither side's clk_d2 period is then shorter than two clk_mem cycles, nor its clk_d4 period shorter than
+four, through every assertion and release of rst_n. After reset the first rising edges of clk_d2 and clk_d4 fall on
+the same clk_mem edge, the sixth counted from the first edge that samples rst_n high. The block's logic first runs
+two clk_d4 periods later.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every port is registered inside the block. The budgets count from the mean clock arrival at the block's port registers
-and are what the block is signed off with. The minimum delay is 0 on every port. An input must therefore hold until
+Every port is registered inside the block. The outputs that close in reset (m_axi_arvalid, m_axis_tvalid with TLAST
+and TUSER, cfg_req_ready and cfg_rsp_valid) then pass one gate with the block's reset register. The budgets count from the mean clock arrival at the block's port registers and are what
+the block is signed off with. The minimum delay is 0 on every port. An input must therefore hold until
 that mean arrival, and an output does not change before it.
 
 =================== ======= ========== ============ ============ ======== ====================================
@@ -340,10 +346,10 @@ Abort
 
 A write of CTRL.ABORT stops the frame and resets the datapath, and the registers keep their values. STATUS.ABORT_BUSY
 is high until the datapath is out of reset. The configuration port keeps working throughout, and STATUS can be polled.
-The stream port first finishes the stripe line that it has started, ending it with TLAST. The abort therefore
-completes only once the compositor has taken the rest of that line. A start pending at the ABORT write is cancelled. A
-START written with the ABORT or after it is held and runs after the abort. An aborted frame does not count in
-FRAME_COUNT.
+The stream port first finishes the stripe line that it has started, or whose row-buffer reads began before the drain,
+ending it with TLAST. The abort therefore completes only once the compositor has taken the rest of that line. A start
+pending at an ABORT write is cancelled. A START written with the ABORT or after it is held and runs after the abort. A
+frame whose last beat has not been accepted when the ABORT takes effect does not count in FRAME_COUNT.
 
 Errors
 ~~~~~~

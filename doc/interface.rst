@@ -9,8 +9,10 @@ registers. The reference model in ``model/`` follows it bit for bit.
 Ports
 -----
 
-Every port is registered inside the block. The stream and configuration handshakes have skid buffers, so ready
-does not depend combinationally on valid. The read address port is a register slice that offers a new address only
+Every port is registered inside the block. m_axi_arvalid, m_axis_tvalid, m_axis_tlast, m_axis_tuser,
+cfg_req_ready and cfg_rsp_valid then pass one gate with the block's reset register, which closes them in reset (see
+Clocks and reset). The stream and configuration handshakes have skid buffers, so ready does not depend
+combinationally on valid. The read address port is a register slice that offers a new address only
 while it is empty and holds m_axi_araddr, m_axi_arlen and m_axi_arvalid until m_axi_arready.
 
 .. list-table::
@@ -35,7 +37,7 @@ while it is empty and holds m_axi_araddr, m_axi_arlen and m_axi_arvalid until m_
      - out
      - 2
      - clk_mem
-     - Divider phase, the value of the block's phase counter after each clk_mem edge
+     - Divider phase, one less than the phase that the divider takes on the next clk_mem edge
    * - m_axi_araddr
      - out
      - 40
@@ -85,7 +87,7 @@ while it is empty and holds m_axi_araddr, m_axi_arlen and m_axi_arvalid until m_
      - out
      - 1
      - clk_mem
-     - High whenever the block is out of reset
+     - High out of reset, except in the datapath reset of an abort, when no burst is outstanding
    * - m_axis_tdata
      - out
      - 256
@@ -142,29 +144,74 @@ The AXI port has a single ID, so read data return in request order. The bus is l
 Clocks and reset
 ----------------
 
-clk_d2 and clk_d4 are divided from clk_mem on the block by a 2-bit phase counter s, which counts up by one on
-every clk_mem edge. clk_d2 is high while s is 0 or 2 and clk_d4 while s is 0 or 1, so both rise on the clk_mem
-edge into phase 0 and clk_d2 rises again on the edge into phase 2. No divided clock leaves the block.
+clk_d2 and clk_d4 are divided from clk_mem on the block by a 2-bit phase counter s. clk_d2 is high while s is 0 or 2
+and clk_d4 while s is 0 or 1, so both rise on the clk_mem edge into phase 0 and clk_d2 rises again on the edge into
+phase 2. In normal operation s counts up by one on every clk_mem edge. Around reset it may also hold its phase on an
+edge, but it never moves by more than one phase. No clk_d2 period is therefore shorter than two clk_mem cycles and no
+clk_d4 period shorter than four, through every assertion and release of rst_n. No divided clock leaves the block.
 
-div_phase gives s after each clk_mem edge, from a register on clk_mem. A neighbour on the stream or configuration
-port divides its own clk_mem in this phase: on each clk_mem edge its own counter takes div_phase + 1 (modulo 4),
-which is the phase that the block's counter takes on that same edge, and its clk_d2 and clk_d4 follow from that
-counter as above. A port on a divided clock is timed from that clock's mean arrival at the port registers, 420 ps
-after the clk_mem pin, on both sides, so the neighbour's divided trees must also be built to 420 ps from the
-clk_mem source.
+div_phase comes from a register on clk_mem. After each clk_mem edge, div_phase + 1 (modulo 4) is the phase that s
+takes on the next edge, and while the divider runs freely div_phase equals s. A neighbour on the stream or
+configuration port divides its own clk_mem from it. On each clk_mem edge its own counter takes div_phase + 1, and its
+clk_d2 and clk_d4 follow from that counter as above. Its divided clock edges are then exactly the block's, held edges
+included. A port on a divided clock is timed from that clock's mean arrival at the port registers, 420 ps after the
+clk_mem pin, on both sides, so the neighbour's divided trees must also be built to 420 ps from the clk_mem source.
 
-rst_n is synchronous to clk_mem and is registered at the pin. The SoC releases it on a clk_mem edge, as it does
-for every block that divides clk_mem. Each time the registered rst_n changes, when it falls and when it rises, the
-divider stops for four clk_mem cycles at phase 3, where both divided clocks are low, and then runs, so the divided
-domains see clock edges while their resets are held. div_phase reads 3 throughout the stop, so a neighbour's
-counter differs from the block's during those four cycles only. Both sides are in reset then. When rst_n rises, the resets of the clk_mem, clk_d2 and
-clk_d4 logic release together on the clk_mem edge before a clk_d4 rising edge. That clk_d4 rising edge, which is
-also a clk_d2 rising edge, is the first on which the logic of any of the three clocks runs.
+rst_n is synchronous to clk_mem and is registered at the pin. The SoC releases it on a clk_mem edge, as it does for
+every block that divides clk_mem. The table counts reset entry from E1, the first clk_mem edge that samples rst_n low
+while the block runs, and release from E1', the first edge that samples rst_n high.
 
-rst_n also resets the fabric side of the AXI port, under the ARESETn rules, so no burst is outstanding after it.
-While the logic behind a port is in reset the port accepts nothing: m_axi_arvalid, m_axis_tvalid,
-cfg_req_ready and cfg_rsp_valid are low. A request presented in the first cycle after reset ends waits for
-cfg_req_ready and is then accepted.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Divider
+     - Resets and ports
+   * - E1
+     - Steps on
+     -
+   * - E2
+     - Holds
+     - Every reset, block and datapath, is asserted. m_axi_arvalid, m_axis_tvalid, cfg_req_ready and cfg_rsp_valid
+       go low
+   * - E3, E4
+     - Holds
+     - No divided clock rises
+   * - E5 onward
+     - Runs freely
+     - The divided domains see clock edges in reset
+   * - E1'
+     - Steps on
+     -
+   * - E2' to E4'
+     - Steps on toward phase 3 and stays there once reached
+     -
+   * - E5'
+     - Takes phase 3
+     -
+   * - E6'
+     - Into phase 0
+     - First clk_d2 and clk_d4 rising edges after reset. The domains stay in reset
+   * - E10'
+     - Into phase 0
+     - The domains stay in reset
+   * - E14'
+     - Into phase 0
+     - First edge on which the logic of all three clocks runs. cfg_req_ready rises after it
+
+On E2 the four port outputs are gated low by the reset register, without waiting for their own port registers'
+clock edges, so a neighbour sees them low on every edge from E3 until the block leaves reset. E3 and E4 give the
+closed ports three clk_mem periods before any divided clock rises. m_axis_tlast and m_axis_tuser are low whenever
+m_axis_tvalid is low, in reset too. E5' gives the divider a known phase after a power-up with rst_n low, and in a
+running divider s is already 3 there. E6' takes s to 0 whatever the phase before it.
+
+At power-up with rst_n low, the same four port outputs are low from the third clk_mem edge on, whatever state the
+flops start in. rst_n must be held low for at least 16 clk_mem cycles.
+
+A neighbour on the stream or configuration port may stay out of reset while the block is reset. It sees the
+block's ports closed, and its divided clocks follow the block's as above. rst_n also resets the fabric side of the
+AXI port, under the ARESETn rules, so no burst is outstanding after it. A request presented in the first cycle
+after reset ends waits for cfg_req_ready and is then accepted.
 
 There is no other reset. CTRL.ABORT resets the datapath only (see Abort).
 
@@ -188,9 +235,10 @@ A request packet is a header word, followed by one data word for a write.
      - Ignored
 
 A read gives exactly one response word, the register value. Responses come in request order. Writes are posted
-and give no response. A request is accepted only while the response path can take the read that it may carry,
-so cfg_req_ready falls while a response waits on cfg_rsp_ready. Reads of unmapped addresses return 0. Writes to
-unmapped addresses and to read-only fields are ignored.
+and give no response. A read is answered within 16 clk_d4 cycles of its header word while the responses ahead of
+it are taken. Up to two responses can wait on cfg_rsp_ready, and the request port holds two more words behind them.
+cfg_req_ready falls when it holds them. Reads of unmapped addresses return 0. Writes to unmapped addresses and to
+read-only fields are ignored.
 
 Registers
 ---------
@@ -254,6 +302,8 @@ All registers are 32 bits and reset to 0 unless stated.
      - R
      - 0x4F464D54
 
+Bits outside the listed fields read 0 and ignore writes.
+
 WIDTH is a multiple of 64 from 64 to 8192, and HEIGHT a multiple of 4 from 4 to 4352. The crop must satisfy
 LEFT < RIGHT <= WIDTH and TOP < BOTTOM <= HEIGHT. The output of a frame whose registers break these rules is
 undefined.
@@ -263,11 +313,16 @@ Frame start and status
 
 Writing CTRL.START while no frame runs and no abort is in progress starts a frame at once. The parameter
 registers are copied into the datapath and the fetch begins. BUSY is then high until the frame's last beat has
-been accepted on the stream port, and FRAME_COUNT increments at that beat. An aborted frame is not counted.
-Its BUSY falls when the datapath enters the abort reset.
+been accepted on the stream port, and FRAME_COUNT increments at that beat. STATUS and FRAME_COUNT show the frame's
+end within 24 clk_mem cycles of its last beat.
+
+A frame counts if its last beat is accepted before an ABORT takes effect. The ABORT takes effect one clk_d4 cycle
+after its data word is taken when no request waits ahead of it. A frame aborted earlier is not counted, even when
+the drain sends its last beat, and its BUSY falls when the datapath enters the abort reset.
 
 A START written while BUSY or ABORT_BUSY is high is held, and START_PENDING is set. The held start is taken
-after the running frame's last beat has been accepted, or after the datapath leaves the abort reset. While
+after the running frame's last beat has been accepted, or after the datapath leaves the abort reset. Between every
+frame and the held start that follows it, STATUS reads BUSY 0 with START_PENDING 1 for one clk_d4 cycle. While
 START_PENDING is high the parameter registers belong to the held frame, so software must not rewrite them until
 START_PENDING falls. A START written while one is already held is dropped and sets ERR_START.
 
@@ -452,11 +507,11 @@ Memory reads
 
 Every burst is 32-byte aligned, of 1 to 16 beats of 32 bytes, INCR, and never crosses a 4 KB boundary.
 
-The headers of each walked stripe's tile row are read one tile row ahead of decoding, in bursts of up to 16 beats
-split at 4 KB. WIDTH is a multiple of 64 and HDR_BASE is 32-byte aligned, so each run of headers starts and ends
-on a beat boundary. Each payload is read as one burst of LENGTH + 1 beats, split in two where it crosses 4 KB.
-The order of header and payload bursts is free. The block never has more payload beats in flight than its fetch
-FIFO can hold, and m_axi_rready stays high.
+The headers of each walked stripe's tile row are read one tile row ahead of decoding. WIDTH is a multiple of 64
+and HDR_BASE is 32-byte aligned, so each run of headers starts and ends on a beat boundary. How a run is cut into
+bursts of up to 16 beats, split at 4 KB, is free. Each payload is read as one burst of LENGTH + 1 beats, split in
+two where it crosses 4 KB. The order of header and payload bursts is free as well. The block never has more payload
+beats in flight than its fetch FIFO can hold, and m_axi_rready is never low while a burst is outstanding.
 
 Abort
 -----
@@ -464,14 +519,20 @@ Abort
 Writing CTRL.ABORT stops the running frame and resets the clk_mem and clk_d2 datapath. The registers keep their
 values. ABORT_BUSY is high from the ABORT write until the datapath has left reset.
 
-1. The fetcher stops issuing reads. An address already offered on the AXI port completes its handshake, and its
-   data are taken.
+1. The fetcher stops issuing reads. No new read address is offered later than 16 clk_mem cycles after the ABORT
+   write's data word. An address already offered on the AXI port completes its handshake, and its data are taken.
 2. Outstanding bursts drain with m_axi_rready high.
 3. If the stream port has sent part of a stripe line, it sends the rest of that line's beats with whatever the
-   row buffer holds, ending with TLAST. It waits for m_axis_tready to do so.
+   row buffer holds, ending with TLAST. A line whose row-buffer reads began before the drain may still begin, its
+   first beat within 24 clk_mem cycles of the ABORT write's data word, not counting cycles in which a low
+   m_axis_tready holds a beat. It is then sent whole. The stream port waits for m_axis_tready to do so.
 4. The datapath is held in reset for two clk_d4 periods and runs again from a clk_d4 rising edge.
 
+ABORT_BUSY falls within 320 clk_mem cycles after the last outstanding read beat has arrived and the stream port has
+sent the rest of its line. An ABORT written during an abort joins it, so one sequence runs and ABORT_BUSY falls at
+its end.
+
 The configuration port keeps working during an abort, so STATUS can be read while the compositor stalls the
-stream. Only a frame start is held back. A start that is pending at the ABORT write is cancelled. A start written
+stream. Only a frame start is held back. A start that is pending at an ABORT write is cancelled. A start written
 in the same write as ABORT, or later, is held and runs after the abort. An ABORT while idle still runs the
 sequence, so ABORT_BUSY rises for a few cycles.

@@ -173,7 +173,8 @@ beat tags (send, first and last beat of the line, odd line, frame top, beat numb
 frame, last beat of the frame).
 
 The stream port registers are a skid buffer on clk_d2. TLAST, TUSER and the internal frame-end flag are forced low
-in every cycle without a beat, so they are never unknown at the port after reset.
+in every cycle without a beat, so they are never unknown at the port after reset. At the port, TLAST and TUSER are
+also gated with TVALID, so a beat stalled when the resets assert leaves no marker behind it.
 
 
 Chroma schedule
@@ -232,9 +233,12 @@ Divider
 ~~~~~~~
 
 The divider is a 2-bit phase counter s on clk_mem. Two flops hold ~s[0] and ~s[1] and drive the clk_d2 and clk_d4
-trees through their clock muxes. Reset parks s at 3, where both divided clocks are low, and the next edge takes s to
-0, so both divided clocks rise on the same clk_mem edge. A 2-bit register copies s onto the port div_phase, so
-that the neighbours divide their own clk_mem in the same phase. No divided clock leaves the block.
+trees through their clock muxes. s only ever steps on by one phase or holds, so no divided clock period is cut short.
+Each move is planned one edge ahead in the register ``move`` (step, hold, step toward phase 3, or take phase 3), from
+rst_n as the pin register samples it. The 2-bit port register div_phase loads the phase that s will take on the edge
+after its own, minus one. After each clk_mem edge div_phase + 1 is therefore the phase of the next edge, and while
+the divider runs freely div_phase equals s. A neighbour that takes div_phase + 1 on each edge has the block's divided
+clock edges, holds included. No divided clock leaves the block.
 
 ===== ======= ======= ============= =============
 s     clk_d2  clk_d4  d2_edge_next  d4_edge_next
@@ -284,7 +288,10 @@ change.
 ============================== =============== ======================== ======== ==========================================
 Register                       Module          Read by                  Phase    Assertion
 ============================== =============== ======================== ======== ==========================================
-block_run (rst_mem, rst_d4)    clock_reset     cfg_decoder (clk_d4)     3        a reset changed on a clk_d2 rising edge
+block_run (rst_mem, rst_d4)    clock_reset     cfg_decoder (clk_d4)     3, held  a reset changed on a clk_d2 rising edge
+block_run (port gates)         cumbia_ofmt     stream and configuration 3, held  a divided clock rose within three clk_mem
+                                               ports (clk_d2, clk_d4)            edges of the ports closing; the ports
+                                                                                 opened with a port register full
 datapath_run (dp_rst_d2)       clock_reset     back end (clk_d2)        3        a reset changed on a clk_d2 rising edge
 busy, start_pending,           frame_control   cfg_decoder (clk_d4)     3        status register loaded on a clk_d4 edge
 abort_busy, error_events,
@@ -297,10 +304,10 @@ quiet                          row_buffer      line_idle (clk_d2)       1 and 3 
 ============================== =============== ======================== ======== ==========================================
 
 A register that loads only while ``d2_edge_next`` is low changes only on the edges into phases 1 and 3. The status
-registers load only on the edge into phase 3. The reset registers load on the
-edges into phase 3 and while the reset request is high. The first edge of a request goes into phase 3 as well,
-because a change of the request parks the divider there. The comments of ``constraints/cumbia_ofmt_func.sdc`` give the
-same reasons beside each exception.
+registers load only on the edge into phase 3. The reset registers load on the edges into phase 3 and while the
+reset request is high. The first edge of a request is a held edge, on which no divided clock rises, and its later
+edges load the same value. The comments of ``constraints/cumbia_ofmt_func.sdc`` give the same reasons beside each
+exception.
 
 Slower-domain signals toward clk_mem (START, ABORT and the parameter registers from clk_d4, frame done from clk_d2)
 are sampled only in the first clk_mem cycle after their own clock edge, so a one-cycle pulse there is seen once. The
@@ -336,18 +343,33 @@ holds it low for at least 16 clk_mem cycles. It is registered at the pin and tim
 synchronizer, which fixes the divider phase after reset. rst_n also resets the fabric side of the AXI port, and no
 burst is outstanding after it.
 
-The sequencer in clock_reset parks the divider at s = 3 for four clk_mem cycles whenever the registered reset request
-changes, at assertion and at release, and then lets it run. The divided domains therefore see clock edges while their
-resets are held. The park on release matters at power-up, when rst_n is already low at the first edge and no
-assertion is seen.
+The sequencer in clock_reset runs one sequence at reset entry and one at release. We count entry from E1, the first
+edge that samples rst_n low while the block runs, and release from E1', the first edge that samples it high, as the
+interface specification does in section Clocks and reset.
+
+* Entry. E1 steps normally, and E2, E3 and E4 are held edges, on which the divider keeps its phase and no divided
+  clock rises for the block or a neighbour. E2 asserts every reset, block and datapath, and closes the ports. The
+  two further held edges give the closed ports three clk_mem periods before any divided clock rises. From E5 the divider runs freely
+  through the reset, so the synchronous resets see divided edges.
+* Release. E2', E3' and E4' step on toward phase 3 and stay there once reached, and E5' takes phase 3. In a running
+  divider s is already 3 at E5'. That edge is what gives the divider a known phase after a power-up with rst_n low,
+  since nothing else loads a value. E6' goes into phase 0 whatever the phase before, so the first clk_d2 and clk_d4 rising
+  edges after reset fall on it.
 
 The resets come from two clk_mem registers in clock_reset, ``block_run`` and ``datapath_run``. They are stored
 inverted, so a two-state simulation starts with every reset asserted. They load only on the clk_mem edges into
-phase 3, and also while the request is high, so the edge after rst_n is first sampled low asserts every reset. After
-the request drops, the domains stay in reset over two clk_d4 rising edges. The resets then release on the next edge
-into phase 3, and all three domains first act on the clk_d4 rising edge that follows, which is also a clk_d2 and a
-clk_mem rising edge. The 16 cycles cover the pin register, the four-cycle park and two clk_d4 periods of running
-divider, so every divided flop sees a rising edge of its clock with its reset asserted.
+phase 3, and also while the request is high, which is how E2 asserts them. After the request drops, the domains stay
+in reset over the clk_d4 rising edges at E6' and E10'. The resets then release on the next edge into phase 3, and all
+three domains first act on E14', which is a clk_d4, a clk_d2 and a clk_mem rising edge. The 16 cycles cover the pin
+register, the three held edges and two clk_d4 periods of running divider, so every divided flop sees a rising edge
+of its clock with its reset asserted.
+
+``block_run`` also gates m_axi_arvalid, m_axis_tvalid, cfg_req_ready and cfg_rsp_valid at the ports, and TLAST and
+TUSER are gated with TVALID. The ports therefore close on E2 without waiting for the port registers' own clock
+edges, and a neighbour sees them low on every edge from E3 until the block leaves reset. At power-up with rst_n low
+the pin register takes the request on the first edge and ``block_run`` loads it on the second, so the port outputs
+are low from the third clk_mem edge on, whatever state the flops start in. ``block_run`` rises only while the port
+registers behind the gates are empty, so its rise reaches no port.
 
 Every flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset.
 
@@ -373,7 +395,8 @@ values. STATUS.ABORT_BUSY is high from the write until the datapath has left res
 1. The fetcher stops issuing. An address already offered completes its handshake and its data are counted.
 2. Outstanding bursts drain with rready high.
 3. If the stream port has sent part of a stripe line, it sends the rest of that line's beats, whatever the row buffer
-   holds, and ends the line with TLAST. The read sequencer starts no new line once the drain has begun.
+   holds, and ends the line with TLAST. The read sequencer starts no new line once the drain has begun, and a line
+   that it began before is sent whole.
 4. clock_reset asserts dp_rst_mem and dp_rst_d2 together on the next edge into phase 3 and holds them for two clk_d4
    periods (8 clk_mem cycles). They release on an edge into phase 3, and the datapath runs again from the clk_d4
    rising edge that follows.
@@ -665,9 +688,16 @@ The RTL is frozen at commit 15aacf4. The first clock tree, repair and routing on
 closed after the tree and long paths, crossings and congestion were mended in the flow (runs/cts_2.rst). From here
 an RTL change needs a reason from a run report, a review row or a failing test, and its commit names that reason.
 
-One change followed the freeze (design review table, R3-1). The read address port in front_end was a skid buffer
-whose skid register never loaded, which left sign-off's rtl check 39 registers without a partner. Commit 250708d
-makes the port a plain register slice with the same ports and cycle timing (runs/address_slice_1.rst).
+Three changes followed the freeze:
+
+* Design review table, R2-1 (commit efd6619). The divided clocks no longer leave the block, and div_phase gives the
+  neighbours the divider phase instead.
+* R3-1 (commit 250708d). The read address port in front_end was a skid buffer whose skid register never loaded,
+  which left sign-off's rtl check 39 registers without a partner. The port is now a plain register slice with the
+  same ports and cycle timing (runs/address_slice_1.rst).
+* R3-2 (commits 62d5446, 585e3f8 and 5e3346c). At reset entry the ports could take transfers after the resets had asserted,
+  and a neighbour's clk_d4 could get a short period. The divider now holds instead of jumping, div_phase announces
+  each move, and the reset register gates the handshake outputs (runs/full_9.rst).
 
 
 Sign-off
