@@ -150,8 +150,9 @@ module reset_four_state_tb;
   // RESET RELEASE
   // The reset registers of clock_reset are stored as run flags. They are read
   // at their flops, since synthesis may name their output nets after an alias.
-  wire     block_run    = ~dut.\u_clock_reset.block_run$_DFFE_PP_ .QN;
-  wire     datapath_run = ~dut.\u_clock_reset.datapath_run$_DFFE_PP_ .QN;
+  // The flop names carry the cell type that synthesis chose, so the script
+  // writes these two wires from the netlist.
+  `include "run_flags.vh"
   realtime block_release;
   realtime datapath_release;
 
