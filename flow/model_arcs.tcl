@@ -173,6 +173,24 @@ foreach port $inputs {
   }
 }
 
+# SETUP MULTICYCLE TO AN OUTPUT
+# A setup multicycle of N launch periods moves the launch edge of a path
+# back, and the timer counts that shift into the arrival. The top level times
+# every arc of a port over one period of the port's clock, so the arc is
+# counted from its own launching edge and moved by the difference between
+# that period and the N launch periods that the block allows.
+proc model_cycle_shift {end clock launch_shift} {
+  set launch_period [[sta::find_clock $clock] period]
+  set target_period [[$end target_clk] period]
+  set capture_near [expr {[$end data_required_time] + [$end margin] - [$end target_clk_delay]}]
+  set cycles [expr {round(($capture_near - $launch_shift) / $launch_period)}]
+  set division [expr {$target_period / $launch_period}]
+  if {$cycles < 1 || abs($division - round($division)) > 1e-6} {
+    model_fail "[get_full_name [$end pin]]: a setup multicycle of $cycles periods of $clock into [get_name [$end target_clk]]"
+  }
+  return [expr {(round($division) - $cycles) * $launch_period}]
+}
+
 # CLOCK TO OUTPUT
 # Each output is timed at every load of the table, the latest and earliest
 # arrival counted from the launching edge. The SPEF is read again after each
@@ -195,6 +213,10 @@ foreach load $model_loads {
           }
           model_check_clock $clock $name
           set arrival [expr {[$end data_arrival_time] - [[sta::find_clock $clock] time $clock_edge]}]
+          set launch_shift [expr {[$end data_arrival_time] - [[lindex [get_property $end points] end] arrival]}]
+          if {$side eq "max" && abs($launch_shift) > 1e-13} {
+            set arrival [expr {$arrival - $launch_shift + [model_cycle_shift $end $clock $launch_shift]}]
+          }
           if {$extreme eq "" || ($side eq "max" ? $arrival > $extreme : $arrival < $extreme)} {
             set extreme $arrival
           }
