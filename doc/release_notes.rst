@@ -1,6 +1,62 @@
 Cumbia-OFMT release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends reset entry (design review table, R3-2). Its design is commit 24ba5be: the RTL of 5e3346c with the
+constraints of the port gates and the Liberty arcs of 24ba5be. It was built by full_9, ``make signoff`` in a fresh
+clone from an empty build folder at be404d4, with the final stage run again at 24ba5be (runs/full_9.rst). On that
+build, at repository commit e3a722b, both runs give::
+
+    SIGNOFF PASS cumbia_ofmt: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff run signoff/cumbia_ofmt.toml`` gives it, and so does ``signoff run signoff/cumbia_ofmt.toml --release``.
+signoff/pending is empty. ``make check-model`` passes at SS and FF in both modes.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+* Divider. It only steps on by one phase or holds, so no clk_d2 or clk_d4 period is cut short at the assertion or the
+  release of rst_n. The three edges after the one that samples rst_n low hold it, and at the release it steps on to
+  phase 3 instead of jumping there. div_phase + 1 is the phase of the next edge, so a neighbour that follows div_phase
+  has the block's divided edges, holds included. The first divided edges after reset fall on the same clk_mem edge
+  as before. rst_n must be held low for at least 16 cycles.
+* Ports in reset. The edge that asserts the resets takes m_axi_arvalid, m_axis_tvalid, cfg_req_ready and
+  cfg_rsp_valid low through gates on the reset register, and TLAST and TUSER are low whenever TVALID is. A neighbour
+  that stays out of reset takes no transfer from the third clk_mem edge after rst_n falls until the block is out of
+  reset, and at power-up none from the third edge either.
+* Constraints. The gates get three clk_mem periods for setup and hold on the divided edge, with two RTL checks behind
+  them.
+* Views. A clock-to-output arc behind a setup multicycle counts from its own launching edge. Without this the views
+  gave cfg_rsp_valid 1,876 ps and m_axis_tvalid 1,076 ps less setup slack than the block (runs/full_9.rst).
+* Testbench. The configuration master and the compositor stay out of reset while rst_n is low. ``+test=reset`` also
+  asserts rst_n in traffic at each divider phase, and every run offers a read while rst_n is low from power-up. The
+  frame timing table moved by 2 to 92 cycles in nine runs, because the bench's compositor now has the block's clk_d2
+  edge at the release.
+* Documents. The interface specification gives ten points that a reader had to guess (m_axi_rready in an abort, how
+  many words wait before cfg_req_ready falls, the bounds of an abort, FRAME_COUNT at an abort, a second ABORT, header
+  bursts, BUSY before a held start, bits outside the fields and the latencies that verification needs).
+
+Figures
+~~~~~~~
+
+From full_9 at SS (0.63 V, 100 C) with 5% derates unless stated, against full_8 (release 1.2):
+
+* Setup +39.1 ps (+30.4). Hold at FF +5.0 ps in func mode and +4.7 ps in shift mode (+4.5).
+* 64,069 synthesized and 73,145 final cells (63,960, 73,086), INVx1 4,516 after synthesis (4,277).
+* Cell area 12,263 um2 (12,245), die 245.70 x 165.24 um (244.89 x 164.70), SLVT 6.76% (7.37%).
+* Power 71.43 mW on the workload (71.55), static drop 0.67% (0.56%).
+
+The views that the chip team takes are those of release 1.0 below, now from full_9.
+
+Known limits of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* No bench run asserts rst_n again during the release sequence. A sweep outside the bench covers it (design review
+  table, R3-2).
+* The block is about 73,000 cells against the planned 50,000.
+
 Release 1.2
 -----------
 

@@ -416,3 +416,14 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0; DRC and LVS pass
      - 73,086 cells, 12,245 um2, 55.02% utilization
      - full_8.rst
+   * - full_9
+     - 5e3346c
+     - make signoff in a fresh clone from an empty build folder at be404d4 (final stage again at 24ba5be, sign-off
+       runs on that build): reset entry mended, port gates; ECO and touch-up routes in their first attempts
+     - +39.1
+     - 0
+     - +4.7 (FF, shift)
+     - 0
+     - 0; DRC and LVS pass
+     - 73,145 cells, 12,263 um2, 54.70% utilization
+     - full_9.rst

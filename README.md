@@ -5,52 +5,50 @@ reference frames over a 256-bit AXI4 read port, decodes them in seven parallel l
 pixels, 10 or 8 bits, to the display compositor on a 256-bit AXI4-Stream port. It is one flat block, `cumbia_ofmt`,
 in ASAP7, with clk_mem at 1066 MHz and clk_d2 and clk_d4 divided from it on the block.
 
-![Final layout](runs/full_8.png)
+![Final layout](runs/full_9.png)
 
-The routed block (full_8): fetch FIFO column west, header cache south-west, the row-buffer banks as two facing pairs
+The routed block (full_9): fetch FIFO column west, header cache south-west, the row-buffer banks as two facing pairs
 in the middle with their registers in the channels, the chroma line buffer north-east, the M7 straps drawn.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 (tag v1.2) is signed off. Its design is commit aa3d2c8: the RTL of release 1.1 (250708d), unchanged, with
-synthesis that stores a register's inverse in about a third of the flops (runs/inverted_storage_1.rst) and the ECO
-route's DRT-1231 remedy. It was built by full_8, `make signoff` in a fresh clone from an empty build folder
-(runs/full_8.rst). On that build, at commit 5395e39, the whole `signoff run` and `signoff run --release` both give
-SIGNOFF PASS (31 passed). `signoff/pending` is empty. The release notes are in `doc/release_notes.rst`, and the views in
-`views/` are full_8's. A flop that stores its register's inverse is named `<register>_inverted`; its output net keeps the
-register's name, and the scan chain list says which flops hold the inverse.
+Release 1.3 (tag v1.3) mends reset entry: the ports close on the edge that asserts the resets, and the divider holds
+instead of jumping, so a neighbour that follows div_phase takes no transfer in reset and never gets a short divided
+clock period (design review table, R3-2). Its design is commit 24ba5be: the RTL of 5e3346c, its constraints and the
+Liberty arcs of 24ba5be. It was built by full_9, `make signoff` in a fresh clone from an empty build folder at be404d4,
+with the final stage run again at 24ba5be (runs/full_9.rst). On that build, at commit e3a722b, the whole `signoff run`
+and `signoff run --release` both give SIGNOFF PASS (31 passed). `signoff/pending` is empty. The release notes are in
+`doc/release_notes.rst`, and the views in `views/` are full_9's.
 
 ## Targets and results
 
-Figures come from full_8 (stages at aa3d2c8, sign-off runs at 5395e39) against full_7 (release 1.1), at SS with 5%
-derates.
+Figures come from full_9 (stages at 5e3346c, final stage and sign-off runs at 24ba5be or later, as runs/full_9.rst
+gives) against full_8 (release 1.2), at SS with 5% derates.
 
-| Target | Goal | full_7 | full_8 |
+| Target | Goal | full_8 | full_9 |
 |---|---|---|---|
-| INVx1 after synthesis | at least 10,000 fewer | 13,646 | 4,277 (9,369 fewer: missed by 631) |
-| Cells, synthesized and final | about 61,000 and 70,000 | 72,727, 81,899 | 63,960, 73,086 (missed: 354 flops more, logic taking the inversions) |
-| Cell area, die | lower | 12,500 um2, 40,866 um2 | 12,245 um2, 40,333 um2 |
-| Power on the workload | lower | 71.33 mW | 71.55 mW (missed by 0.22 mW, see runs/full_8.rst) |
-| Setup, func SS | not below +28.2 ps | +28.2 ps | +30.4 ps |
-| Hold, SS / TT / FF, both modes | met | +2.8 ps at FF | +4.5 ps at FF (func and shift), 6,658 hold buffers |
-| Static IR drop | 2% per rail | 0.64% | 0.56% |
-| Clock skew clk_mem at SS | 80 ps | 71.0 ps | 59.3 ps |
-| ECO route | no DRT-1231 stop | fifth attempt, 108 min | first attempt, 26 min |
-| rtl check | every register proved | pass | pass, 6 of 6 items, no random runs |
+| Transfers at reset entry | none from the third clk_mem edge after rst_n falls | taken at E3 by a neighbour that stays out of reset | none, at each divider phase (`+test=reset`) |
+| Neighbour clk_d2 and clk_d4 periods | never below two and four clk_mem cycles | a clk_d4 period of three cycles at each change of the registered rst_n | none below, through assertion and release |
+| TLAST and TUSER without TVALID | low | a stalled beat's values for one clk_d2 cycle in reset | low |
+| First divided edges after release | unchanged | E6' | E6' |
+| Setup, func SS | met | +30.4 ps | +39.1 ps |
+| Hold, SS / TT / FF, both modes | met | +4.5 ps at FF | +4.7 ps at FF (shift), 6,675 hold buffers |
+| Liberty views against the block | within 1 ps or 1% (`make check-model`) | not run | pass at SS and FF in both modes |
 | Sign-off | SIGNOFF PASS | pass | SIGNOFF PASS in the whole run and the release run |
 
 ## Status
 
-Signed off: the block, by full_8 at 5395e39. `signoff/pending` is empty. `bash .ci/run` passed 13 of 13 steps at
-5395e39 in a fresh clone (env -i, empty HOME, JOBS=4). Later commits change records and documents only.
+Signed off: the block, by full_9 at e3a722b. `signoff/pending` is empty. `make check-model` passes at SS and FF in both
+modes, and the own checks pass on the final database. `bash .ci/run` passed 13 of 13 steps at f68e07c in a fresh clone
+(env -i, empty HOME, JOBS=4). Later commits change the Liberty arcs of the views (24ba5be, run on full_9 as above),
+records and documents.
 
 Open:
-- Three figures of the release 1.2 targets are missed, as the table gives: INVx1 by 631, the cell counts by about
-  3,000, and power, which rose by 0.3%.
-- `make check-model` was not run on full_8's Liberty models.
-- A stage input changed twice while full_8's predecessors ran; those builds were stopped (runs/full_8.rst), and
-  full_8 itself ran from an empty folder at one commit.
+- No bench run asserts rst_n again during the release sequence. A sweep outside the bench covers it (design review
+  table, R3-2).
 - The block is about 73,000 cells against the planned 50,000 (specification, Units and pipeline).
+- The release 1.2 targets that were missed stay missed: INVx1 is 4,516 after synthesis, and power is 71.43 mW
+  (runs/full_9.rst).
 
 ## Using the repository
 
