@@ -60,6 +60,10 @@ module frame_control (
   abort_state_t abort_state;
 
   // DIVIDER PHASE
+  // phase_zero is exact. phase_two and d2_sample read d2_edge_next as if the divider stepped on
+  // every edge, and are wrong only in the clk_mem cycle after a reset entry's first edge (E1)
+  // into phase 1 or 3, which a held edge (E2) follows. What loads on E2 is cleared on E3 by the
+  // resets that E2 asserts, and no divided clock rises on E2, E3 or E4.
   always_ff @(posedge clk) begin
     d4_edge_last <= d4_edge_next;
   end
@@ -226,19 +230,45 @@ module frame_control (
 
 `ifndef SYNTHESIS
   // PHASE CHECKS
+  // frame_start may be high, and abort_drain may change, only after an edge into divider phase 3.
+  // Such an edge raises no divided clock, and the first divided-clock rising edge after it raises
+  // clk_d4. Between the two come no edge while the divider steps, or the held edges of a reset
+  // entry. d2_edge_next and d4_edge_next tell exactly whether the coming edge raises a divided
+  // clock, held edges included, so the checks judge each edge from them and nothing else.
   logic abort_drain_last;
+  logic d2_edge_last;                      // the edge just taken raised clk_d2
+  /* verilator lint_off PROCASSINIT */
+  logic start_open = 1'b0;                 // frame_start was high, and no divided clock has risen
+  logic drain_open = 1'b0;                 // abort_drain changed, and no divided clock has risen
+  /* verilator lint_on PROCASSINIT */
+  logic start_wait;
+  logic drain_wait;
 
   always_ff @(posedge clk) begin
     abort_drain_last <= abort_drain;
+    d2_edge_last     <= d2_edge_next;
   end
+
+  assign start_wait = start_open || (!rst && frame_start);
+  assign drain_wait = drain_open || (!rst && abort_drain != abort_drain_last);
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!frame_start || d4_edge_next)
-        else $error("frame_start outside a d4_edge_next cycle");
-      assert (abort_drain == abort_drain_last || d4_edge_next)
-        else $error("abort_drain changed outside a d4_edge_next cycle");
+      assert (!frame_start || !d2_edge_last)
+        else $error("frame_start high after a divided clock edge");
+      assert (abort_drain == abort_drain_last || !d2_edge_last)
+        else $error("abort_drain changed on a divided clock edge");
     end
+    if (start_wait && d2_edge_next) begin
+      assert (d4_edge_next)
+        else $error("frame_start high after an edge into a phase other than 3");
+    end
+    if (drain_wait && d2_edge_next) begin
+      assert (d4_edge_next)
+        else $error("abort_drain changed on an edge into a phase other than 3");
+    end
+    start_open <= start_wait && !d2_edge_next;
+    drain_open <= drain_wait && !d2_edge_next;
   end
 
   // The status registers hold across every clk_d4 rising edge.
