@@ -159,7 +159,10 @@ clk_mem pin, on both sides, so the neighbour's divided trees must also be built 
 
 rst_n is synchronous to clk_mem and is registered at the pin. The SoC releases it on a clk_mem edge, as it does for
 every block that divides clk_mem. The table counts reset entry from E1, the first clk_mem edge that samples rst_n low
-while the block runs, and release from E1', the first edge that samples rst_n high.
+while the block runs, and release from E1', the first edge that samples rst_n high. The block runs from E13', the
+edge that releases the resets. A fall of rst_n first sampled from E2' to E12' therefore changes nothing in the release
+sequence, and the block stays in reset until the next release. A fall first sampled on E13' or later is an E1, and
+when it is sampled on E13', E14' to E16' are the held edges E2 to E4 of that entry.
 
 .. list-table::
    :header-rows: 1

@@ -313,18 +313,20 @@ Slower-domain signals toward clk_mem (START, ABORT and the parameter registers f
 are sampled only in the first clk_mem cycle after their own clock edge, so a one-cycle pulse there is seen once. The
 credit return from the output formatter holds for two clk_mem cycles and is counted only in the cycle before a clk_d2
 edge. These paths keep the default one clk_mem period. ``frame_start`` and ``abort_drain`` are read by clk_mem logic
-only. frame_control still asserts that frame_start is high only in a cycle with ``d4_edge_next`` high and that
-abort_drain changes only on the edge into such a cycle.
+only. frame_control still asserts that frame_start is high, and that abort_drain changes, only after an edge into
+phase 3. The assertions take such an edge to be one that raises no divided clock and after which the first divided
+clock edge is a clk_d4 rising edge, so they also hold where the held edges of a reset entry come between the two.
 
 Parameter shadow
 ~~~~~~~~~~~~~~~~
 
 The configuration registers live on clk_d4. When a frame starts, frame_control copies them into a clk_mem shadow in
 the first clk_mem cycle after a clk_d4 rising edge, on the edge into phase 1. The registers change only on clk_d4
-edges, which makes the copy an ordinary one-period path with no exception. One more register stage, ``unit_params``
-in the top level, takes the shadow on the edge into phase 3, and ``frame_start`` is high in the cycle that follows,
-the one with ``d4_edge_next`` high. The stage gives the long nets to the units a full cycle, and each lane registers its
-copy of IN_10BIT again before use. No path from the register file reaches all lanes in one cycle.
+edges, which makes the copy an ordinary one-period path with no exception. One more register stage, ``unit_params`` in
+the top level, takes the shadow on the edge into phase 3, and ``frame_start`` is high in the cycle that follows, which
+ends on the clk_d4 rising edge while the divider steps. The stage gives the long nets to the units a full cycle, and
+each lane registers its copy of IN_10BIT again before use. No path from the register file reaches all lanes in one
+cycle.
 
 Clock gates
 ~~~~~~~~~~~
@@ -343,9 +345,9 @@ holds it low for at least 16 clk_mem cycles. It is registered at the pin and tim
 synchronizer, which fixes the divider phase after reset. rst_n also resets the fabric side of the AXI port, and no
 burst is outstanding after it.
 
-The sequencer in clock_reset runs one sequence at reset entry and one at release. We count entry from E1, the first
-edge that samples rst_n low while the block runs, and release from E1', the first edge that samples it high, as the
-interface specification does in section Clocks and reset.
+The sequencer in clock_reset runs one sequence at reset entry and one at release. We number the edges of entry (E1
+on) and of release (E1' on) as the interface specification does in section Clocks and reset, which also gives the
+edges on which a fall of rst_n during the release sequence starts an entry.
 
 * Entry. E1 steps normally, and E2, E3 and E4 are held edges, on which the divider keeps its phase and no divided
   clock rises for the block or a neighbour. E2 asserts every reset, block and datapath, and closes the ports. The
