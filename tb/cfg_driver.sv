@@ -1,5 +1,6 @@
 module cfg_driver (
   input  logic        clk,
+  input  logic        clk_mem,                       // samples the port before each own edge
   input  logic        rst_n,
   output logic [31:0] req_data,
   output logic        req_valid,
@@ -45,11 +46,23 @@ module cfg_driver (
   // SAMPLED BUS
   logic        seen_rst_n = 1'b0;
   logic        seen_req_valid = 1'b0;
-  logic        seen_req_ready = 1'b0;
   logic        seen_rsp_valid = 1'b0;
   logic        seen_rsp_ready = 1'b0;
   logic [31:0] seen_rsp_data;
   int          cycles_since_reset = 0;
+
+  // PORT AT THE EDGE
+  // cfg_req_ready and cfg_rsp_valid are judged as they stand at the clk_mem falling edge before
+  // each own edge. On E2 of a reset entry the block gates both low between own edges, so a value
+  // sampled after the last own edge would complete a handshake that the block never made.
+  logic        edge_req_ready = 1'b0;
+  logic        edge_rsp_valid = 1'b0;
+  logic        request_taken;
+
+  always @(negedge clk_mem) begin
+    edge_req_ready = req_ready;
+    edge_rsp_valid = rsp_valid;
+  end
 
   function automatic void fail(string message);
     errors++;
@@ -145,7 +158,8 @@ module cfg_driver (
     end
 
     // REQUEST ACCEPTED AT THE EDGE
-    if (seen_req_valid && seen_req_ready) begin
+    request_taken = seen_req_valid && edge_req_ready;
+    if (request_taken) begin
       if (word_kinds[0] == KIND_READ) read_accept_cycles.push_back(cycle);
       void'(words.pop_front());
       void'(word_kinds.pop_front());
@@ -162,7 +176,7 @@ module cfg_driver (
     end
 
     // RESPONSE TAKEN AT THE EDGE
-    if (seen_rsp_valid && seen_rsp_ready) begin
+    if (edge_rsp_valid && seen_rsp_ready) begin
       if (read_accept_cycles.size() == 0) begin
         fail($sformatf("response %08h with no read outstanding", seen_rsp_data));
       end else begin
@@ -183,7 +197,7 @@ module cfg_driver (
     end
 
     // NEXT WORDS
-    if (!(req_valid && !(seen_req_valid && seen_req_ready))) begin
+    if (!(req_valid && !request_taken)) begin
       if (words.size() > 0 && draw(draw_state) % 100 >= req_gap_pct) begin
         req_valid = 1'b1;
         req_data = words[0];
@@ -199,7 +213,6 @@ module cfg_driver (
 
     seen_rst_n = rst_n;
     seen_req_valid = req_valid;
-    seen_req_ready = req_ready;
     seen_rsp_valid = rsp_valid;
     seen_rsp_ready = rsp_ready;
     seen_rsp_data = rsp_data;

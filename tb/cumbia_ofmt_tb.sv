@@ -144,6 +144,7 @@ module cumbia_ofmt_tb;
 
   cfg_driver u_cfg (
     .clk        (clk_d4),
+    .clk_mem    (clk_mem),
     .rst_n      (rst_n),
     .req_data   (master_req_data),
     .req_valid  (master_req_valid),
@@ -509,6 +510,8 @@ module cumbia_ofmt_tb;
 
   // EDGE CHECKS
   // One process runs the checks a quarter period after each clk_mem edge, in this order.
+  event edge_checked;
+
   always begin
     @(posedge clk_mem);
     #(drive_ns);
@@ -517,6 +520,7 @@ module cumbia_ofmt_tb;
     check_phase();
     check_ports();
     check_stream_marks();
+    -> edge_checked;
   end
 
   // PHASE HELD BETWEEN EDGES
@@ -1499,6 +1503,126 @@ module cumbia_ofmt_tb;
     end
   endtask
 
+  // TEST: RESET AS A START OR AN ABORT TAKES EFFECT
+  // T is the own clk_d4 edge that takes the data word of a CTRL write, and rst_n falls so that
+  // T + offset is the first edge to sample it low, for offsets 1 to 8: after a START with the block
+  // idle, and after an ABORT with a frame streaming and tready high. The block acts on the request
+  // within the two clk_d4 cycles after T, so the offsets meet each clk_mem edge of that time. Each
+  // reset is checked, and a last frame must run clean.
+  task automatic reset_after_control(bit abort, int offset, output bit reached);
+    string       request;
+    logic [31:0] data;
+    logic [1:0]  fall_phase;
+    int          accepted;
+    int          entries;
+    int          releases;
+    int          waited;
+    int          status_read;
+    logic [31:0] value;
+    request = abort ? "ABORT" : "START";
+    data = abort ? ABORT : START;
+    reached = 0;
+
+    // block state before the write
+    write_case_registers();
+    u_cfg.wait_idle();
+    if (abort) begin
+      case_frame();
+      queue_frame();
+      start_frame();
+      wait_frame_beats(frame_beats.size() / 4);
+      u_stream.begin_drain();
+    end
+
+    // The data word is seen waiting with valid and ready high on the edge before T. Both change only
+    // on own clk_d4 edges while rst_n is high, so the coming own clk_d4 edge takes it.
+    u_cfg.post_write(CTRL, data);
+    waited = 0;
+    do begin
+      @(edge_checked);
+      if (++waited == 4000) begin
+        fail($sformatf("the data word of CTRL.%s was not seen waiting on an own clk_d4 edge", request));
+        finish_run();
+      end
+    end while (!(next_known && model_phase == 2'd3 && model_next == 2'd0 && u_cfg.words.size() == 1 &&
+                 cfg_req_valid && cfg_req_ready && cfg_req_data == data));
+    accepted = u_cfg.words_accepted;
+    entries = model_entries;
+    releases = model_releases;
+
+    // fall after T + offset - 1
+    for (int e = 0; e < offset; e++) begin
+      @(posedge clk_mem);
+      #(reset_ns);
+      if (e == offset - 1) begin
+        rst_n = 1'b0;
+        fall_phase = model_next;
+        u_stream.drop_all();
+      end
+      if (e == 0) begin
+        @(edge_checked);
+        if (u_cfg.words_accepted != accepted + 1 || u_cfg.words.size() != 0) begin
+          fail($sformatf("the data word of CTRL.%s was not taken on the own clk_d4 edge foreseen for it", request));
+        end
+      end
+    end
+    @(posedge clk_mem);
+    @(edge_checked);
+    if (model_entries != entries + 1 || reset_edges != 1) begin
+      fail($sformatf("CTRL.%s, T+%0d: the reset entry did not start on the edge after the fall", request, offset));
+    end else begin
+      reached = 1;
+    end
+    $display("reset sweep: CTRL.%s, rst_n first low on T+%0d, divider phase %0d at the fall", request, offset,
+             fall_phase);
+
+    // reset and release, with a read waiting on the closed port
+    status_read = u_cfg.post_read(STATUS);
+    wait_mem_cycles(20);
+    @(posedge clk_mem);
+    #(reset_ns);
+    rst_n = 1'b1;
+    while (releasing) @(edge_checked);
+    if (model_entries != entries + 1 || model_releases != releases + 1) begin
+      fail($sformatf("the divider model saw %0d entries and %0d releases at the reset, expected one of each",
+                     model_entries - entries, model_releases - releases));
+    end
+
+    // reset values
+    u_cfg.wait_response(status_read, value);
+    if (value !== 32'h0) fail($sformatf("STATUS %08h in the first access after the reset at T+%0d", value, offset));
+    expect_read(ID, ID_VALUE, "ID after reset");
+    expect_read(CTRL, 32'h0, "CTRL after reset");
+    expect_read(STATUS, 32'h0, "STATUS after reset");
+    for (int address = 'h08; address <= 'h28; address += 4) begin
+      expect_read(12'(address), 32'h0, $sformatf("reset value after CTRL.%s, T+%0d", request, offset));
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    bit reached [2][1:8];
+    int count;
+    set_ready_random(100);
+    u_cfg.rsp_ready_pct = 100;
+    count = 0;
+    for (int abort = 0; abort < 2; abort++) begin
+      for (int offset = 1; offset <= 8; offset++) begin
+        reset_after_control(abort[0], offset, reached[abort][offset]);
+        count += reached[abort][offset];
+      end
+    end
+    if (count != 16) fail($sformatf("the reset sweep reached %0d of its 16 positions", count));
+
+    // last frame
+    write_case_registers();
+    case_frame();
+    queue_frame();
+    start_frame();
+    wait_frames(u_stream.frames_done + 1);
+    check_status_after(case_status);
+    check_frame_count(1);
+  endtask
+
   // TEST: ABORT IN A TREADY STALL
   task automatic test_abort_stall(string name);
     logic [31:0] value;
@@ -1817,6 +1941,7 @@ module cumbia_ofmt_tb;
       "reset": begin
         test_reset(name);
         test_reset_entry();
+        test_reset_sweep();
       end
       "abort_stall": test_abort_stall(name);
       "abort_address": test_abort_address(name);
