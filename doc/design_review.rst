@@ -4,7 +4,8 @@ Cumbia-OFMT design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it and
 recomputing its budgets. Rows DR-1 to DR-12 are the faults that this review showed. The changes that followed were
 reviewed the same way, and rows R2-1 to R2-4 are the faults found then. Row R3-1 is a fault that sign-off's rtl check
-showed after the RTL freeze, and row R3-2 a fault at reset entry found after it.
+showed after the RTL freeze, row R3-2 a fault at reset entry found after it, and row R3-3 a fault in two RTL checks
+that R3-2's mend brought.
 
 Each row names what covers it as built: a testbench run, one of our own checks (a make target and its script under
 ``scripts/``) or a run record under ``runs/``. Where a cover is still missing, the row says so.
@@ -56,7 +57,9 @@ must fall on the clk_mem cycles of the frozen RTL, which ``make frame-timing`` w
    * - ``+test=reset``
      - rst_n in mid-frame with bursts in flight, requests posted during the reset, register values after it and the
        next frame, then rst_n asserted in traffic at each of the four divider phases, with a read held, a response
-       waiting, beats flowing and an address offered
+       waiting, beats flowing and an address offered. Last, rst_n is first sampled low on each of the eight clk_mem
+       edges after the clk_d4 edge that takes the data word of a START (block idle) and of an ABORT (frame
+       streaming), with the registers read after each reset and a frame at the end
    * - ``+test=abort_stall``
      - An ABORT while idle, then an ABORT in a tready stall in mid-line, with register accesses and a START during the
        abort
@@ -269,3 +272,15 @@ Review table
        with a port register full. No bench run asserts rst_n again during the release sequence. A sweep outside the
        bench that does so 1 to 24 edges after a release, at each phase, passes the RTL checks on 5e3346c and fails
        them on 585e3f8.
+   * - R3-3
+     - Since R3-2's held edges, two frame_control checks stopped a simulation where rst_n fell as a START or an
+       ABORT took effect. They took d4_edge_next in the cycle after an edge as the sign that the edge went into
+       phase 3, and a held edge after E1 drives it low. The block itself did nothing wrong.
+     - Low
+     - Fixed in 3c648e5, in code that synthesis does not read. The checks now require that the edge raised no
+       divided clock and that the first divided edge after it raises clk_d4, held edges allowed between. The
+       synthesized netlist is unchanged and full_9's layout stands (runs/full_9b.rst).
+     - ``+test=reset`` lets rst_n fall on each of the eight clk_mem edges after a START's data word is taken and
+       after an ABORT's. It stops on the checks of 2596fa7 at T+7 in both cases and passes on 3c648e5. Four
+       mutants of frame_control, each moving frame_start or abort_drain to another phase, fire each of the four
+       new messages (runs/full_9b.rst).
