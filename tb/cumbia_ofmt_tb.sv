@@ -133,6 +133,7 @@ module cumbia_ofmt_tb;
 
   stream_checker u_stream (
     .clk     (clk_d2),
+    .clk_mem (clk_mem),
     .rst_n   (rst_n),
     .tdata   (m_axis_tdata),
     .tuser   (m_axis_tuser),

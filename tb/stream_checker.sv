@@ -1,5 +1,6 @@
 module stream_checker (
   input  logic         clk,
+  input  logic         clk_mem,                      // samples the port before each own edge
   input  logic         rst_n,
   input  logic [255:0] tdata,
   input  logic [1:0]   tuser,
@@ -36,7 +37,6 @@ module stream_checker (
   int     beats_total = 0;
   int     line_beats = 0;                            // beats of the current line sent so far
   int     lines_done = 0;
-  int     reset_beats = 0;
   longint frame_first_cycle = -1;
   longint frame_last_cycle = -1;
   realtime frame_end_time = 0;
@@ -51,13 +51,27 @@ module stream_checker (
 
   // SAMPLED BUS
   logic         seen_rst_n = 1'b0;
-  logic         seen_tvalid = 1'b0;
   logic         seen_tready = 1'b0;
-  logic [255:0] seen_tdata;
-  logic [1:0]   seen_tuser;
-  logic         seen_tlast;
+  logic         stalled = 1'b0;                      // offered and not taken on the last own edge
+  logic [258:0] stalled_beat;
   int           cycles_since_reset = 0;
   int           pattern_count = 0;
+
+  // PORT AT THE EDGE
+  // tvalid and the beat are judged as they stand at the clk_mem falling edge before each own edge.
+  // On E2 of a reset entry the block gates tvalid low between own edges, so a value sampled after
+  // the last own edge would take a beat that the block never offered.
+  logic         edge_tvalid = 1'b0;
+  logic [255:0] edge_tdata;
+  logic [1:0]   edge_tuser;
+  logic         edge_tlast;
+
+  always @(negedge clk_mem) begin
+    edge_tvalid = tvalid;
+    edge_tdata = tdata;
+    edge_tuser = tuser;
+    edge_tlast = tlast;
+  end
 
   function automatic void fail(string message);
     errors++;
@@ -130,7 +144,7 @@ module stream_checker (
     beats_total++;
 
     if (expected.size() == 0) begin
-      fail($sformatf("unexpected beat (tuser %0d tlast %0d) after %0d frames", seen_tuser, seen_tlast,
+      fail($sformatf("unexpected beat (tuser %0d tlast %0d) after %0d frames", edge_tuser, edge_tlast,
                      frames_done));
     end else begin
       want = expected.pop_front();
@@ -140,14 +154,14 @@ module stream_checker (
       end
       if (draining) begin
         drain_beats++;
-        if (seen_tlast) drain_lines++;
+        if (edge_tlast) drain_lines++;
       end
-      if (seen_tlast != want[256] || seen_tuser != want[258:257]) begin
+      if (edge_tlast != want[256] || edge_tuser != want[258:257]) begin
         fail($sformatf("frame %0d beat %0d: tuser %0d tlast %0d, expected tuser %0d tlast %0d",
-                       frames_done, beats_in_frame, seen_tuser, seen_tlast, want[258:257], want[256]));
-      end else if (!draining && seen_tdata != want[255:0]) begin
+                       frames_done, beats_in_frame, edge_tuser, edge_tlast, want[258:257], want[256]));
+      end else if (!draining && edge_tdata != want[255:0]) begin
         fail($sformatf("frame %0d beat %0d (line beat %0d): %s", frames_done, beats_in_frame, line_beats,
-                       pixel_diff(seen_tdata, want[255:0])));
+                       pixel_diff(edge_tdata, want[255:0])));
       end
       beats_in_frame++;
       if (beats_in_frame == frame_beats[0]) begin
@@ -161,7 +175,7 @@ module stream_checker (
       end
     end
 
-    if (seen_tlast) begin
+    if (edge_tlast) begin
       line_beats = 0;
       lines_done++;
     end else begin
@@ -197,19 +211,18 @@ module stream_checker (
 
     // HANDSHAKE AT THE EDGE
     // A beat taken as rst_n falls belongs to the frame that the reset cuts, so it is not checked.
-    if (seen_tvalid && seen_tready) begin
-      if (seen_rst_n && rst_n) take_beat();
-      else reset_beats++;
-    end
+    if (edge_tvalid && seen_tready && seen_rst_n && rst_n) take_beat();
 
     // PAYLOAD HELD WHILE STALLED
-    if (seen_tvalid && !seen_tready && seen_rst_n && rst_n && cycles_since_reset > 16) begin
-      if (!tvalid) begin
+    if (stalled && seen_rst_n && rst_n && cycles_since_reset > 16) begin
+      if (!edge_tvalid) begin
         fail("tvalid dropped without a handshake");
-      end else if (tdata != seen_tdata || tuser != seen_tuser || tlast != seen_tlast) begin
+      end else if ({edge_tuser, edge_tlast, edge_tdata} != stalled_beat) begin
         fail("tdata, tuser or tlast changed while stalled");
       end
     end
+    stalled = edge_tvalid && !seen_tready;
+    stalled_beat = {edge_tuser, edge_tlast, edge_tdata};
 
     // Out of reset, the compositor keeps tready high while rst_n is low, so that it would take any
     // beat that the block offered in reset. Its pattern waits for the release.
@@ -217,11 +230,7 @@ module stream_checker (
     else tready = !shares_reset && !hold_low;
 
     seen_rst_n = rst_n;
-    seen_tvalid = tvalid;
     seen_tready = tready;
-    seen_tdata = tdata;
-    seen_tuser = tuser;
-    seen_tlast = tlast;
   end
 
 endmodule
