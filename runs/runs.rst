@@ -427,3 +427,14 @@ limits. Before the clock tree the clocks are ideal and the wires are estimated f
      - 0; DRC and LVS pass
      - 73,145 cells, 12,263 um2, 54.70% utilization
      - full_9.rst
+   * - full_9b
+     - 3c648e5
+     - full_9's build signed off again after the phase checks' mend and the reset sweep, which synthesis does not
+       read (netlist the same as full_9's without its src attributes); no stage ran
+     - +39.1
+     - 0
+     - +4.7 (FF, shift)
+     - 0
+     - 0; DRC and LVS pass
+     - 73,145 cells, 12,263 um2, 54.70% utilization
+     - full_9b.rst
