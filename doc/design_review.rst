@@ -279,7 +279,9 @@ Review table
      - Low
      - Fixed in 3c648e5, in code that synthesis does not read. The checks now require that the edge raised no
        divided clock and that the first divided edge after it raises clk_d4, held edges allowed between. The
-       synthesized netlist is unchanged and full_9's layout stands (runs/full_9b.rst).
+       synthesized netlist is unchanged and full_9's layout stands (runs/full_9b.rst). The testbench's configuration
+       master and stream checker judged a handshake from the port as sampled after their last edge, which E2 can
+       change. They now judge it as the port stands at their edge (6f55ca2, 25ce3f0).
      - ``+test=reset`` lets rst_n fall on each of the eight clk_mem edges after a START's data word is taken and
        after an ABORT's. It stops on the checks of 2596fa7 at T+7 in both cases and passes on 3c648e5. Four
        mutants of frame_control, each moving frame_start or abort_drain to another phase, fire each of the four

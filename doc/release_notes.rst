@@ -1,6 +1,38 @@
 Cumbia-OFMT release notes
 =========================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 mends two RTL checks (design review table, R3-3). The design is that of release 1.3: synthesis at
+3c648e5 gives full_9's netlist, apart from the source lines in its attributes, so full_9's layout and the views in
+``views/`` stand (runs/full_9b.rst). On full_9's build, at repository commit 734004e, both runs give::
+
+    SIGNOFF PASS cumbia_ofmt: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff run signoff/cumbia_ofmt.toml`` gives it, and so does ``signoff run signoff/cumbia_ofmt.toml --release``.
+signoff/pending is empty.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+* RTL checks. frame_control asserts that frame_start is high, and abort_drain changes, only after an edge into phase
+  3. The checks now judge such an edge by the phase enables of the edges that follow it, so a reset entry's held
+  edges no longer make them fire when rst_n falls as a START or an ABORT takes effect. Only simulation code changed.
+* Testbench. ``+test=reset`` lets rst_n fall on each of the eight clk_mem edges after the clk_d4 edge that takes the
+  data word of a START (block idle) and of an ABORT (frame streaming), reads the registers after each reset and runs
+  a frame at the end. The configuration master and the stream checker judge each handshake as the port stands at
+  their own clock edge, so a port gated low on E2 of a reset entry no longer counts as a transfer. The frame timing
+  table gains the reset run's last frame.
+* Documents. The interface specification, Clocks and reset, says what a fall of rst_n during the release sequence
+  does. First sampled from E2' to E12', it changes nothing and the block stays in reset. From E13' on, it starts a
+  reset entry.
+
+Known limits of 1.3.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The known limits of 1.3 below still hold.
+
 Release 1.3
 -----------
 

@@ -91,4 +91,21 @@ It wrote the same 14 figures as full_9's record, so runs/signoff.csv is unchange
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
+At 734004e, which adds this record, the whole run and the release run went side by side on the same build, each with
+``-j 6``, in 25 min beside a CI run::
+
+    signoff run signoff/cumbia_ofmt.toml -j 6 --out build/signoff/whole_b
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cumbia_ofmt: 31 passed; not applicable: frozen, antenna, levels
+
+    signoff run signoff/cumbia_ofmt.toml --release -j 6 --out build/signoff/release_b
+    SIGNOFF PASS cumbia_ofmt: 31 passed; not applicable: frozen, antenna, levels
+
+The own checks ran at 734004e on the final database, with the arguments that ``make signoff`` gives them and with the
+netlist and databases marked old (``make -o``), so that make did not rebuild the stages for the new RTL files. All
+pass with full_9's figures (7 min 46 s): scan shift (16 chains of 1,184 to 1,185 flops, 1,377 shifts), four-state
+reset, clock tree at SS (clk_mem 313.7 / 332.9 / 373.7 ps, skew 60.0), the integration reports at SS and FF, design
+figures, known risks (crossbar +214.4 ps into its registers and +568.1 ps to the banks) and the floorplan and scan
+targets. ``bash .ci/run`` passed 13 of 13 steps in fresh clones at 4945345 and at 734004e.
+
 Not run again: the stages, the views and ``make check-model``, whose inputs did not change.

@@ -10,27 +10,27 @@ in ASAP7, with clk_mem at 1066 MHz and clk_d2 and clk_d4 divided from it on the 
 The routed block (full_9): fetch FIFO column west, header cache south-west, the row-buffer banks as two facing pairs
 in the middle with their registers in the channels, the chroma line buffer north-east, the M7 straps drawn.
 
-## Release 1.3
+## Release 1.3.1
 
-Release 1.3 (tag v1.3) mends reset entry: the ports close on the edge that asserts the resets, and the divider holds
-instead of jumping, so a neighbour that follows div_phase takes no transfer in reset and never gets a short divided
-clock period (design review table, R3-2). Its design is commit 24ba5be: the RTL of 5e3346c, its constraints and the
-Liberty arcs of 24ba5be. It was built by full_9, `make signoff` in a fresh clone from an empty build folder at be404d4,
-with the final stage run again at 24ba5be (runs/full_9.rst). On that build, at commit e3a722b, the whole `signoff run`
-and `signoff run --release` both give SIGNOFF PASS (31 passed). `signoff/pending` is empty. The release notes are in
-`doc/release_notes.rst`, and the views in `views/` are full_9's.
+Release 1.3.1 (tag v1.3.1) mends two RTL simulation checks in frame_control that stopped a run in which rst_n fell
+as a START or an ABORT took effect (design review table, R3-3). The testbench's reset run now lets rst_n fall on
+each clk_mem edge after such a write. The interface specification says what a fall of rst_n during the release
+sequence does. The design is that of release 1.3, and full_9's layout and views stand, because the netlist is the
+same (runs/full_9b.rst). On full_9's build, at commit 734004e, the whole `signoff run` and `signoff run --release`
+both give SIGNOFF PASS (31 passed). `signoff/pending` is empty. The release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-Figures come from full_9 (stages at 5e3346c, final stage and sign-off runs at 24ba5be or later, as runs/full_9.rst
-gives) against full_8 (release 1.2), at SS with 5% derates.
+Figures come from full_9 (stages at 5e3346c, final stage at 24ba5be, runs/full_9.rst), signed off again as full_9b
+at 734004e (runs/full_9b.rst), against full_8 (release 1.2), at SS with 5% derates.
 
-| Target | Goal | full_8 | full_9 |
+| Target | Goal | full_8 | full_9, full_9b |
 |---|---|---|---|
 | Transfers at reset entry | none from the third clk_mem edge after rst_n falls | taken at E3 by a neighbour that stays out of reset | none, at each divider phase (`+test=reset`) |
 | Neighbour clk_d2 and clk_d4 periods | never below two and four clk_mem cycles | a clk_d4 period of three cycles at each change of the registered rst_n | none below, through assertion and release |
 | TLAST and TUSER without TVALID | low | a stalled beat's values for one clk_d2 cycle in reset | low |
 | First divided edges after release | unchanged | E6' | E6' |
+| RTL checks with rst_n falling as START or ABORT takes effect | none fire on legal input | not run | 1.3 stops at T+7; 1.3.1 passes at all 16 positions (`+test=reset`) |
 | Setup, func SS | met | +30.4 ps | +39.1 ps |
 | Hold, SS / TT / FF, both modes | met | +4.5 ps at FF | +4.7 ps at FF (shift), 6,675 hold buffers |
 | Liberty views against the block | within 1 ps or 1% (`make check-model`) | not run | pass at SS and FF in both modes |
@@ -38,10 +38,10 @@ gives) against full_8 (release 1.2), at SS with 5% derates.
 
 ## Status
 
-Signed off: the block, by full_9 at e3a722b. `signoff/pending` is empty. `make check-model` passes at SS and FF in both
-modes, and the own checks pass on the final database. `bash .ci/run` passed 13 of 13 steps at f68e07c in a fresh clone
-(env -i, empty HOME, JOBS=4). Later commits change the Liberty arcs of the views (24ba5be, run on full_9 as above),
-records and documents.
+Signed off: the block, by full_9b at 734004e, on full_9's build. `signoff/pending` is empty. `make check-model` passed
+at SS and FF in both modes on that build at 24ba5be, and the own checks pass on its final database at 734004e.
+`bash .ci/run` passed 13 of 13 steps at 734004e in a fresh clone (env -i, empty HOME, JOBS=4). Later commits change
+only records and documents.
 
 Open:
 - No bench run asserts rst_n again during the release sequence. A sweep outside the bench covers it (design review
