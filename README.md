@@ -46,6 +46,8 @@ only records and documents.
 Open:
 - No bench run asserts rst_n again during the release sequence. A sweep outside the bench covers it (design review
   table, R3-2).
+- The synthesis stage reruns when any RTL file changes, simulation code included, and every later stage then reruns.
+  full_9b's own checks were run with the netlist and databases marked old (`make -o`, runs/full_9b.rst).
 - The block is about 73,000 cells against the planned 50,000 (specification, Units and pipeline).
 - The release 1.2 targets that were missed stay missed: INVx1 is 4,516 after synthesis, and power is 71.43 mW
   (runs/full_9.rst).
